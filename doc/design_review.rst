@@ -1,0 +1,230 @@
+=========================
+Dickite-BPU design review
+=========================
+
+The plan was reviewed before design work, against the requirements alone, for faults in ordinary
+operation, in limits, errors and mode changes, and in budgets. Findings R1 to R22 come from that review.
+A second review of the fixed plan found S1 and S2. Every fix below is in the specification and the
+interface. A row stays open until the test or run that covers it lands and passes.
+
+Bench cases are named after their row and run inside the testbench runs ``test=directed``,
+``test=core_reset``, ``test=reg_reset``, ``test=regs``, ``test=workload`` and ``test=idle``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 24 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A taken branch at slot 1 known only to the target buffer was found in F2, after the block's request
+       had left as not taken, so it always cost a redirect and trained the wrong source. A bypass of the
+       empty request buffer also put F1 logic on the north pins, beyond the 450 ps budget.
+     - serious
+     - F1 evaluates target registers and target-buffer rows together and registers the final choice with
+       the request. Every request leaves from the request-buffer registers, with no bypass.
+     - Bench run ``test=directed``, case R1 (exit slot of every request against the model), and the
+       ``ic_*`` port budget in sign-off timing at SS.
+     - open
+   * - R2
+     - F2 replaced a target-register call at slot 4 by a target-buffer branch at slot 1, but the call had
+       already pushed, so every later return in the chain mispredicted.
+     - serious
+     - History and return stack change at the end of F1 from the final choice, so a dropped block never
+       touches them.
+     - Bench run ``test=directed``, case R2 (that block, then four returns, none mispredicted).
+     - open
+   * - R3
+     - A branch at slot 1, predicted taken and resolved not taken, resumed at slot 2. With a
+       bundle-grained entry the refetch predicted slot 1 again, which never retires, and fetch livelocked.
+     - serious
+     - Fetch and redirect addresses carry the slot in bits 3:2, and both resolvers take an entry slot.
+     - Bench run ``test=directed``, case R3 (slot 0 and slot 1, forward progress, one redirect each).
+     - open
+   * - R4
+     - Retire trained one row per table, so virtual branches 1 to 3 of an indirect branch never held a
+       target and no try could hit.
+     - serious
+     - Tries stop at the first miss, fetch waits for a redirect after a failed search, the checkpoint
+       records the try, and retire walks the virtual branches.
+     - Bench run ``test=directed``, case R4 (indirect call alternating between two and then four targets,
+       predicted by tries after training), and ``test=workload``.
+     - open
+   * - R5
+     - Two retires to one bimodal row both read it before the first write landed, and the second write put
+       back the first counter's old value.
+     - moderate
+     - The write buffer holds rows and merges updates to a buffered row. Writes to one row stay in order.
+     - Bench run ``test=directed``, case R5 (two slots of one block, and two blocks sharing a row, retired
+       back to back).
+     - open
+   * - R6
+     - The checkpoint arrived after F0 had hashed the redirect block's global index, so that block was
+       read with wrong-path history.
+     - moderate
+     - The in-flight queue is read at edge 0 straight from ``be_redirect_id``, and F0 hashes with the
+       repaired history in the next cycle.
+     - Bench run ``test=directed``, case R6 (redirect into a history-dependent block).
+     - open
+   * - R7
+     - A hint decoded on every loop iteration filled all four ways with one branch, and a double hit
+       returned the OR of two targets.
+     - moderate
+     - Prefill reads the set and updates the way that holds the branch. A double hit takes the lowest way.
+     - Bench run ``test=directed``, case R7 (loop hinted on every iteration, other branches of the set
+       survive).
+     - open
+   * - R8
+     - After 16 hints had rotated, a retire that named entry 5 trained another branch.
+     - moderate
+     - Retire trains by address and slot. A hint for a held branch keeps its counter.
+     - Bench run ``test=directed``, case R8 (16 hints between a prediction and its retire).
+     - open
+   * - R9
+     - A dynamic branch held in a target register and in the target buffer, which the global table
+       predicts perfectly, mispredicted every not-taken outcome because either taken vote won.
+     - moderate
+     - The direction tables decide for a dynamic branch in the target buffer, and F2 resteers to the
+       fall-through with one bubble.
+     - Bench run ``test=directed``, case R9 (alternating branch held in both, mispredicts only while
+       training).
+     - open
+   * - R10
+     - A training write granted for the edge at which F0 loads a redirect, or a registered buffer-full
+       hold, put the redirect address on the north pins in the fifth cycle.
+     - serious
+     - Capture, FA and request buffer give the address in the third cycle. A captured redirect goes ahead
+       of every write, read and hold, and no table cycle is granted at edges 1 and 2 of a redirect.
+     - Bench run ``test=directed``, case R10 (redirect during a write drain and during a stall with the
+       buffer full, latency 3), and ``FIGURE redirect_latency_cycles`` in ``test=workload``.
+     - open
+   * - R11
+     - With 64 identifiers in use and the oldest waiting on a miss, a redirect waited for a retire, for
+       hundreds of cycles.
+     - serious
+     - A redirect frees every younger identifier, normal issue keeps R identifiers in reserve, and the
+       interface bounds the back end (see S2).
+     - Bench run ``test=directed``, case R11 (retires held off until the limit, then redirects naming an
+       old block and the youngest block, latency 3).
+     - open
+   * - R12
+     - Sixty-four blocks with no branch were never retired and never freed their identifiers, so fetch
+       stopped for good.
+     - serious
+     - The back end retires every block exactly once with ``be_retire_last``, a branch-free block
+       included.
+     - Bench run ``test=workload``, case R12 (3 KB of straight-line code).
+     - open
+   * - R13
+     - A core reset taken while idle left both root gates off, so gated flops kept stale state and
+       outputs were unknown in a four-state run.
+     - serious
+     - Every clock gate is forced on while its domain's synchronized reset is asserted, and a reset lasts
+       at least four cycles.
+     - Four-state reset simulation (Icarus) with ``ic_req_ready`` low through reset, and bench run
+       ``test=core_reset``, case R13 (reset taken while idle).
+     - open
+   * - R14
+     - The acknowledge reached the register side after the core had cleared its read data, and
+       ``reg_rst_n`` during a write let the core write with changed address bits.
+     - serious
+     - Holding registers on ``reg_clk`` feed the core. An access that the core has taken completes exactly
+       once with the data it read, and new accesses wait for the end of a core reset.
+     - Bench runs ``test=reg_reset`` and ``test=core_reset``, case R14 (each reset stepped across a read
+       and a write).
+     - open
+   * - R15
+     - A retire freed its identifier while its checkpoint read waited behind a redirect, and the next
+       block overwrote the row before it was read.
+     - moderate
+     - An identifier is freed only after its retire read, or when its training is dropped. Retires wait in
+       the retire queue behind redirects, and a retire or redirect naming an identifier not in use is
+       never used as live.
+     - Bench run ``test=directed``, case R15, with an assertion that the read and write addresses of the
+       in-flight queue never match at one edge for a live identifier.
+     - open
+   * - R16
+     - An old-path block taken by the cache around the redirect edge carried the identifier that the
+       redirect block was then given.
+     - moderate
+     - Requests carry the redirect epoch, and the interface states which accepted requests downstream
+       discards.
+     - Bench run ``test=directed``, case R16 (redirects with ``ic_req_ready`` high and low around the
+       capture).
+     - open
+   * - R17
+     - The kit's macro models OR a write into the old word, go unknown in idle cycles, and do not compile
+       in Icarus, so the sweep cleared nothing in a four-state run.
+     - serious
+     - The project writes overwrite models of all three macros with the kit's pins.
+     - Bench run ``test=directed``, case R17 (sweep, write, overwrite, read back, idle cycle), and the
+       four-state reset simulation carried past the sweep.
+     - open
+   * - R18
+     - OpenROAD's scan replacement finds no scan twin in the ASAP7 Liberty and builds no chain, and the
+       clock gates from synthesis have their test enable tied low.
+     - serious
+     - The flow swaps flops for ``SDFH`` and stitches eight chains with its own script, and ties the test
+       enable of every gate to ``scan_en``.
+     - Scan shift simulation through every chain, with chain lengths against flop counts.
+     - open
+   * - R19
+     - A redirect during indirect tries left them running, a register flush was undone by the write
+       buffer, training during the sweep was counted as dropped, and a copy register missed its edge when
+       fetch stalled.
+     - moderate
+     - A redirect clears the search and the F2 register. A flush empties the write buffer and holds hints.
+       Training during a sweep is discarded uncounted. Macros and copy registers share one gated branch.
+     - Bench run ``test=directed``, case R19 (redirect in each try cycle, flush in mid-traffic, stall in
+       the cycle after a read).
+     - open
+   * - R20
+     - Nothing named the first fetch address after reset, and a redirect right after reset named no live
+       identifier.
+     - moderate
+     - Fetch starts from the reset address register, and a redirect naming no live identifier restarts
+       with cleared history and return stack.
+     - Bench runs ``test=core_reset`` and ``test=reg_reset``, case R20 (first cycles after each reset
+       against the model).
+     - open
+   * - R21
+     - Counting macros and cells over the whole core, a 4% strip raises 50% only to 52.1%, short of the
+       required 55%.
+     - serious
+     - Utilization is cell area over the core area free of macros, which gives 50% and 54.5% from one
+       netlist. The cell area counts a reserve for the macro-input hold buffers, and the core height is a
+       whole number of 25-row groups.
+     - Floorplan script printing utilization for both outlines.
+     - open
+   * - R22
+     - A stock model of the resteer loop measured -92 ps at SS in LVT with ideal clocks and -147 ps after
+       a stock tree clocked the macros 50 ps early. The F1 read path had no budget.
+     - serious
+     - The loop cone is planned in SLVT, the budgets carry skew, OCV and the F1 read path, macro clock
+       pins are balanced against FA, target registers carry index fields, and per-macro read logic sits in
+       the channels.
+     - Placed and post-tree timing at SS on both paths within 5% of the period (flow runs through
+       placement and clock tree), SLVT-share script and skew script.
+     - open
+   * - S1
+     - The plan said both that a redirect naming an identifier not in use was ignored and that it
+       restarted fetch, so the requests after it were undefined, for example right after a reset.
+     - serious
+     - Such a redirect is always taken. It frees every identifier, clears history and return stack,
+       fetches its address with latency 3, and is counted.
+     - Bench run ``test=directed``, case S1 (in mid-traffic and in the first cycle after a reset).
+     - open
+   * - S2
+     - A bound on redirects without a retire between them does not keep an identifier free. Retires wait
+       in the retire queue behind redirects before their identifiers are freed, so a back end within that
+       bound can chain redirects on the youngest block until none is free.
+     - serious
+     - The back end keeps at most B = 3 named blocks live, the retire queue holds at most four retires
+       from capture to freeing (a fifth pushes the oldest out), and R = B + 4 + 1 = 8.
+     - Bench run ``test=directed``, case S2 (redirect chain on the youngest block with retire reads held
+       behind redirects up to the bound, every latency 3, never 64 identifiers in use).
+     - open

@@ -1,0 +1,1103 @@
+==========================
+Dickite-BPU specification
+==========================
+
+Dickite-BPU is the branch predictor and fetch-address generator of one core of a 32-core server
+processor. Every cycle it names the next 32-byte fetch block (two bundles of three slots) and offers it to
+the instruction cache above it. It is one flat block (``bpu``) in ASAP7 with 15 SRAM macros, closed at
+1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C). Because the block has one level, its own timing is its
+flat timing, and no budget is shared with a level below it.
+
+What you see at the ports and registers (port list, address format, hint classes, register map, protocols,
+reset behaviour and every cycle rule that the testbench checks) is in the Interface specification. This
+document gives the design behind it, the memories, the floorplan, clocking, scan and power grid, and
+derives the main sizes and margins.
+
+Every timing figure in this document rests on typical-only macro views derated by 10%, so every such
+figure is an estimate.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Name (``bpu_pkg``)
+     - Value
+     - Note
+   * - ``TargetEntries``
+     - 16
+     - Parameter, allowed 8 to 24. It is set after the first synthesis to land nearest 50,000 cells.
+   * - ``AddrWidth``
+     - 48
+     - Byte addresses, bits 1:0 always zero.
+   * - ``IdWidth``, ``InflightEntries``
+     - 6, 64
+     - In-flight identifiers.
+   * - ``EpochWidth``
+     - 3
+     - Redirect epoch.
+   * - ``HistoryWidth``
+     - 16
+     - Global history, bit 0 newest.
+   * - ``RasEntries``
+     - 32
+     - Return stack.
+   * - ``Reserve``
+     - 8
+     - Identifiers kept for redirects (R, derived below).
+   * - ``RetireQueueDepth``
+     - 4
+     - Retires held between capture and freeing.
+   * - ``WriteBufferDepth``
+     - 4
+     - Rows of 128 bits.
+   * - ``IndirectTries``
+     - 4
+     - Virtual branches per indirect branch.
+   * - ``SweepRows``
+     - 256
+     - Rows cleared after every core reset and table flush.
+
+Pipeline
+========
+
+The pipeline has three stages. F0 chooses the next fetch block, loads it into the fetch-address register
+(FA) and drives the address pins of the fourteen prediction macros in the same cycle. F1 evaluates the
+block in FA. F2 holds the registered final choice of the block that left F1, and its request waits in the
+request buffer at the north edge.
+
+F1
+--
+
+While FA holds block A with entry slot e, the following happens in one cycle.
+
+* The target registers compare A[47:5] with every valid entry. Each hitting entry votes for its slot (a
+  ``DYNAMIC`` entry by its counter bit 1, ``STATIC_NOT_TAKEN`` never, every other class always, a
+  ``RETURN`` only while the return-stack top is valid). The resolver (``bpu_resolver``) picks the first
+  voting slot at or after e. This is the target-register choice: taken, slot, and target (the entry's
+  target, or the return-stack top for a ``RETURN``).
+* The macros return A's rows (read at the edge that loaded A into FA, or held in the copy registers when A
+  was held). The four target-buffer ways are compared with A's tag, the direction counters of the six slots
+  are selected, and the merge below gives the final choice.
+* F0 computes the next block from the target-register choice (zero bubble).
+
+The final choice takes, for each slot s from e upwards, the first slot whose branch is taken:
+
+1. If the target buffer holds a branch at s (the lowest hitting way with slot s), it is taken when its
+   class is ``DYNAMIC`` and the direction counter says taken, never for ``STATIC_NOT_TAKEN``, and always
+   otherwise. A ``RETURN`` is skipped while the return-stack top is invalid. The target is the return-stack
+   top for a ``RETURN``, the result of the indirect tries for an indirect branch that no target register
+   holds (see Indirect prediction), and otherwise the target register's target if one holds the branch,
+   else the target-buffer target.
+2. If only a target register holds the branch at s, its vote and target are used.
+3. Otherwise the slot is not taken.
+
+The direction counter of a ``DYNAMIC`` target-buffer branch is the global-history counter when the entry's
+chooser bit is 1 and the bimodal counter when it is 0. The tables contribute nothing, and the target
+registers alone decide, when ``tb_enable`` is 0 and for a block that F0 loaded during a sweep. With only
+``direction_enable`` at 0, a ``DYNAMIC`` branch found in the target buffer uses the counter of a target
+register that holds it, and is not taken when none does. With ``tr_enable`` at 0 no target register
+votes.
+
+Advance and issue
+-----------------
+
+Block A leaves F1 (advances) at the end of its F1 cycle unless F0 holds or A is dropped. When A advances:
+
+* its request (address, identifier, epoch, taken, exit slot) enters the request buffer,
+* it takes the next identifier and its checkpoint is written into the in-flight queue at that identifier,
+* the global history shifts in A's final taken bit (``history <= {history[14:0], taken}``),
+* the return stack pushes the return address when the final exit is a taken ``CALL`` or ``INDIRECT_CALL``
+  and pops when it is a taken ``RETURN``,
+* the F2 register takes the final choice and a resteer flag, set when the final choice (taken, slot,
+  target) differs from the target-register choice that F0 followed, or a search flag when an indirect
+  search starts (see Indirect prediction).
+
+The return address of a call at slot s of block B is ``{B, 5'b10000}`` for s below 3 and
+``{B + 1, 5'b00000}`` otherwise. The sequential successor of any fetch address is the next block at
+entry slot 0.
+
+A block that F0 loads is indexed with the global history of every block issued before it. F0 does not
+wait for A's final choice. It hashes with the history shifted by the taken bit of the target-register
+choice, and whenever A's final choice differs from that choice, the resteer that follows drops the block.
+A history clear by register write applies to the blocks that F0 loads after it.
+
+F0
+--
+
+F0 chooses the next FA content in this order:
+
+1. a captured redirect (redirect address, history and return stack repaired from the checkpoint),
+2. a registered F2 resteer (the final target, or the sequential successor of A when the final choice is
+   not taken), which drops the block then in F1,
+3. an indirect search in progress (F0 presents the next try's macro indices and loads no block),
+4. the target-register choice of the block in F1 when it is taken,
+5. the sequential successor of the block in F1.
+
+F0 holds (FA keeps its block, and a pending resteer or try waits) in a cycle in which any of the following
+is true. Every condition comes from a register.
+
+* The request buffer holds two entries.
+* The update path owns the macro ports in this cycle.
+* Fewer than R = 8 identifiers are free and the block is not the first after a redirect.
+* An indirect search failed and fetch waits for a redirect.
+* The core is in reset.
+
+A redirect is never held. The grant logic of the update path gives no macro cycle for the edge at which F0
+loads a redirect nor for the edge after it, at which the redirect block advances. It sees
+``be_redirect_valid`` and the redirect capture register for this.
+
+A dropped block issues no request, takes no identifier, and never touches the history or the return
+stack. A held block is evaluated again in the next cycle from the copy registers, which capture the macro
+outputs in the cycle after every read. F1 uses the live macro outputs when the read happened at the
+previous edge and the copies otherwise.
+
+Request buffer
+--------------
+
+The request buffer (``bpu_fetch_request``) is a FIFO of two entries. It drives every ``ic_req_*`` output
+from its registers, with no bypass. An entry stays at the head with the same contents until the cache takes
+it. A redirect flushes the buffer at edge 1 of its timeline. Its registered count gives the F0 hold, so F0
+never depends on ``ic_req_ready`` in the same cycle. After a stall of any length, requests follow each
+other in every cycle once ``ic_req_ready`` returns, because the second entry covers the cycle in which the
+held block advances.
+
+Redirect timeline
+-----------------
+
+The timeline counts edges from edge 0, the first clock edge at which ``be_redirect_valid`` is sampled high,
+and calls the cycle that ends with edge n cycle n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Time
+     - Action
+   * - cycle 0
+     - ``be_redirect_valid`` is high. The in-flight queue read address is ``be_redirect_id`` straight from
+       the pin and the read enable is ``be_redirect_valid``.
+   * - edge 0
+     - The capture registers take ``be_redirect_*``. The checkpoint is read. An old-path request may be
+       taken by the cache.
+   * - cycle 1
+     - The checkpoint is out of the macro. The identifier is judged live or free. F0 selects the redirect
+       address and hashes its global index with the repaired history.
+   * - edge 1
+     - FA takes the redirect address and the macros are read. The request buffer, the block in F1, the F2
+       register and any indirect search are flushed. The epoch advances. Every identifier younger than the
+       named one is freed (every identifier, for a free one). History and return stack are repaired. An
+       old-path request may still be taken at this edge, with the old epoch.
+   * - cycle 2
+     - The redirect block is in F1. ``ic_req_valid`` is low.
+   * - edge 2
+     - The redirect block advances into the request buffer with the next identifier and the new epoch.
+   * - cycle 3
+     - ``ic_req_valid`` is high with the redirect address.
+
+The redirect latency is therefore 3 cycles against the specification's limit of 4. A redirect that arrives
+in cycle 1 or 2 of an earlier one starts its own timeline and the earlier redirect block is flushed.
+
+Reset and first fetch
+---------------------
+
+Edge 1 is the first clock edge at which ``rst_n`` is sampled high. The core reset synchronizer releases
+after edge 2. FA takes the reset address at edge 3, the first block advances at edge 4, and
+``ic_req_valid`` is first high in cycle 5. The sweep writes row k of all fourteen prediction macros at edge
+3 + k, so rows 0 to 255 are written at edges 3 to 258. Fetch runs sequentially through the sweep with the
+tables masked, and a block that F0 loads during a sweep stays masked until it leaves F1.
+``dec_hint_ready`` is first high in cycle 259. The first identifier issued is 0 and the first epoch is 0.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Function
+   * - ``bpu``
+     - Top level. Instantiates every unit and the 15 macro wrappers.
+   * - ``bpu_next_address``
+     - F0 mux, FA with its valid and mask bits, global-index hashing, hold and drop logic, copy-register
+       select.
+   * - ``bpu_target_registers``
+     - ``TargetEntries`` entries, 43-bit block compare, slot votes, rotation write, counters.
+   * - ``bpu_resolver``
+     - Six-slot first-taken picker with entry slot, used for the target registers and the target buffer.
+   * - ``bpu_target_buffer``
+     - Tag compare and way select of the four ways, final-choice merge, F2 register.
+   * - ``bpu_direction``
+     - Bimodal and global counter select, history register.
+   * - ``bpu_return_stack``
+     - 32 entries in flip-flops with valid bits.
+   * - ``bpu_indirect``
+     - Virtual-branch tries and their registered result.
+   * - ``bpu_inflight_queue``
+     - Identifiers, epoch, checkpoints, redirect repair, retire queue.
+   * - ``bpu_update``
+     - Retire training, indirect walk, write buffer, macro port arbitration, sweep.
+   * - ``bpu_hint``
+     - Hint intake, ``dec_hint_ready``, target-register write, prefill job.
+   * - ``bpu_fetch_request``
+     - Two-entry request buffer at the north edge.
+   * - ``bpu_regs``
+     - Register port front end on ``reg_clk``, crossing, registers and counters on ``clk``.
+   * - ``bpu_clock_control``
+     - Root clock gates and their enables.
+   * - ``bpu_clock_gate``, ``bpu_sync``, ``bpu_reset_sync``
+     - Wrappers of the ICG cell, the two-flop synchronizer and the reset synchronizer.
+   * - ``bpu_sram_256x64``, ``bpu_sram_256x128``, ``bpu_regfile_64x64``
+     - Macro wrappers.
+
+Target registers
+----------------
+
+Each entry holds a valid bit, the branch address (bits 47:2, so block and slot), the target (bits 47:2), the
+hint class and a 2-bit counter. The macro index fields of the target are address bits, and they travel
+with the target through a separate narrow select, so F0 selects indices as it selects addresses and only
+the history hash follows the mux. A hint writes the entry that already holds its branch address (target and
+class change, the counter stays) or else the entry named by the rotation counter, which then advances
+modulo ``TargetEntries``. A new entry starts with counter 2 for ``DYNAMIC`` and 3 for every other class. A
+``RETURN`` entry stores a zero target. Retire training finds its entry by branch address, never by entry
+number, and moves the counter of a ``DYNAMIC`` entry one step toward the resolved direction. A target
+register flush clears every valid bit and leaves the rotation counter as it is.
+
+Return stack
+------------
+
+The return stack has 32 entries with valid bits and a 5-bit pointer that names the top entry. A push
+increments the pointer, writes the entry and sets its valid bit. A pop decrements the pointer and leaves
+the valid bits as they are. The pointer wraps, so an overflow overwrites the oldest entry. A reset or a
+clear sets the pointer to 0 and clears every valid bit. A restore sets the pointer only, and wins over a
+push or pop at the same edge. With ``ras_enable`` at 0 the stack is still pushed and popped, but its top
+is treated as invalid for prediction.
+
+A redirect restores the pointer but not the entries. An entry that a wrong-path block pushed therefore
+stays above the restored pointer with its valid bit set until a later push overwrites it. Entries at and
+below the restored pointer are intact unless the wrong path popped and then pushed. Such a push overwrites
+an entry at or below the restored pointer that the correct path still needs, and the return that uses it
+mispredicts once and is repaired by its redirect.
+
+Direction
+---------
+
+The counters are 2-bit saturating counters, taken when bit 1 is set. The sweep leaves them at 0. The
+history register holds 16 bits with bit 0 newest. The global index of block A is
+``g = A[17:5] ^ history[12:0]`` (13 bits) with the history defined under Advance and issue. The target
+buffer's chooser bit picks the table for a ``DYNAMIC`` branch.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 8 52
+
+   * - Group
+     - Macro
+     - Count
+     - Organisation
+   * - target buffer
+     - ``fakeram_256x64``
+     - 8
+     - 4 ways of 256 sets. Way w is a stack of two macros, lo (upper in the band) and hi (lower).
+   * - bimodal table
+     - ``fakeram_256x64``
+     - 2
+     - One 128-bit row per index, 8 blocks of 16 bits. Macro 0 holds row bits 63:0, macro 1 bits 127:64.
+   * - global-history table
+     - ``fakeram_256x128``
+     - 4
+     - One 512-bit row per index, 32 blocks of 16 bits. Macro m holds row bits 128m+127:128m.
+   * - in-flight queue
+     - ``fakeregfile_64x64``
+     - 1
+     - One checkpoint per identifier. Write port at issue, read port for redirects and retires, both on
+       ``clk``.
+
+Every macro sits behind its wrapper. The project's own models of the three macros (overwrite on write, read
+data valid only in the cycle after a read, the kit's pins) replace the kit's models in simulation. Macro
+contents are unknown at power-up. The sweep clears the fourteen prediction macros. The in-flight queue is
+never cleared, because a row is written at issue before any read of a live identifier, and the read data of
+a free identifier must never reach a register.
+
+Index functions
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Table
+     - Row index
+     - Field within the row
+   * - target buffer
+     - ``A[12:5]`` (set)
+     - Tag ``A[47:13]`` (35 bits) and slot, compared in all four ways.
+   * - bimodal
+     - ``A[15:8]``
+     - Block field k = ``A[7:5]`` at row bits 16k+15:16k, counter of slot s at field bits 2s+1:2s.
+   * - global history
+     - ``g[12:5]``
+     - Macro ``g[4:3]``, field f = ``g[2:0]`` at bits 16f+15:16f of that macro's word, counter of slot s
+       at field bits 2s+1:2s.
+   * - in-flight queue
+     - identifier
+     - Whole word.
+
+Field bits 15:12 (slots 6 and 7) are unused and stay zero.
+
+Target-buffer word
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Macro
+     - Bits
+     - Field
+   * - lo
+     - 63
+     - valid
+   * - lo
+     - 62:28
+     - tag, ``A[47:13]``
+   * - lo
+     - 27:25
+     - slot (0 to 5)
+   * - lo
+     - 24:22
+     - class
+   * - lo
+     - 21:20
+     - use counter for replacement (2 bits, saturating)
+   * - lo
+     - 19
+     - chooser (1 global table, 0 bimodal)
+   * - lo
+     - 18:0
+     - zero
+   * - hi
+     - 45:0
+     - target bits 47:2
+   * - hi
+     - 63:46
+     - zero
+
+Several ways may hit one block, for different slots. If two ways hold one slot, the lowest way wins and the
+targets are never combined. An insert goes into the way with the lowest use counter (the lowest way on a
+tie) with use 1 and chooser 0.
+
+Checkpoint
+----------
+
+The checkpoint is written at issue into the 64-bit row of the block's identifier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 15:0
+     - global history before the block
+   * - 20:16
+     - return-stack pointer before the block
+   * - 21
+     - return-stack top valid before the block
+   * - 23:22
+     - return-stack action of the block (0 none, 1 push, 2 pop)
+   * - 25:24
+     - source of the final choice (0 none or sequential, 1 target register, 2 target buffer, 3 indirect
+       tries)
+   * - 27:26
+     - try that predicted (0 to 3) with source 3, otherwise 0
+   * - 29:28
+     - counter value that predicted (the target register's counter for a target-register choice, the
+       direction or global counter for a target-buffer or try choice, 0 otherwise)
+   * - 30
+     - predicted taken
+   * - 33:31
+     - exit slot (0 when not taken)
+   * - 46:34
+     - global index g of the block
+   * - 63:47
+     - zero
+
+A block that starts an indirect search is written at issue with source 3 and try 0. When the search ends,
+the same row is written again with the try and counter that predicted, or with source 0 when the search
+failed. The write port is free then, because no block issues during a search. A search cancelled by a
+redirect writes nothing.
+
+Indirect prediction
+===================
+
+Indirect targets follow the method of "Virtual Program Counter (VPC) Prediction" (IEEE Transactions on
+Computers, 2009), Section 3. An indirect branch at slot s of block A is treated as a chain of four virtual
+branches. Virtual branch i has the block number ``V_i = A[47:5] ^ HashValue[i]`` and slot s. It is looked
+up in the target buffer like a real branch (set and tag from V_i), and its direction counter is the
+global-history counter at ``g_i = V_i[12:0] ^ (H << i)[12:0]``, where H is the history before A and zeros
+enter at bit 0. Virtual branch 0 is the branch itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - i
+     - ``HashValue[i]`` (43 bits)
+   * - 0
+     - ``43'h000_0000_0000``
+   * - 1
+     - ``43'h1D8_E4E2_7C47``
+   * - 2
+     - ``43'h3B1_C9C4_F88E``
+   * - 3
+     - ``43'h6E0_B8A7_D31D``
+
+A virtual branch hits when a valid way holds its tag and slot with class ``INDIRECT`` or
+``INDIRECT_CALL``. An entry with the same tag and slot and another class counts as a miss.
+
+Prediction
+----------
+
+A search runs only when the target buffer holds the indirect branch, no target register holds it, and
+``direction_enable``, ``indirect_enable`` and ``tb_enable`` are all 1. With ``direction_enable`` or
+``indirect_enable`` at 0 an indirect branch found in the target buffer uses that entry's target, like a
+jump.
+
+Try 0 is part of A's F1. If its counter says taken, its target is A's final target and F2 resteers to it
+with one bubble. If not, A still issues as taken at slot s (an indirect branch is always taken) and the
+search goes on with tries 1 to 3. F0 presents one try per cycle and loads no block, and the block that
+followed A into F1 is dropped. Each try's rows arrive in the cycle after it was presented. Its result (hit,
+counter, target) is registered at the end of that cycle, and F0 loads the predicted target in the next
+cycle. The tries are presented without waiting for the previous result, so a try presented after the
+predicting or failing one is ignored. The search stops at the first try that predicts (hit and counter
+taken), at the first miss, or after try 3. A search that ends without a prediction leaves fetch waiting for
+a redirect (``STATUS[1]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Action (A in F1 in cycle c, predicted by try i)
+   * - c
+     - Try 0 hits with its counter not taken. A issues at edge c, and the block after it enters FA.
+   * - c + 1
+     - That block is dropped. F0 presents try 1.
+   * - c + k
+     - For k from 1 to 3, F0 presents try k, and for k above 1 the rows of try k - 1 are examined.
+   * - c + i + 1
+     - Try i's rows are examined and predict. The result is registered.
+   * - c + i + 2
+     - F0 loads the predicted target.
+   * - c + i + 3
+     - The target block is in F1.
+
+A prediction by try i (1 to 3) thus costs i + 2 cycles without a request, and a search that fails at try i
+costs i + 1 cycles before the wait. Counter 0x2C counts these search cycles. A hold during a search delays
+the next presentation by one cycle.
+
+Training walk
+-------------
+
+The retire of an indirect branch walks the virtual branches in order, starting at 0, with the history
+saved in the checkpoint. At each step the block reads the target-buffer set and the global counter of that
+virtual branch.
+
+* When the virtual branch misses, the resolved target is written there (use 1, the branch's class) and its
+  counter is set to 2, and the walk ends. The write reuses the way whose tag and slot matched with another
+  class, if any, and otherwise the way with the lowest use counter.
+* When it hits with the resolved target, its counter moves up, its use counter moves up, and the walk ends.
+* When it hits with another target, its counter moves down, the step remembers it if its use counter is the
+  lowest so far (the lowest i on a tie), and the walk goes on.
+
+After four hits without a match, the remembered virtual branch takes the resolved target and its counter
+is set to 2. That last step reads its rows once more.
+
+In-flight queue and identifiers
+===============================
+
+Identifiers are allocated in order at the tail and freed in order at the head, so the in-use count is
+tail minus head (0 to 64). A block's identifier is in use (live) from its issue until it is freed.
+
+Retire queue
+------------
+
+A retire whose identifier is live in its own cycle is captured at edge 0 and held in the retire queue.
+Any other retire is counted (0x34) and ignored. The queue holds at most four retires, counted from capture
+until the edge at which each leaves.
+
+* A retire that needs no training (``be_retire_branch`` 0, or training discarded by a sweep) leaves when
+  it reaches the head, at the next edge at the earliest.
+* A retire with training reads its checkpoint at the end of the first cycle in which it is at the head and
+  ``be_redirect_valid`` is low. It leaves at the first later edge at which the update path is free, and
+  its training starts at that edge.
+* A retire captured while four are held, with none leaving at that edge, pushes the oldest out. The oldest
+  leaves at once without training, and counter 0x30 counts it if it had training.
+
+A retire that leaves with ``be_retire_last`` set frees every identifier up to and including its own. The
+earliest free for a retire in cycle 0 is at edge 1 without training and at edge 2 with it, and normal issue
+sees the freed identifier in the following cycle.
+
+Redirect repair
+---------------
+
+A redirect's identifier is live when it is in use in the redirect's cycle and still in use after edge 0.
+For a live identifier:
+
+* history becomes ``{ckpt.history[14:0], be_redirect_taken}`` when ``be_redirect_branch`` is 1, and
+  ``ckpt.history`` otherwise,
+* the return-stack pointer becomes the pointer after the block's own action when the resolved branch is the
+  predicted exit (``be_redirect_branch`` set, ``be_redirect_slot`` equal to the exit slot, predicted
+  taken), the pointer before the block minus one when the resolved branch is another taken ``RETURN``, and
+  the pointer before the block otherwise,
+* every identifier younger than the named one is freed, and the redirect block takes the next one.
+
+A taken ``CALL`` that was not the predicted exit restores the pointer before the block without a push, so
+its return mispredicts once.
+
+For a free identifier the redirect is still taken. Every identifier is freed (head set to tail), history
+and return stack are cleared, the redirect address is fetched, and counter 0x38 counts it. The redirect
+block takes the identifier at the tail.
+
+Derivation of R
+---------------
+
+Normal issue needs at least R free identifiers, so after it at least R - 1 are free. A redirect block may
+issue with fewer, and it needs one. The free count F only falls below R - 1 through redirects that name
+the youngest block, and each of those adds one named block. Let N be the number of live blocks that a
+redirect has named. No event lowers F + N below R - 1, as the cases show.
+
+* A redirect naming the youngest block lowers F by one and raises N by one.
+* A redirect naming an older block frees at least one identifier.
+* A retire that frees a named block raises F as it lowers N.
+* Normal issue leaves F at R - 1 or more.
+
+The back end keeps at most B = 3 named blocks live from its own view. A named block whose last retire has
+been sent stays live here until that retire leaves the retire queue, and the queue holds at most
+``RetireQueueDepth`` = 4 retires. So N is at most B + 4 = 7 after any redirect, and at most 6 before a
+redirect that names a new block. F is then at least R - 1 - 6, and the
+redirect finds an identifier when this is 1 or more. A redirect that names an already named block frees
+at least one identifier, because its own earlier redirect block is younger. This gives
+
+   R = B + RetireQueueDepth + 1 = 3 + 4 + 1 = 8.
+
+The queue bound of four is why a fifth retire pushes the oldest out instead of waiting.
+
+Update path
+===========
+
+The update path (``bpu_update``) runs one job at a time. A job is either a hint prefill or the training of
+one retire. When a hint and a retire are both ready, the older one starts first, the retire on a tie. A job
+is a list of steps. Each step needs one macro read cycle, which is skipped when every row it needs is
+already in the write buffer, and in the cycle after the read it merges its changed rows into the write
+buffer. The read cycle reads every row the step needs at once: all four ways of one target-buffer set,
+plus the bimodal and global-history rows for a ``DYNAMIC`` retire, plus one global-history row for a walk
+step. A row in the write buffer replaces the macro's data for that row.
+
+Retire training
+---------------
+
+When the training of a retire with a branch starts, the target register holding its branch address is
+trained (``DYNAMIC`` only). The job then has one step, or the walk for ``INDIRECT`` and ``INDIRECT_CALL``.
+
+* The prediction was right when (predicted taken and exit slot equal to the branch's slot) equals the
+  resolved direction.
+* In the target buffer, the way holding the branch's tag and slot takes the resolved target if the
+  branch was taken and is not a ``RETURN``, and its use counter moves up when the prediction was right. A
+  missing branch is inserted only when it was taken.
+* For a ``DYNAMIC`` branch, the bimodal counter (indexed by address) and the global counter (index from
+  the checkpoint) both move one step toward the resolved direction. When exactly one of them predicted the
+  resolved direction, the entry's chooser bit is set to that table.
+* A row whose contents do not change is not written, so a saturated counter causes no write.
+
+The ``CONTROL`` enables affect prediction only. Training goes on with any of them at 0.
+
+Write buffer and arbitration
+----------------------------
+
+The write buffer holds four entries, each a macro group (target-buffer way 0 to 3 as its lo and hi pair,
+the bimodal pair, or global macro 0 to 3), an 8-bit row index and 128 bits of data. An update to a row in
+the buffer merges there. A write cycle writes the oldest entry of every group present and removes them. If
+a retire's row finds the buffer full, that row is dropped and counter 0x30 counts it. A hint's row waits
+for a free entry instead, and the hint is held meanwhile.
+
+The update path asks for a macro cycle through a registered grant, decided in the cycle before. The grant
+is never given during a sweep, nor for the cycle after one in which ``be_redirect_valid`` or the redirect
+capture register is valid. Otherwise it goes, in order, to:
+
+1. a write when the write buffer is full,
+2. a write when fetch is stalled (request buffer full or waiting for a redirect) and the buffer holds a
+   row,
+3. a waiting read,
+4. a write when the buffer holds a row.
+
+F0 holds in every granted cycle.
+
+Hint intake
+-----------
+
+``bpu_hint`` accepts a hint at edge h, writes the target register at edge h + 1, and starts the prefill job
+at the first later edge at which the update path is free. ``dec_hint_ready`` is registered and is high when
+no hint is held, the write buffer has a free entry, and neither a sweep nor a core reset is in progress.
+The prefill reads the set, updates the way holding the branch's tag and slot (target and class, counters
+kept), or inserts it. Prefill and training thus keep one branch in one way.
+
+Sweep and flushes
+-----------------
+
+A sweep follows every core reset and every table flush (``FLUSH[1]``). It writes zeros to row 0 to 255
+of all fourteen prediction macros, one row per cycle, and F0 reads no macro meanwhile. A table flush
+empties the write buffer, cancels the running job and a held hint's prefill, marks the block in FA and any
+running search as masked, and removes the training of every queued retire. Training that arrives during a
+sweep is discarded and not counted.
+
+Sizes and margins
+=================
+
+Resteer loop
+------------
+
+The loop runs from FA through the 16-entry compare, the resolver and the next-address mux back to FA and
+to the address pins of the fourteen prediction macros, in one cycle at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 78 22
+
+   * - Part
+     - ps
+   * - FA clock to Q (SDFHx4, 23 fF)
+     - 90
+   * - 43-bit block compare in 16 entries
+     - 210
+   * - slot qualify and six-slot resolve over all entries
+     - 170
+   * - 16-way target and index select
+     - 150
+   * - next-address mux and history hash
+     - 100
+   * - fanout to 48 flops and 14 macros, up to 150 um
+     - 200
+   * - macro address setup with the 10% derate (50 ps)
+     - 55
+   * - uncertainty and 5% OCV on data and clock
+     - 100
+   * - skew between FA and the macro clock pins
+     - 40
+   * - total
+     - 1,115
+   * - margin to 1,250
+     - 135
+
+A stock-synthesis model of the loop placed in this floorplan measured -92 ps at SS in LVT with ideal
+clocks, and +122 ps in SLVT. The loop cone (about 18% of the cells) is therefore planned in SLVT from the
+start, and the macro clock pins are balanced against FA.
+
+F1 read path
+------------
+
+The path runs from the macro clock pins through the read data, the tag compare and the merge to the F2
+register and the request buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 78 22
+
+   * - Part
+     - ps
+   * - macro clock to Q with the 10% derate (218 ps)
+     - 240
+   * - channel wire
+     - 25
+   * - tag compare and way select
+     - 210
+   * - wire up to the strip
+     - 45
+   * - resolver and merge with the target-register choice
+     - 220
+   * - flop setup
+     - 30
+   * - uncertainty and 5% OCV
+     - 100
+   * - skew
+     - 40
+   * - total
+     - 910
+   * - margin to 1,250
+     - 340
+
+This path is why a target-buffer resteer and an indirect try result are registered before F0 uses them.
+Feeding the try result straight to F0 would add the F0 mux, the fanout and the macro setup (355 ps) to
+880 ps and leave 15 ps of margin. Both paths must come within 5% of the period (-62.5 ps) in placed
+timing at SS, with scan flops, clock gates, OCV and uncertainty, before routing starts. The SLVT share of all cells stays
+at or below 35%. The first placement run sets both slacks and the share, and the SLVT-share script reports
+the share.
+
+Port budgets
+------------
+
+Each row gives what is left of the 1,250 ps period after the external delay and 35 ps of setup
+uncertainty, before OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 12 50
+
+   * - Path
+     - External
+     - Left
+     - What must fit
+   * - ``ic_req_*`` out
+     - 450 ps
+     - 765 ps
+     - Request-buffer clock to Q and the wire to the north pins.
+   * - ``ic_req_ready`` in
+     - 450 ps
+     - 765 ps
+     - Request-buffer pop and the prediction root-gate enable, which must arrive one gate insertion
+       delay early. The root gates sit at the top of the centre channel, below the north pins.
+   * - ``dec_*``
+     - 500 ps
+     - 715 ps
+     - Hint capture at the east end of the strip, ``dec_hint_ready`` flop to pin.
+   * - ``be_*`` in
+     - 650 ps
+     - 565 ps
+     - Capture flops at the west end and the in-flight queue read address (55 ps setup with derate), so
+       that macro sits at the west edge.
+   * - ``reg_*``
+     - 2,000 ps
+     - 2,965 ps
+     - On ``reg_clk`` (5 ns).
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is the standard-cell area C over the core area left free by the macros. C is the cell area of
+the netlist that enters the floorplan (scan flops in, before placement buffering) plus a reserve for the
+hold buffers that the macro inputs will need. The macros' 50 ps hold with the 10% derate, against about
+33 ps of flop clock to Q at FF, on the 1,434 macro input pins (74 on each 256x64, 138 on each 256x128,
+142 on the 64x64), gives 3,000 to 4,300 buffers. The reserve is
+4,300 ``BUFx2`` cells (313 um2). The floorplan script prints utilization with this C for both outlines.
+
+The base core area is the macro area plus 2C, for 50% starting utilization. Its height is the nearest whole
+number of 25-row groups (6.75 um) to the height of a rectangle twice as wide as tall, so the 4% strip of
+the short outline is exactly one row per group. The width then makes the area, so utilization stays at 50%
+and the aspect ratio comes as close to 2 as whole row groups allow. The channels absorb the change of
+width. The short outline removes the top 4% of the height and keeps the width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Figure
+     - Base
+     - Short
+   * - macro area (10 x 16.72 x 42 + 4 x 16.72 x 84 + 8.36 x 28 um2)
+     - 12,874 um2
+     - 12,874 um2
+   * - cell area C (planned, set from the first synthesis)
+     - 6,000 um2
+     - 6,000 um2
+   * - core area (planned)
+     - 24,874 um2
+     - 23,879 um2
+   * - free area (planned)
+     - 12,000 um2
+     - 11,005 um2
+   * - starting utilization
+     - 50.0%
+     - 54.5%
+   * - outline (planned, before rounding to row groups)
+     - 223 x 112 um
+     - 223 x 107.5 um
+
+The first synthesis replaces the planned C, and the outline follows from it by this method. The short
+outline's utilization is C / (0.96 (12,874 + 2C) - 12,874), which is 54.5% for the planned C and stays
+between 54% and 55% for C from 5,100 to 7,000 um2.
+
+Macro band
+----------
+
+The macros take half the core, so they form a band 84 um tall along the south edge, and the logic lives in
+the strip above them (about 26 um) and in the channels between them. Every macro pin is on one side (west
+in R0), so the columns stand in R0 or MY and face each other in pairs across channels of about 12 um.
+Channel width is whatever the width leaves after the columns and a 2 um margin at each end, divided by
+five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - Column (west to east)
+     - Orientation
+     - x (planned, um)
+     - Note
+   * - in-flight queue (64x64)
+     - MY
+     - 2.0 to 10.4
+     - Top of the band, next to the west pins and the capture logic.
+   * - channel 1
+     -
+     - 10.4 to 22.4
+     - Redirect read, checkpoint repair, global macro 0 read logic.
+   * - global macro 0, 1
+     - R0, MY
+     - 22.4 to 55.8
+     -
+   * - channel 2
+     -
+     - 55.8 to 67.8
+     - Counter select of global macros 1 and 2.
+   * - global macro 2, 3
+     - R0, MY
+     - 67.8 to 101.2
+     -
+   * - channel 3
+     -
+     - 101.2 to 113.2
+     - Clock trunk, root gates at its top, global macro 3 and way 0 logic.
+   * - target-buffer way 0, 1
+     - R0, MY
+     - 113.2 to 146.7
+     - Stacks of lo (upper) and hi (lower).
+   * - channel 4
+     -
+     - 146.7 to 158.7
+     - Tag compare of ways 1 and 2.
+   * - target-buffer way 2, 3
+     - R0, MY
+     - 158.7 to 192.1
+     -
+   * - channel 5
+     -
+     - 192.1 to 204.1
+     - Way 3 and bimodal logic, register port at its south end.
+   * - bimodal stack
+     - R0
+     - 204.1 to 220.8
+     - Macro 0 upper, macro 1 lower.
+
+Each channel holds the logic that reads its macros (tag compare for each way, counter select for each
+direction macro, copy registers and write-data drivers), and only compact results go up to the strip. The
+address, clock and enable pins of the upper macro of each stack are at the top of the band, and those of
+the lower macro 42 um down, in the channel. Signals cross the macros on M5 to M7.
+
+The strip holds the resteer loop near its centre, above channel 3 and the target-buffer ways and under the
+north pins. Its west end holds the back-end
+capture and the training logic, next to the in-flight queue macro. Its east end holds the hint intake. The
+register port sits at the south-east corner. This arrangement is a first cut. Placed timing of the loop and
+of the F1 read path, and global-route congestion in the strip and channels, decide the final arrangement.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 10 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Placement
+   * - north
+     - ``ic_*``
+     - 63
+     - M5
+     - Middle half of the edge, each at a fixed x.
+   * - east
+     - ``dec_*``
+     - 99
+     - M4
+     - Below the top 4% of the height.
+   * - west
+     - ``be_*``
+     - 172
+     - M4
+     - Below the top 4% of the height.
+   * - south
+     - ``reg_*``, ``scan_*``, ``clk``, ``rst_n``
+     - 104
+     - M5
+     - ``clk`` at the centre, ``rst_n`` beside it, scan pins by chain, register port at the east end.
+
+Every port is driven by ``BUFx4_ASAP7_75t_L`` and sees 3 fF on the north edge and 5 fF elsewhere. In the
+short outline the frozen netlist is placed and routed again. West, east and south pins keep their exact
+places, and north pins keep their x and order on the new edge.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Sinks
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - Everything but the register-port front end, and all 15 macros.
+   * - ``reg_clk``
+     - 5 ns
+     - 10 ns
+     - Register-port front end.
+
+The two clocks are asynchronous. Uncertainty is 35 ps for setup and 10 ps for hold in both modes, with 5%
+OCV on cells and nets. ``clk`` enters at the centre of the south edge, and a balanced trunk runs up channel
+3 to the root gates at the top of the band. Every gated branch and every macro clock pin meets one
+insertion target, which the first clock-tree run sets. The macro clock pins are sinks of the register tree
+and are balanced against FA, because a stock tree that clocked them 50 ps early cost the loop 55 ps. Core
+skew is at most 80 ps over all ``clk`` registers and macro clock pins at every corner, counted as the
+spread of arrival without the OCV derates that the timing checks add. The loop budget keeps 40 ps of it
+between FA and the macro pins.
+
+Root gates
+----------
+
+``bpu_clock_control`` places three root gates (``ICGx4_ASAP7_75t_L`` through the wrapper's parameter).
+Each enable is the OR of the terms listed and is forced on while the core reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Gate
+     - Branch
+     - Enable terms
+   * - ``clk_predict``
+     - FA, F2, target registers, return stack, history, indirect tries, request-buffer data, epoch
+     - ``ic_req_ready``, request buffer not full, ``be_redirect_valid``, redirect captured,
+       ``dec_hint_valid``, hint held, training starting, flush pulse
+   * - ``clk_update``
+     - in-flight queue control, retire queue, update path, write buffer, hint job
+     - the ``clk_predict`` terms, ``be_retire_valid``, retire queue not empty, job running, write buffer
+       not empty, sweep running
+   * - ``clk_table``
+     - the 14 prediction macros and their copy registers
+     - macro access at the coming edge (F0 load, grant, sweep), read at the previous edge, write buffer not
+       empty
+
+The macros and the registers that capture their read data share ``clk_table``, so a copy register never
+misses the edge its read data needs. The capture registers of the ``be_*`` inputs, the gate enables, the
+synchronizers, the request-buffer control and the in-flight queue macro run on the ungated trunk, because
+the macro's read is enabled by ``be_redirect_valid`` straight from the pin. With fetch stalled, no hints
+and the pipeline drained, every root gate is off, which is what the idle figure (standard-cell power at
+most 15% of full load) relies on.
+
+Synthesis adds fine gates for enabled register groups. A step after synthesis ties the test enable of
+every gate, root and fine, to ``scan_en``, and the enable of every fine gate includes the synchronous reset
+term of its registers, so every gate is on while its domain's reset is asserted. The flow takes the ICG and
+SDFH cells off the kit's default don't-use list.
+
+Resets
+======
+
+Each reset is asserted asynchronously at its pin and released through ``bpu_reset_sync``, two
+``DFFASRHQNx1_ASAP7_75t_L`` flops clocked by its own clock. The synchronized reset (``core_reset`` on
+``clk``, ``reg_reset`` on ``reg_clk``, active high) asserts at once and releases after two edges.
+``ic_req_valid`` and ``dec_hint_ready`` are gated with ``core_reset``, so they fall in the cycle in which
+``rst_n`` falls. Every other flop sees it synchronously, because ASAP7 scan
+flops have no asynchronous reset. ``scan_en`` holds both synchronizer outputs inactive during shift. A
+reset must be held for at least four cycles of its clock. The effect of each reset alone is specified in
+the Interface specification.
+
+The core side of the register handshake (acknowledge level and read data) has no core reset, so an access
+that the core has taken still completes. It returns to idle whenever the synchronized request level is
+low.
+
+Scan
+====
+
+The design has full scan with mux-D scan flops (``SDFH``), eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``, and ``scan_en``. OpenROAD's scan replacement finds no scan twin in the ASAP7 Liberty,
+so the flow swaps every flop for an ``SDFH`` cell and stitches the chains with its own database script.
+
+* Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``reg_clk`` flops, so no chain crosses a domain.
+* The four reset-synchronizer flops are the only flops outside the chains.
+* The ``clk`` flops are split by x position into seven slices of equal count, west to east, one per chain,
+  so chain lengths 0 to 6 differ by at most one. Each chain is ordered by location within its slice.
+* Scan pins are on the south edge, each chain's pins under its slice, and chain 7's pins at the register
+  port.
+* ``SDFH`` has only an inverted output, so the chains invert. A chain of odd length delivers the shifted
+  pattern inverted.
+* In ``shift`` the SDC holds ``scan_en`` at 1, and in ``func`` at 0. Both clocks run at 10 ns in
+  ``shift``.
+
+The RTL has the scan ports with ``scan_out`` tied low. The scan shift simulation shifts a pattern through
+every chain of the netlist and checks each chain's length against its flop count.
+
+Power grid
+==========
+
+Rails run on M1 and M2. Straps run on M5 and M6 over the standard-cell area and on M7 over the whole core,
+and M5 straps cross the macros to reach their M4 power pins. M8 and M9 carry the chip's straps at the
+chip's pitch, which this plan takes as the 40 um bump pitch with VDD and VSS alternating every 20 um.
+Signals route on M2 to M7, and none uses M8 or M9.
+
+The IR analysis feeds each rail at the chip's bumps, a VDD pad every 40 um each way and a VSS pad on the
+same grid offset by 20 um in x and y, each 16 um wide on M9. It counts 2 mW per 256x64 macro, 3 mW per
+256x128 and 1 mW for the 64x64 (33 mW for the 15 macros), and the standard-cell power of the
+``test=workload`` activity. The analysis runs from the bumps through this block's own M8 and M9, so the
+whole path from the chip's pads to the cells is in this level and the full limit is this level's. The
+static drop must stay within 3% per rail, 18.9 mV at 0.63 V. The grid script sizes strap pitches and
+widths against the planned split below, and the first IR run replaces it with measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the path (planned split)
+     - mV
+   * - pads through M9 and M8 to M7
+     - 4.0
+   * - M7 to the M5 and M6 straps
+     - 5.0
+   * - straps through the vias to the M1 and M2 rails
+     - 3.0
+   * - rails to the cell pins
+     - 6.9
+   * - total per rail
+     - 18.9
+
+Checks
+======
+
+The sign-off command checks timing, port budgets, skew at port registers, the power grid, IR drop,
+routing and the testbench. The project's own scripts check what it does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure or rule
+     - Check
+   * - starting utilization, both outlines
+     - floorplan script
+   * - keep-outs, pin sides, macro orientation, routing layers
+     - floorplan rules script, in CI on the placed design
+   * - SLVT share at most 35%
+     - SLVT-share script
+   * - core skew at most 80 ps at every corner
+     - skew script
+   * - idle standard-cell power at most 15% of full load
+     - power script on the ``test=idle`` and ``test=workload`` activity
+   * - pin positions equal across the two outlines
+     - pin comparison script
+   * - eight chains, lengths equal to flop counts
+     - scan shift simulation of the netlist
+   * - no control output unknown after reset
+     - four-state reset simulation (Icarus)

@@ -1,0 +1,1 @@
+# base outline, current stepping

@@ -1,0 +1,1 @@
+# short outline, next stepping: the top 4% of the height is removed

@@ -1,0 +1,33 @@
+// 64x64 register file model that returns the new word on a read of the row being written
+
+module fakeregfile_64x64 (
+  output reg  [63:0] rdata_out,
+  input  wire [5:0]  raddr_in,
+  input  wire        ren_in,
+  input  wire        rclk,
+  input  wire [63:0] wdata_in,
+  input  wire [5:0]  waddr_in,
+  input  wire        wen_in,
+  input  wire [63:0] wmask_in,
+  input  wire        wclk
+);
+
+  reg [63:0] memory [0:63];
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= (memory[raddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end else if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end else begin
+      rdata_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
