@@ -3,6 +3,7 @@
 module bpu_regs (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        address_reset,
   input  logic        reg_clk,
   input  logic        reg_reset,
   input  logic        reg_req,
@@ -166,12 +167,19 @@ module bpu_regs (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       control <= ControlDefault;
+    end else if (write_strobe && access_address == AddrControl) begin
+      control <= access_data[4:0];
+    end
+  end
+
+  // The reset address survives a core reset, so that software can set a
+  // restart address and then reset the core. Only the register-port reset
+  // returns it to its default.
+  always_ff @(posedge clk) begin
+    if (address_reset) begin
       reset_low <= ResetAddressDefault[31:2];
       reset_high <= ResetAddressDefault[47:32];
-    end else if (write_strobe) begin
-      if (access_address == AddrControl) begin
-        control <= access_data[4:0];
-      end
+    end else if (write_strobe && !core_reset) begin
       if (access_address == AddrResetLow) begin
         reset_low <= access_data[31:2];
       end

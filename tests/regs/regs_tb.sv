@@ -34,6 +34,7 @@ module regs_tb;
   bpu_regs dut (
     .clk                    (clk),
     .core_reset             (core_reset),
+    .address_reset          (reg_reset),
     .reg_clk                (reg_clk),
     .reg_reset              (reg_reset),
     .reg_req                (reg_req),
@@ -170,12 +171,12 @@ module regs_tb;
     count_event = '0;
   endtask
 
-  // Interrupt a write to RESET_LO with a register port reset when the handshake reaches a phase
+  // Interrupt a write to CONTROL with a register port reset when the handshake reaches a phase
   task automatic interrupt_write(input int phase, input logic [31:0] data);
     logic [31:0] unused;
     logic [31:0] seen;
     fork
-      access(1'b1, AddrResetLow, data, unused);
+      access(1'b1, AddrControl, data, unused);
       begin
         case (phase)
           0: wait (dut.loading === 1'b1);
@@ -191,9 +192,9 @@ module regs_tb;
       end
     join
     expect_core_idle($sformatf("register port reset in phase %0d", phase));
-    access(1'b0, AddrResetLow, 32'd0, seen);
-    if (seen !== (phase == 0 ? low_before : {data[31:2], 2'b00})) begin
-      fail($sformatf("phase %0d: RESET_LO %h, before %h", phase, seen, low_before));
+    access(1'b0, AddrControl, 32'd0, seen);
+    if (seen !== (phase == 0 ? low_before : {27'd0, data[4:0]})) begin
+      fail($sformatf("phase %0d: CONTROL %h, before %h", phase, seen, low_before));
     end
     low_before = seen;
   endtask
@@ -290,7 +291,8 @@ module regs_tb;
         core_reset = 1'b0;
       end
     join
-    if (control !== 5'h1F || reset_address !== 48'h0000_0001_0000) fail("outputs after core reset");
+    if (control !== 5'h1F) fail("control after core reset");
+    if (reset_address !== 48'h5678_DEAD_BEEC) fail("reset address lost in a core reset");
     expect_register(AddrCounters + 16'd16, 32'h0, "counter after core reset");
 
     // Core reset once the acknowledge is up
@@ -305,7 +307,7 @@ module regs_tb;
         core_reset = 1'b0;
       end
     join
-    expect_register(AddrResetLow, 32'h0001_0000, "RESET_LO after core reset");
+    expect_register(AddrResetLow, 32'h0BAD_F00C, "RESET_LO kept over a core reset");
 
     // Write taken before a core reset: the reset wins
     fork
@@ -333,17 +335,23 @@ module regs_tb;
         end
         core_reset = 1'b0;
       end
-      expect_register(AddrResetLow, 32'h0001_0000, "read held over a core reset");
+      expect_register(AddrResetLow, 32'h4444_4444, "read held over a core reset");
     join
 
     // Register port reset in every phase of the handshake
     $display("regs test: register port reset");
-    low_before = 32'h0001_0000;
+    low_before = 32'h0000_001F;
     for (int phase = 0; phase < 6; phase++) begin
-      interrupt_write(phase, 32'h1000_0000 * (phase + 1) + 32'h0000_1234);
+      interrupt_write(phase, 32'h1000_0000 * (phase + 1) + 32'(phase + 2));
     end
     write_register(AddrControl, 32'h15);
     expect_register(AddrControl, 32'h15, "CONTROL after register port resets");
+
+    // Return the reset address to its default with a register port reset
+    write_register(AddrResetLow, 32'h7777_7777);
+    reg_port_reset();
+    expect_register(AddrResetLow, 32'h0001_0000, "RESET_LO after a register port reset");
+    expect_register(AddrControl, 32'h15, "CONTROL kept over a register port reset");
 
     // Random traffic
     $display("regs test: random accesses");
