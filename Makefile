@@ -1,0 +1,190 @@
+# Dickite-BPU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_THREADS ?= 4
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+OUTLINE ?= base
+
+export FLOW_HOME NUM_THREADS
+export TMPDIR := /tmp
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# The short outline re-implements the base's scan netlist in a folder of its own
+BUILD := build/flow
+ifeq ($(OUTLINE),base)
+OUT := $(BUILD)
+else
+OUT := $(BUILD)/$(OUTLINE)
+endif
+STAMPS := $(OUT)/stamps
+LOGS := $(OUT)/logs
+REPORTS := $(OUT)/reports
+export REPORT_DIR := $(REPORTS)
+
+TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['top'])")
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC := constraints/bpu_func.sdc
+SHIFT_SDC := constraints/bpu_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/bpu_common.tcl
+
+# Stage settings
+CLOCK_GATE_MIN_FLOPS ?= 4
+ABC_DELAY_PS ?= 1000
+ABC_LOAD_FF ?= 3.9
+BIMODAL_PATTERN ?= *bimodal*
+UPPER_PATTERN ?= *_low.*
+PLACE_DENSITY ?= 0.70
+GPL_TIMING_DRIVEN ?= 1
+GPL_ROUTABILITY_DRIVEN ?= 1
+PLACE_MAX_UTILIZATION ?= 90
+REPAIR_TNS_PERCENT ?= 100
+export CLOCK_GATE_MIN_FLOPS ABC_DELAY_PS ABC_LOAD_FF BIMODAL_PATTERN UPPER_PATTERN PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+	PLACE_MAX_UTILIZATION REPAIR_TNS_PERCENT
+
+# Checkpoints
+export SYNTH_DIR := $(BUILD)/synth
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP)_synth.v
+export SCAN_DB := $(BUILD)/scan.odb
+export SCAN_NETLIST := $(BUILD)/scan.v
+export FLOORPLAN_DB := $(OUT)/floorplan.odb
+export PIN_TABLE := $(OUT)/pins.csv
+export PDN_DB := $(OUT)/pdn.odb
+export GLOBAL_PLACE_DB := $(OUT)/global_place.odb
+export PLACE_DB := $(OUT)/place.odb
+export PLACE_NETLIST := $(OUT)/place.v
+export PLACE_DEF := $(OUT)/place.def
+BASE_PIN_TABLE := $(BUILD)/pins.csv
+export BASE_FLOORPLAN_REPORT := $(BUILD)/reports/floorplan.txt
+export FUNC_SDC SHIFT_SDC OUTLINE
+
+OPENROAD := openroad -no_init -no_splash -exit
+TOOLS := $(shell yosys -V 2>&1 | head -1) $(shell openroad -version 2>&1 | head -1)
+
+.PHONY: all synth scan floorplan pdn global-place place check-constraints check-floorplan \
+	check-floorplan-fault early picture congestion ci-flow ci clean FORCE
+
+all: place check-floorplan
+
+synth: $(SYNTH_NETLIST)
+scan: $(SCAN_DB)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+global-place: $(GLOBAL_PLACE_DB)
+place: $(PLACE_DB)
+
+# Hash each stage's inputs, and touch the stamp only when the hash changes
+define stamp
+	@mkdir -p $(@D) $(LOGS) $(REPORTS)
+	@{ echo "$(TOOLS) $(PLATFORM_DIR) $(2)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(BUILD)/stamps/synth.hash: FORCE
+	$(call stamp,flow/synth.tcl $(RTL_FILES),$(TOP) $(RTL_FILES) $(CLOCK_GATE_MIN_FLOPS) $(ABC_DELAY_PS) $(ABC_LOAD_FF))
+
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth.hash
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null
+	@cat $(REPORTS)/synth.txt
+
+$(BUILD)/stamps/scan.hash: $(SYNTH_NETLIST) FORCE
+	$(call stamp,flow/settings.tcl flow/scan.tcl $(SYNTH_NETLIST))
+
+$(SCAN_DB): $(BUILD)/stamps/scan.hash
+	$(OPENROAD) -log $(LOGS)/scan.log flow/scan.tcl > /dev/null
+
+FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(SCAN_DB) $(if $(filter short,$(OUTLINE)),$(BASE_FLOORPLAN_REPORT))
+
+$(STAMPS)/floorplan.hash: $(SCAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(OUTLINE) $(BIMODAL_PATTERN) $(UPPER_PATTERN))
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
+	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl > /dev/null
+	@cat $(REPORTS)/floorplan.txt
+
+$(STAMPS)/pdn.hash: $(FLOORPLAN_DB) FORCE
+	$(call stamp,flow/settings.tcl flow/pdn.tcl $(FLOORPLAN_DB))
+
+$(PDN_DB): $(STAMPS)/pdn.hash
+	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl > /dev/null
+
+GLOBAL_PLACE_STAMP := $(STAMPS)/$(basename $(notdir $(GLOBAL_PLACE_DB))).hash
+
+$(GLOBAL_PLACE_STAMP): $(PDN_DB) FORCE
+	$(call stamp,flow/settings.tcl flow/global_place.tcl $(SDC_FILES) $(PDN_DB),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN))
+
+$(GLOBAL_PLACE_DB): $(GLOBAL_PLACE_STAMP)
+	$(OPENROAD) -log $(LOGS)/global_place.log flow/global_place.tcl > /dev/null
+	@grep -E "^(worst slack|tns)" $(LOGS)/global_place.log
+
+$(STAMPS)/place.hash: $(GLOBAL_PLACE_DB) FORCE
+	$(call stamp,flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(GLOBAL_PLACE_DB),$(PLACE_MAX_UTILIZATION) $(REPAIR_TNS_PERCENT))
+
+$(PLACE_DB): $(STAMPS)/place.hash
+	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl > /dev/null
+	@cat $(REPORTS)/place.txt
+
+# Estimate routing congestion on the placed block
+congestion: $(PLACE_DB)
+	$(OPENROAD) -log $(LOGS)/congestion.log flow/congestion.tcl > /dev/null
+	@grep -A12 "Final congestion report" $(LOGS)/congestion.log
+	@cat $(REPORTS)/congestion.txt
+
+# Hold both modes' constraints to check_setup on the placed netlist
+check-constraints: $(GLOBAL_PLACE_DB)
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    echo "check_setup with $$sdc"; \
+	    CHECK_DB=$(GLOBAL_PLACE_DB) CHECK_SDC=$$sdc $(OPENROAD) -log $(LOGS)/check_$$(basename $$sdc .sdc).log \
+	        flow/check_constraints.tcl > /dev/null || { tail -20 $(LOGS)/check_$$(basename $$sdc .sdc).log; exit 1; }; \
+	done
+
+# Hold the layout and settings to the floorplan and scan targets
+CHECK_DB ?= $(PLACE_DB)
+CHECK_STAGE ?= placed
+export CHECK_STAGE
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) PIN_TABLE=$(BASE_PIN_TABLE) $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	    || { grep -E "^(FAIL|check_floorplan)" $(LOGS)/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|NOTE|Chain|Utilization|check_floorplan)" $(LOGS)/check_floorplan.log
+
+# Show that the check fails on a broken database
+check-floorplan-fault: $(CHECK_DB)
+	@for fault in west_pin macro_orientation routing_layer keepout; do \
+	    if CHECK_DB=$(CHECK_DB) PIN_TABLE=$(BASE_PIN_TABLE) CHECK_FAULT=$$fault $(OPENROAD) -log $(LOGS)/check_fault_$$fault.log \
+	            scripts/check_floorplan.tcl > /dev/null; then \
+	        echo "check_floorplan passed with the fault $$fault"; exit 1; \
+	    fi; \
+	    echo "check_floorplan failed as it should with the fault $$fault:"; \
+	    grep -m1 "^FAIL" $(LOGS)/check_fault_$$fault.log; \
+	done
+
+# Judge constraints and taps with the sign-off command, on the globally placed database
+early: $(GLOBAL_PLACE_DB)
+	signoff run signoff/bpu.toml --early $(GLOBAL_PLACE_DB) -D outline=$(OUTLINE) -j $(NUM_THREADS) \
+	    --out $(BUILD)/signoff_early
+
+# Draw the placed block
+picture: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(PLACE_DB) scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(PLACE_DEF) $@
+
+# Continuous integration through global placement
+# Global placement runs without timing and routability passes here, to stay well inside CI's time.
+QUICK_DB := $(BUILD)/global_place_quick.odb
+QUICK := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 GLOBAL_PLACE_DB=$(QUICK_DB)
+ci-flow:
+	$(MAKE) $(QUICK) $(QUICK_DB) check-constraints
+	$(MAKE) $(QUICK) CHECK_DB=$(QUICK_DB) CHECK_STAGE=global check-floorplan check-floorplan-fault
+
+ci: ci-flow
+	$(MAKE) $(QUICK) early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,81 @@
+# Dickite-BPU constraints shared by both modes
+
+# Find ports by patterns and stop on a pattern that matches nothing
+proc interface_ports {patterns {direction ""}} {
+    set ports {}
+    foreach pattern $patterns {
+        if {$direction eq ""} {
+            set found [get_ports -quiet $pattern]
+        } else {
+            set found [get_ports -quiet -filter "direction == $direction" $pattern]
+        }
+        if {[llength $found] == 0} {
+            error "no $direction port matches $pattern"
+        }
+        lappend ports {*}$found
+    }
+    return $ports
+}
+
+# Find library cells by pattern and stop on a pattern that matches nothing
+proc library_cells {pattern} {
+    set cells [get_lib_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+        error "no library cell matches $pattern"
+    }
+    return $cells
+}
+
+# Give the ports of one interface their budget against the clock's mean arrival
+proc set_port_budget {clock budget ports} {
+    set reference [at_mean_arrival $clock]
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set_input_delay {*}$reference -min 0 $port
+            set_input_delay {*}$reference -max $budget $port
+        } else {
+            set_output_delay {*}$reference -min 0 $port
+            set_output_delay {*}$reference -max $budget $port
+        }
+    }
+}
+
+# Drive every input like the neighbouring block's buffer
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# Load the outputs
+set_load 5 [all_outputs]
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAM macros twice as much, since their views are typical only
+set_timing_derate -early 0.90 -cell_delay [library_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [library_cells */fake*]
+set_timing_derate -late 1.10 -cell_check [library_cells */fake*]
+set_timing_derate -early 1.10 -cell_check [library_cells */fake*]
+
+# Measure port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+
+# The register port hands requests and acknowledges across through two-flop synchronizers and holds address,
+# data and read data stable while they are up, so only the wire delay of a crossing matters.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# A crossing is sampled by a synchronizer, so it has no hold requirement.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# Same handshake in the other direction.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# A crossing is sampled by a synchronizer, so it has no hold requirement.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# rst_n is asserted asynchronously and released through its own reset synchronizer, so only its wire is bounded.
+set_max_delay 1250 -ignore_clock_latency -from [interface_ports rst_n]
+# The reset synchronizer resolves the release, so rst_n has no hold requirement.
+set_false_path -hold -from [interface_ports rst_n]
+# reg_rst_n is asserted asynchronously and released through the register port's reset synchronizer.
+set_max_delay 5000 -ignore_clock_latency -from [interface_ports reg_rst_n]
+# The reset synchronizer resolves the release, so reg_rst_n has no hold requirement.
+set_false_path -hold -from [interface_ports reg_rst_n]

@@ -1,0 +1,81 @@
+# Dickite-BPU flow settings
+
+set design bpu
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
+
+# Physical views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# Slow-corner timing views, LVT first so that its units rule the SDC
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# Placement grid
+set site asap7sc7p5t
+set row_height 0.27
+set rows_per_group 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Cells that repair may not use
+# The fractional drives crowd the pins, and DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# Tap cells every 25 um, well inside the 30 um rule
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+proc read_libraries {} {
+    global slow_libs lib_dir macro_masters
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+    foreach macro $macro_masters {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
+
+proc read_physical {} {
+    global tech_lef cell_lefs lef_dir macro_masters
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $macro_masters {
+        read_lef $lef_dir/$macro.lef
+    }
+}
+
+proc load_checkpoint {path} {
+    read_db $path
+    read_libraries
+}
+
+proc save_checkpoint {path} {
+    file mkdir [file dirname $path]
+    write_db $path
+    puts "Wrote $path"
+}
+
+proc stage_failed {message} {
+    puts "ERROR: $message"
+    exit 1
+}
+
+set_thread_count $::env(NUM_THREADS)
+suppress_message STA 1212

@@ -1,0 +1,106 @@
+// Decode hint intake
+
+module bpu_hint
+  import bpu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  // decode pins
+  input  logic        dec_hint_valid,
+  output logic        dec_hint_ready,
+  input  logic [47:0] dec_hint_addr,
+  input  logic [47:0] dec_hint_target,
+  input  logic [2:0]  dec_hint_class,
+
+  // conditions for taking the next hint
+  input  logic        sweep_next,
+  input  logic        flush_tables,
+  input  logic        buffer_room,
+
+  // target-register write
+  output logic        register_write,
+  input  logic        register_done,
+
+  // prefill job, ordered against the retires queued before the hint
+  output logic        prefill_pending,
+  output logic        prefill_first,
+  input  logic        prefill_take,
+  input  logic [2:0]  train_count,
+  input  logic        train_take,
+
+  output logic [47:2] hint_address,
+  output logic [47:2] hint_target,
+  output logic [2:0]  hint_class,
+  output logic        accepted
+);
+
+  logic       hint_valid;
+  logic       written;
+  logic       prefill;
+  logic [2:0] ahead;
+  logic       next_valid;
+
+  assign accepted = dec_hint_ready && dec_hint_valid;
+  assign register_write = hint_valid && !written;
+  assign prefill_pending = hint_valid && written && prefill;
+  assign prefill_first = ahead == 3'd0;
+
+  // the hint leaves after its prefill starts, or after its register write when a sweep dropped the prefill
+  always_comb begin
+    next_valid = hint_valid;
+    if (prefill_take) begin
+      next_valid = 1'b0;
+    end
+    if (register_done && !prefill) begin
+      next_valid = 1'b0;
+    end
+    if (flush_tables && (written || register_done)) begin
+      next_valid = 1'b0;
+    end
+    if (accepted) begin
+      next_valid = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hint_valid <= 1'b0;
+      dec_hint_ready <= 1'b0;
+      written <= 1'b0;
+      prefill <= 1'b0;
+      ahead <= '0;
+    end else begin
+      hint_valid <= next_valid;
+      dec_hint_ready <= !sweep_next && !next_valid && buffer_room;
+
+      if (accepted) begin
+        written <= 1'b0;
+        prefill <= 1'b1;
+        ahead <= train_count;
+      end else begin
+        if (register_done) begin
+          written <= 1'b1;
+        end
+        if (flush_tables) begin
+          prefill <= 1'b0;
+        end
+        if (train_take && ahead != 3'd0) begin
+          ahead <= ahead - 3'd1 > train_count ? train_count : ahead - 3'd1;
+        end else if (ahead > train_count) begin
+          ahead <= train_count;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      hint_address <= dec_hint_addr[47:2];
+      hint_target <= dec_hint_target[47:2];
+      hint_class <= dec_hint_class;
+    end
+  end
+
+
+endmodule

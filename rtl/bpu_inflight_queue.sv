@@ -1,0 +1,410 @@
+// In-flight queue, checkpoints and retire queue
+
+module bpu_inflight_queue
+  import bpu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        clk_predict,
+  input  logic        clk_update,
+  input  logic        reset,
+  input  logic        sweep_busy,
+  input  logic        sweep_start,
+
+  // back-end pins
+  input  logic        be_redirect_valid,
+  input  logic [5:0]  be_redirect_id,
+  input  logic [47:0] be_redirect_addr,
+  input  logic        be_redirect_branch,
+  input  logic [2:0]  be_redirect_slot,
+  input  logic        be_redirect_taken,
+  input  logic [2:0]  be_redirect_class,
+  input  logic        be_retire_valid,
+  input  logic [5:0]  be_retire_id,
+  input  logic        be_retire_branch,
+  input  logic [47:0] be_retire_addr,
+  input  logic        be_retire_taken,
+  input  logic [47:0] be_retire_target,
+  input  logic [2:0]  be_retire_class,
+  input  logic        be_retire_last,
+
+  // issue of the block in F1 and its checkpoint
+  input  logic        advance,
+  input  logic [15:0] issue_history,
+  input  logic [4:0]  issue_pointer,
+  input  logic        issue_top_valid,
+  input  logic [1:0]  issue_action,
+  input  logic [1:0]  issue_source,
+  input  logic [1:0]  issue_counter,
+  input  logic        issue_taken,
+  input  logic [2:0]  issue_slot,
+  input  logic [12:0] issue_global_index,
+  output logic [5:0]  issue_id,
+  output logic [2:0]  epoch,
+  output logic        ids_available,
+  output logic        ids_plenty,
+  output logic [6:0]  ids_in_use,
+
+  // patch of the last checkpoint after an indirect search
+  input  logic        patch_valid,
+  input  logic [1:0]  patch_source,
+  input  logic [1:0]  patch_try,
+  input  logic [1:0]  patch_counter,
+
+  // redirect taken in this cycle and its repair
+  output logic        redirect_valid,
+  output logic [47:2] redirect_address,
+  output logic [15:0] redirect_history,
+  output logic        stack_restore,
+  output logic [4:0]  stack_pointer,
+  output logic        stack_clear,
+
+  // head of the retire queue to the update path
+  output logic        train_valid,
+  output logic        train_live,
+  input  logic        train_take,
+  output logic [47:2] train_address,
+  output logic        train_taken,
+  output logic [47:2] train_target,
+  output logic [2:0]  train_class,
+  output logic [63:0] train_checkpoint,
+  output logic [2:0]  train_count,
+
+  // events and gate enables
+  output logic        dead_redirect,
+  output logic        dead_retire,
+  output logic        retire_dropped,
+  output logic        predict_busy,
+  output logic        update_busy
+);
+
+  logic [5:0] head;
+  logic [5:0] tail;
+
+  // identifier in use between a head pointer and an in-use count
+  function automatic logic live_id(input logic [5:0] id, input logic [5:0] first, input logic [6:0] count);
+    logic [5:0] distance;
+    distance = id - first;
+    return {1'b0, distance} < count;
+  endfunction
+
+  // capture the redirect with its liveness on arrival
+  logic        capture_redirect;
+  logic [5:0]  capture_redirect_id;
+  logic        capture_redirect_branch;
+  logic [2:0]  capture_redirect_slot;
+  logic        capture_redirect_taken;
+  logic [2:0]  capture_redirect_class;
+  logic        capture_redirect_live;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture_redirect <= 1'b0;
+    end else begin
+      capture_redirect <= be_redirect_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (be_redirect_valid) begin
+      capture_redirect_id <= be_redirect_id;
+      redirect_address <= be_redirect_addr[47:2];
+      capture_redirect_branch <= be_redirect_branch;
+      capture_redirect_slot <= be_redirect_slot;
+      capture_redirect_taken <= be_redirect_taken;
+      capture_redirect_class <= be_redirect_class;
+      capture_redirect_live <= live_id(be_redirect_id, head, ids_in_use);
+    end
+  end
+
+  // checkpoint macro on the ungated clock, because its read enable comes straight from the pin
+  logic        checkpoint_pending;
+  logic [5:0]  checkpoint_id;
+  checkpoint_t checkpoint_data;
+  logic        checkpoint_write;
+  logic        read_enable;
+  logic [5:0]  read_id;
+  logic [63:0] read_data;
+  logic        retire_read;
+
+  // a redirect reading the row being written takes the port, the write is dropped
+  assign checkpoint_write = checkpoint_pending && !(be_redirect_valid && be_redirect_id == checkpoint_id);
+  assign read_enable = be_redirect_valid || retire_read;
+
+  bpu_regfile_64x64 u_checkpoints (
+    .clk        (clk),
+    .read       (read_enable),
+    .read_addr  (read_id),
+    .read_data  (read_data),
+    .write      (checkpoint_write),
+    .write_addr (checkpoint_id),
+    .write_data (checkpoint_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(read_enable && checkpoint_write && read_id == checkpoint_id))
+        else $error("checkpoint read and write of identifier %0d on one edge", read_id);
+    end
+  end
+
+  always_ff @(posedge clk_predict) begin
+    if (reset) begin
+      checkpoint_pending <= 1'b0;
+    end else begin
+      checkpoint_pending <= advance || patch_valid;
+    end
+  end
+
+  always_ff @(posedge clk_predict) begin
+    if (advance) begin
+      checkpoint_id <= tail;
+      checkpoint_data.spare <= '0;
+      checkpoint_data.global_index <= issue_global_index;
+      checkpoint_data.exit_slot <= issue_slot;
+      checkpoint_data.taken <= issue_taken;
+      checkpoint_data.counter <= issue_counter;
+      checkpoint_data.try_number <= 2'd0;
+      checkpoint_data.source <= issue_source;
+      checkpoint_data.action <= issue_action;
+      checkpoint_data.top_valid <= issue_top_valid;
+      checkpoint_data.pointer <= issue_pointer;
+      checkpoint_data.history <= issue_history;
+    end else if (patch_valid) begin
+      checkpoint_data.source <= patch_source;
+      checkpoint_data.try_number <= patch_try;
+      checkpoint_data.counter <= patch_counter;
+    end
+  end
+
+  // repair from the checkpoint read at the capture edge
+  checkpoint_t redirect_checkpoint;
+  logic        redirect_live;
+  logic        resolved_exit;
+  logic [4:0]  pointer_after;
+
+  assign redirect_valid = capture_redirect;
+  assign redirect_checkpoint = checkpoint_t'(read_data);
+  assign redirect_live = capture_redirect_live && live_id(capture_redirect_id, head, ids_in_use);
+
+  always_comb begin
+    if (!redirect_live) begin
+      redirect_history = '0;
+    end else if (capture_redirect_branch) begin
+      redirect_history = {redirect_checkpoint.history[14:0], capture_redirect_taken};
+    end else begin
+      redirect_history = redirect_checkpoint.history;
+    end
+  end
+
+  assign resolved_exit = capture_redirect_branch && redirect_checkpoint.taken
+                      && capture_redirect_slot == redirect_checkpoint.exit_slot;
+
+  always_comb begin
+    case (redirect_checkpoint.action)
+      ActionPush: pointer_after = redirect_checkpoint.pointer + 5'd1;
+      ActionPop: pointer_after = redirect_checkpoint.pointer - 5'd1;
+      default: pointer_after = redirect_checkpoint.pointer;
+    endcase
+    if (resolved_exit) begin
+      stack_pointer = pointer_after;
+    end else if (capture_redirect_branch && capture_redirect_taken && capture_redirect_class == ClassReturn) begin
+      stack_pointer = redirect_checkpoint.pointer - 5'd1;
+    end else begin
+      stack_pointer = redirect_checkpoint.pointer;
+    end
+  end
+
+  assign stack_restore = redirect_valid && redirect_live;
+  assign stack_clear = redirect_valid && !redirect_live;
+  assign dead_redirect = stack_clear;
+
+  // pointers as a redirect of this cycle leaves them
+  logic [5:0] repaired_head;
+  logic [6:0] repaired_in_use;
+
+  always_comb begin
+    repaired_head = head;
+    repaired_in_use = ids_in_use;
+    if (redirect_valid && redirect_live) begin
+      repaired_in_use = {1'b0, capture_redirect_id - head} + 7'd1;
+    end else if (redirect_valid) begin
+      repaired_head = tail;
+      repaired_in_use = '0;
+    end
+  end
+
+  // retire queue, oldest at entry 0
+  logic [2:0]  queue_count;
+  logic [5:0]  queue_id [RetireQueueDepth];
+  logic        queue_last [RetireQueueDepth];
+  logic        queue_train [RetireQueueDepth];
+  logic [47:2] queue_address [RetireQueueDepth];
+  logic        queue_taken [RetireQueueDepth];
+  logic [47:2] queue_target [RetireQueueDepth];
+  logic [2:0]  queue_class [RetireQueueDepth];
+  logic        head_reading;
+  logic        head_ready;
+  logic [63:0] head_checkpoint;
+
+  // entries that a redirect of this cycle leaves, a leading run in program order
+  logic [2:0] kept_count;
+
+  always_comb begin
+    kept_count = queue_count;
+    if (redirect_valid) begin
+      for (int k = RetireQueueDepth - 1; k >= 0; k--) begin
+        if (3'(k) < queue_count && !live_id(queue_id[k], repaired_head, repaired_in_use)) begin
+          kept_count = 3'(k);
+        end
+      end
+    end
+  end
+
+  // the head leaves without training, or when its job starts, or when a new retire pushes it out
+  logic arrival;
+  logic arrival_train;
+  logic head_present;
+  logic head_data;
+  logic head_leave;
+  logic push_out;
+  logic leave;
+  logic free;
+  logic [5:0] free_id;
+
+  assign arrival = be_retire_valid && live_id(be_retire_id, head, ids_in_use);
+  assign arrival_train = be_retire_branch && !sweep_busy && !sweep_start;
+  assign dead_retire = be_retire_valid && !live_id(be_retire_id, head, ids_in_use);
+
+  assign head_present = kept_count != 3'd0;
+  assign head_data = head_reading || head_ready;
+  assign train_valid = head_present && queue_train[0] && head_data;
+  assign train_live = live_id(queue_id[0], repaired_head, repaired_in_use);
+  assign head_leave = head_present && (!queue_train[0] || (head_data && train_take));
+  assign push_out = arrival && head_present && !head_leave && kept_count == 3'(RetireQueueDepth);
+  assign leave = head_leave || push_out;
+  assign retire_dropped = push_out && queue_train[0];
+
+  assign free = leave && queue_last[0] && live_id(queue_id[0], repaired_head, repaired_in_use);
+  assign free_id = queue_id[0];
+
+  // read the head checkpoint in its first cycle at the head with the port free
+  assign retire_read = head_present && queue_train[0] && !head_data && !leave && !be_redirect_valid && !sweep_start
+                    && !(checkpoint_write && checkpoint_id == queue_id[0]);
+  assign read_id = be_redirect_valid ? be_redirect_id : queue_id[0];
+
+  assign train_address = queue_address[0];
+  assign train_taken = queue_taken[0];
+  assign train_target = queue_target[0];
+  assign train_class = queue_class[0];
+  assign train_checkpoint = head_reading ? read_data : head_checkpoint;
+
+  // count of queued retires with training, for ordering hints against them
+  always_comb begin
+    train_count = '0;
+    for (int k = 0; k < RetireQueueDepth; k++) begin
+      if (3'(k) < queue_count && queue_train[k]) begin
+        train_count = train_count + 3'd1;
+      end
+    end
+  end
+
+  // shift on a leave, append the arrival, drop training on a sweep
+  always_ff @(posedge clk_update) begin
+    if (reset) begin
+      queue_count <= '0;
+      head_reading <= 1'b0;
+      head_ready <= 1'b0;
+    end else begin
+      logic [2:0] count;
+      count = kept_count;
+
+      head_reading <= retire_read;
+      if (head_reading) begin
+        head_ready <= 1'b1;
+        head_checkpoint <= read_data;
+      end
+
+      if (leave) begin
+        for (int k = 0; k < RetireQueueDepth - 1; k++) begin
+          queue_id[k] <= queue_id[k + 1];
+          queue_last[k] <= queue_last[k + 1];
+          queue_train[k] <= queue_train[k + 1];
+          queue_address[k] <= queue_address[k + 1];
+          queue_taken[k] <= queue_taken[k + 1];
+          queue_target[k] <= queue_target[k + 1];
+          queue_class[k] <= queue_class[k + 1];
+        end
+        head_ready <= 1'b0;
+        head_reading <= 1'b0;
+        count = count - 3'd1;
+      end
+
+      if (arrival) begin
+        queue_id[count[1:0]] <= be_retire_id;
+        queue_last[count[1:0]] <= be_retire_last;
+        queue_train[count[1:0]] <= arrival_train;
+        queue_address[count[1:0]] <= be_retire_addr[47:2];
+        queue_taken[count[1:0]] <= be_retire_taken;
+        queue_target[count[1:0]] <= be_retire_target[47:2];
+        queue_class[count[1:0]] <= be_retire_class;
+        count = count + 3'd1;
+      end
+
+      if (kept_count == 3'd0) begin
+        head_ready <= 1'b0;
+        head_reading <= retire_read;
+      end
+
+      if (sweep_start) begin
+        for (int k = 0; k < RetireQueueDepth; k++) begin
+          queue_train[k] <= 1'b0;
+        end
+        head_ready <= 1'b0;
+        head_reading <= 1'b0;
+      end
+
+      queue_count <= count;
+    end
+  end
+
+  // identifier pointers and epoch
+  logic [6:0] free_count;
+
+  assign free_count = {1'b0, free_id - repaired_head} + 7'd1;
+
+  always_ff @(posedge clk_predict) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      ids_in_use <= '0;
+      epoch <= '0;
+    end else begin
+      if (redirect_valid) begin
+        epoch <= epoch + 3'd1;
+      end
+
+      if (redirect_valid && redirect_live) begin
+        tail <= capture_redirect_id + 6'd1;
+      end else if (advance) begin
+        tail <= tail + 6'd1;
+      end
+
+      if (free) begin
+        head <= free_id + 6'd1;
+        ids_in_use <= repaired_in_use + 7'(advance) - free_count;
+      end else begin
+        head <= repaired_head;
+        ids_in_use <= repaired_in_use + 7'(advance);
+      end
+    end
+  end
+
+  assign issue_id = tail;
+  assign ids_available = ids_in_use != 7'(InflightEntries);
+  assign ids_plenty = ids_in_use <= 7'(InflightEntries - ReserveIds);
+
+  // state changes at the coming edge, for the root clock gates
+  assign predict_busy = redirect_valid || advance || patch_valid || checkpoint_pending || free;
+  assign update_busy = be_retire_valid || redirect_valid || queue_count != 3'd0 || sweep_start;
+
+endmodule

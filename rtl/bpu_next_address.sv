@@ -1,0 +1,264 @@
+// Next-address selection and fetch-address register
+
+module bpu_next_address
+  import bpu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+
+  // pipeline conditions
+  input  logic        grant_active,
+  input  logic        request_full,
+  input  logic        ids_available,
+  input  logic        ids_plenty,
+  input  logic        sweep_busy,
+  input  logic        sweep_start,
+
+  // target-register choice for the block in F1
+  input  logic        choice_taken,
+  input  logic [2:0]  choice_slot,
+  input  logic [47:2] choice_target,
+
+  // final choice for the block in F1
+  input  logic        final_taken,
+  input  logic [2:0]  final_slot,
+  input  logic [3:0]  final_ways,
+  input  logic [TargetEntries-1:0] final_entries,
+  input  logic        final_stack,
+  input  logic [47:2] stack_top,
+  input  logic        final_tries,
+
+  // target of the F2 block from its sources
+  output logic [3:0]  f2_ways,
+  output logic [TargetEntries-1:0] f2_entries,
+  input  logic [47:2] f2_way_target,
+  input  logic [47:2] f2_register_target,
+
+  // history before the block in F1
+  input  logic [15:0] history,
+
+  // redirect capture and its restored history
+  input  logic        redirect_valid,
+  input  logic [47:2] redirect_address,
+  input  logic [15:0] redirect_history,
+
+  input  logic [47:2] reset_address,
+
+  // indirect tries
+  input  logic        try_read,
+  input  logic [47:2] try_address,
+  input  logic [12:0] try_global_index,
+  input  logic        try_load,
+  input  logic [47:2] try_target,
+  input  logic        tries_active,
+  input  logic        try_failed,
+
+  // fetch-address register
+  output logic [47:2] fetch_address,
+  output logic [12:0] fetch_global_index,
+  output logic        fetch_live,
+  output logic        fetch_has_data,
+
+  // macro read by F0
+  output logic        fetch_read,
+  output logic [7:0]  read_set,
+  output logic [7:0]  read_bimodal_row,
+  output logic [7:0]  read_global_row,
+
+  // issue and F2
+  output logic        allowed,
+  output logic        advance,
+  output logic        waiting,
+  output logic        resteer,
+  output logic        f2_valid,
+  output logic        f2_tries,
+  output logic [47:2] f2_address,
+  output logic [2:0]  f2_slot,
+  output logic [15:0] f2_history,
+  output logic [47:2] fetch_successor,
+  output logic        fetch_busy
+);
+
+  logic        fetch_valid;
+  logic        start_pending;
+  logic        reserve_open;
+  logic        f2_final_taken;
+  logic        f2_first;
+  logic        f2_stack;
+  logic [47:2] f2_stack_top;
+  logic [47:2] f2_target_hold;
+  logic [47:2] f2_final_target;
+  logic        f2_choice_taken;
+  logic [2:0]  f2_choice_slot;
+
+  logic        f2_differ;
+  logic        f2_resteer;
+  logic        ids_ok;
+  logic        override_load;
+  logic        fetch_load;
+  logic [47:2] sequential_address;
+  logic [47:2] f2_next_address;
+  logic [47:2] override_address;
+  logic [12:0] override_global_index;
+  logic [47:2] loop_address;
+  logic [12:0] loop_global_index;
+  logic [47:2] next_address;
+  logic [12:0] next_global_index;
+
+  // F0 acts when no update cycle, full buffer or failed search holds it
+  assign allowed = !grant_active && !request_full && !waiting;
+
+  // the final target, assembled in the first F2 cycle and held while F2 waits
+  assign f2_final_target = f2_first ? f2_way_target | f2_register_target | ({46{f2_stack}} & f2_stack_top)
+                                    : f2_target_hold;
+
+  always_ff @(posedge clk) begin
+    if (f2_first) begin
+      f2_target_hold <= f2_final_target;
+    end
+  end
+
+  // F2 compares the final choice with the choice F0 followed, now in FA
+  assign f2_differ = f2_final_taken != f2_choice_taken
+                  || (f2_final_taken && (f2_slot != f2_choice_slot || f2_final_target != fetch_address));
+  assign f2_resteer = f2_valid && !f2_tries && f2_differ;
+  assign resteer = allowed && f2_resteer;
+
+  // identifiers: normal issue keeps the reserve, the first block after a redirect may use it
+  assign ids_ok = ids_available && (ids_plenty || reserve_open);
+
+  assign advance = allowed && fetch_valid && !redirect_valid && !start_pending && !(f2_valid && (f2_tries || f2_differ))
+                && !tries_active && ids_ok;
+
+  // early candidates
+  assign sequential_address = {next_block(fetch_address[47:5]), 3'b000};
+  assign fetch_successor = sequential_address;
+  assign f2_next_address = f2_final_taken ? f2_final_target : {next_block(f2_address[47:5]), 3'b000};
+
+  always_comb begin
+    if (redirect_valid) begin
+      override_address = redirect_address;
+      override_global_index = redirect_address[17:5] ^ redirect_history[12:0];
+    end else if (start_pending) begin
+      override_address = reset_address;
+      override_global_index = reset_address[17:5] ^ history[12:0];
+    end else if (f2_resteer) begin
+      override_address = f2_next_address;
+      override_global_index = f2_next_address[17:5] ^ history[12:0];
+    end else if (try_load) begin
+      override_address = try_target;
+      override_global_index = try_target[17:5] ^ history[12:0];
+    end else begin
+      override_address = try_address;
+      override_global_index = try_global_index;
+    end
+  end
+
+  assign override_load = redirect_valid || start_pending || (allowed && (f2_resteer || try_load || try_read));
+  assign fetch_load = override_load || advance;
+
+  // resteer loop: target-register target or the next block, hashed with the block's own vote
+  assign loop_address = choice_taken ? choice_target : sequential_address;
+  assign loop_global_index = {loop_address[17:6] ^ history[11:0], loop_address[5] ^ choice_taken};
+
+  assign next_address = override_load ? override_address : loop_address;
+  assign next_global_index = override_load ? override_global_index : loop_global_index;
+
+  // macro read for the block F0 loads, none during the sweep
+  assign fetch_read = fetch_load && !sweep_busy && !sweep_start;
+  assign read_set = next_address[12:5];
+  assign read_bimodal_row = next_address[15:8];
+  assign read_global_row = next_global_index[12:5];
+
+  // fetch-address register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_valid <= 1'b0;
+      fetch_live <= 1'b0;
+      fetch_has_data <= 1'b0;
+      start_pending <= 1'b1;
+      reserve_open <= 1'b0;
+      waiting <= 1'b0;
+    end else begin
+      fetch_live <= fetch_read;
+
+      if (fetch_load) begin
+        fetch_address <= next_address;
+        fetch_global_index <= next_global_index;
+        fetch_has_data <= fetch_read;
+      end else if (sweep_start) begin
+        fetch_has_data <= 1'b0;
+      end
+
+      if (redirect_valid) begin
+        fetch_valid <= 1'b1;
+      end else if (start_pending) begin
+        fetch_valid <= 1'b1;
+      end else if (allowed && try_read && !f2_resteer && !try_load) begin
+        fetch_valid <= 1'b0;
+      end else if (fetch_load) begin
+        fetch_valid <= 1'b1;
+      end else if (try_failed) begin
+        fetch_valid <= 1'b0;
+      end
+
+      if (override_load) begin
+        start_pending <= 1'b0;
+      end
+
+      if (redirect_valid) begin
+        reserve_open <= 1'b1;
+      end else if (advance) begin
+        reserve_open <= 1'b0;
+      end
+
+      if (redirect_valid) begin
+        waiting <= 1'b0;
+      end else if (try_failed) begin
+        waiting <= 1'b1;
+      end
+    end
+  end
+
+  // F2 register, the final choice of the block issued last
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      f2_first <= 1'b0;
+    end else begin
+      f2_first <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      f2_valid <= 1'b0;
+    end else if (redirect_valid) begin
+      f2_valid <= 1'b0;
+    end else if (advance) begin
+      f2_valid <= 1'b1;
+    end else if (allowed) begin
+      f2_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      f2_tries <= final_tries;
+      f2_address <= fetch_address;
+      f2_slot <= final_slot;
+      f2_history <= history;
+      f2_final_taken <= final_taken;
+      f2_ways <= final_ways;
+      f2_entries <= final_entries;
+      f2_stack <= final_stack;
+      f2_stack_top <= stack_top;
+      f2_choice_taken <= choice_taken;
+      f2_choice_slot <= choice_slot;
+    end
+  end
+
+  // state changes at the coming edge, for the root clock gate
+  assign fetch_busy = start_pending || redirect_valid || fetch_live || fetch_read || sweep_start
+                   || (allowed && (fetch_valid || f2_valid || tries_active));
+
+endmodule

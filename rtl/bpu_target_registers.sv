@@ -1,0 +1,221 @@
+// Target registers
+
+module bpu_target_registers
+  import bpu_pkg::*;
+#(
+  parameter int Entries = TargetEntries
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             enable,
+  input  logic             flush,
+
+  // fetch block in F1 and the return-stack top
+  input  logic [47:2]      fetch_address,
+  input  logic             stack_valid,
+  input  logic [47:2]      stack_top,
+
+  // choice that F0 follows
+  output logic             choice_taken,
+  output logic [2:0]       choice_slot,
+  output logic [47:2]      choice_target,
+
+  // per-slot view for the final choice
+  output logic [5:0]       slot_held,
+  output logic [5:0]       slot_vote,
+  output logic [5:0][2:0]  slot_class,
+  output logic [5:0][1:0]  slot_counter,
+  input  logic [5:0]       target_select,
+  output logic [Entries-1:0] target_entries,
+  input  logic [Entries-1:0] f2_entries,
+  output logic [47:2]      f2_target,
+
+  // hint write
+  input  logic             hint_write,
+  input  logic [47:2]      hint_address,
+  input  logic [47:2]      hint_target,
+  input  logic [2:0]       hint_class,
+  output logic             hint_done,
+
+  // retire training
+  input  logic             train,
+  input  logic [47:2]      train_address,
+  input  logic             train_taken
+);
+
+  localparam int IndexWidth = $clog2(Entries);
+
+  logic [Entries-1:0]       entry_valid;
+  logic [42:0]              entry_block [Entries];
+  logic [2:0]               entry_slot [Entries];
+  logic [47:2]              entry_target [Entries];
+  logic [2:0]               entry_class [Entries];
+  logic [1:0]               entry_counter [Entries];
+  logic [IndexWidth-1:0]    rotation;
+
+  logic [Entries-1:0]       block_match;
+  logic [Entries-1:0]       voting;
+  logic [Entries-1:0]       returning;
+  logic [5:0]               entry_onehot [Entries];
+  logic [5:0]               taken;
+  logic [5:0]               choice_select;
+  logic [Entries-1:0]       picked;
+  logic [Entries-1:0]       target_picked;
+
+  // compare the fetch block against every entry
+  always_comb begin
+    for (int e = 0; e < Entries; e++) begin
+      entry_onehot[e] = slot_onehot(entry_slot[e]);
+      block_match[e] = enable && entry_valid[e] && entry_block[e] == fetch_address[47:5];
+      returning[e] = entry_class[e] == ClassReturn;
+    end
+  end
+
+  // vote of each entry from its class and counter; the stack-top valid bit is late, so returns vote apart
+  logic [Entries-1:0] static_vote;
+
+  always_comb begin
+    for (int e = 0; e < Entries; e++) begin
+      case (entry_class[e])
+        ClassDynamic: static_vote[e] = entry_counter[e][1];
+        ClassStaticNotTaken: static_vote[e] = 1'b0;
+        ClassReturn: static_vote[e] = 1'b0;
+        default: static_vote[e] = 1'b1;
+      endcase
+      voting[e] = block_match[e] && (static_vote[e] || (returning[e] && stack_valid));
+    end
+  end
+
+  // gather votes and holdings per slot
+  logic [5:0] static_taken;
+  logic [5:0] return_held;
+
+  always_comb begin
+    static_taken = '0;
+    return_held = '0;
+    slot_held = '0;
+    slot_class = '0;
+    slot_counter = '0;
+    for (int e = 0; e < Entries; e++) begin
+      for (int s = 0; s < 6; s++) begin
+        static_taken[s] = static_taken[s] | (block_match[e] & static_vote[e] & entry_onehot[e][s]);
+        return_held[s] = return_held[s] | (block_match[e] & returning[e] & entry_onehot[e][s]);
+        slot_held[s] = slot_held[s] | (block_match[e] & entry_onehot[e][s]);
+        slot_class[s] = slot_class[s] | ({3{block_match[e] & entry_onehot[e][s]}} & entry_class[e]);
+        slot_counter[s] = slot_counter[s] | ({2{block_match[e] & entry_onehot[e][s]}} & entry_counter[e]);
+      end
+    end
+  end
+
+  assign taken = static_taken | (return_held & {6{stack_valid}});
+  assign slot_vote = taken;
+
+  // first taken slot at or after the entry slot
+  bpu_resolver u_resolver (
+    .taken      (taken),
+    .entry_slot (slot_index(fetch_address[4:2])),
+    .hit        (choice_taken),
+    .slot       (choice_slot),
+    .select     (choice_select)
+  );
+
+  // select the target of the winning entry, or the stack top for a return
+  always_comb begin
+    logic take_stack;
+    choice_target = '0;
+    take_stack = 1'b0;
+    for (int e = 0; e < Entries; e++) begin
+      picked[e] = voting[e] && (entry_onehot[e] & choice_select) != 6'd0;
+      choice_target = choice_target | ({46{picked[e] & ~returning[e]}} & entry_target[e]);
+      take_stack = take_stack | (picked[e] & returning[e]);
+    end
+    choice_target = choice_target | ({46{take_stack}} & stack_top);
+  end
+
+  // entry holding the slot whose stored target the final choice took, read back in F2
+  always_comb begin
+    for (int e = 0; e < Entries; e++) begin
+      target_picked[e] = block_match[e] && (entry_onehot[e] & target_select) != 6'd0;
+    end
+  end
+
+  assign target_entries = target_picked;
+
+  always_comb begin
+    f2_target = '0;
+    for (int e = 0; e < Entries; e++) begin
+      f2_target = f2_target | ({46{f2_entries[e]}} & entry_target[e]);
+    end
+  end
+
+  // search by branch address, one port for training and one for hints
+  logic [Entries-1:0]    train_match;
+  logic                  train_hit;
+  logic [IndexWidth-1:0] train_index;
+  logic [Entries-1:0]    hint_match;
+  logic                  hint_hit;
+  logic [IndexWidth-1:0] hint_index;
+  logic [2:0]            train_slot;
+  logic [2:0]            hint_slot;
+
+  assign train_slot = slot_index(train_address[4:2]);
+  assign hint_slot = slot_index(hint_address[4:2]);
+
+  always_comb begin
+    train_hit = 1'b0;
+    train_index = '0;
+    hint_hit = 1'b0;
+    hint_index = '0;
+    for (int e = Entries - 1; e >= 0; e--) begin
+      train_match[e] = entry_valid[e] && entry_block[e] == train_address[47:5] && entry_slot[e] == train_slot;
+      hint_match[e] = entry_valid[e] && entry_block[e] == hint_address[47:5] && entry_slot[e] == hint_slot;
+      if (train_match[e]) begin
+        train_hit = 1'b1;
+        train_index = IndexWidth'(e);
+      end
+      if (hint_match[e]) begin
+        hint_hit = 1'b1;
+        hint_index = IndexWidth'(e);
+      end
+    end
+  end
+
+  assign hint_done = hint_write;
+
+  logic [47:2] hint_stored_target;
+
+  // return hints keep no target
+  assign hint_stored_target = hint_class == ClassReturn ? '0 : hint_target;
+
+  // train, then write the hint, which wins an entry it takes by rotation; a flush wins over both
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+      rotation <= '0;
+    end else begin
+      if (train && train_hit) begin
+        entry_counter[train_index] <= counter_step(entry_counter[train_index], train_taken);
+      end
+
+      if (hint_write && hint_hit) begin
+        entry_target[hint_index] <= hint_stored_target;
+        entry_class[hint_index] <= hint_class;
+      end
+
+      if (hint_write && !hint_hit) begin
+        entry_valid[rotation] <= 1'b1;
+        entry_block[rotation] <= hint_address[47:5];
+        entry_slot[rotation] <= hint_slot;
+        entry_target[rotation] <= hint_stored_target;
+        entry_class[rotation] <= hint_class;
+        entry_counter[rotation] <= hint_class == ClassDynamic ? 2'd2 : 2'd3;
+        rotation <= rotation == IndexWidth'(Entries - 1) ? '0 : rotation + 1'b1;
+      end
+
+      if (flush) begin
+        entry_valid <= '0;
+      end
+    end
+  end
+
+endmodule
