@@ -25,24 +25,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bpu_tb",
-    "files": ["tb/bpu_tb.sv"],
+    "files": [
+      "tb/bpu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=idle", "+test=core_reset", "+test=reg_reset", "+test=regs", "+test=directed", "+test=cases"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=regs",
+      "+test=directed",
+      "+test=cases"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/bpu_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/bpu_func.sdc", "constraints/bpu_shift.sdc"]},
-  "goal": {"figure": "bench_lost_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Virtual Program Counter (VPC) Prediction, IEEE Transactions on Computers 58(9), 2009, Section 3"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bpu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lost_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Virtual Program Counter (VPC) Prediction, IEEE Transactions on Computers 58(9), 2009, Section 3"
+    ]
+  }
 }

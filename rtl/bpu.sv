@@ -192,7 +192,8 @@ module bpu
   logic [3:0]        final_ways;
   logic              final_stack;
   logic              final_tries;
-  logic [2:0]        final_class;
+  logic              final_push;
+  logic              final_pop;
   logic [1:0]        final_source;
   logic [1:0]        final_counter;
   logic              try_hit;
@@ -407,7 +408,8 @@ module bpu
     .final_ways         (final_ways),
     .final_stack        (final_stack),
     .final_tries        (final_tries),
-    .final_class        (final_class),
+    .final_push         (final_push),
+    .final_pop          (final_pop),
     .final_source       (final_source),
     .final_counter      (final_counter),
     .f2_ways            (f2_ways),
@@ -449,9 +451,9 @@ module bpu
   );
 
   // return stack, updated from the final choice of each issued block
-  assign stack_push = advance && final_taken && is_call(final_class);
-  assign stack_pop = advance && final_taken && final_class == ClassReturn;
-  assign return_address = final_slot < 3'd3 ? {fetch_address[47:5], 3'b100} : fetch_successor;
+  assign stack_push = advance && final_push;
+  assign stack_pop = advance && final_pop;
+  assign return_address = final_slot[2] || final_slot == 3'd3 ? fetch_successor : {fetch_address[47:5], 3'b100};
 
   bpu_return_stack #(
     .Entries (RasEntries)
@@ -678,7 +680,8 @@ module bpu
     end
   end
 
-  // root gate enables: every flop behind a gate may change only while its enable is high
+  // root gate enables
+  // Each enable covers every state change of its branch at the coming edge, so gating never changes behaviour.
   assign predict_enable = fetch_busy || queue_predict_busy || hint_register_write || register_train
                        || flush_target_registers || flush_history || flush_tables;
   assign update_enable = engine_update_busy || queue_update_busy;

@@ -22,7 +22,7 @@ module bpu_hint
   output logic        register_write,
   input  logic        register_done,
 
-  // prefill job, ordered against the retires queued before the hint
+  // prefill job
   output logic        prefill_pending,
   output logic        prefill_first,
   input  logic        prefill_take,
@@ -46,7 +46,7 @@ module bpu_hint
   assign prefill_pending = hint_valid && written && prefill;
   assign prefill_first = ahead == 3'd0;
 
-  // the hint leaves after its prefill starts, or after its register write when a sweep dropped the prefill
+  // release the hint
   always_comb begin
     next_valid = hint_valid;
     if (prefill_take) begin

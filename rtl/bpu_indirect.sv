@@ -46,10 +46,10 @@ module bpu_indirect
   logic [42:0] virtual_block;
   logic [15:0] shifted_history;
 
-  // first try in the F2 cycle of the block, the block in F1 is dropped
+  // start in the F2 cycle
   assign start = allowed && f2_valid && f2_tries && !active;
 
-  // evaluate the try read last, and present the next one before its result is known
+  // Present the next try before the result of the last one is known, one try per cycle.
   assign evaluate = allowed && active && !predicted && presented != 2'd0;
   assign found = try_hit && try_counter[1];
   assign next_try = try_hit && !try_counter[1] && presented != 2'd3;
@@ -97,7 +97,7 @@ module bpu_indirect
     end
   end
 
-  // record the predicting try, or no source when the search failed
+  // patch the checkpoint
   assign patch_valid = evaluate && (found || !next_try);
   assign patch_source = found ? SourceTries : SourceNone;
   assign patch_try = found ? presented : 2'd0;

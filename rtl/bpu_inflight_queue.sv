@@ -87,6 +87,22 @@ module bpu_inflight_queue
     return {1'b0, distance} < count;
   endfunction
 
+  // Test identifiers from the pins against head and tail, which is shorter than the subtraction.
+  function automatic logic in_use(input logic [5:0] id, input logic [5:0] first, input logic [5:0] last,
+                                  input logic [6:0] count);
+    logic above;
+    logic below;
+    above = id >= first;
+    below = id < last;
+    if (count[6]) begin
+      return 1'b1;
+    end else if (first <= last) begin
+      return above && below;
+    end else begin
+      return above || below;
+    end
+  endfunction
+
   // capture the redirect with its liveness on arrival
   logic        capture_redirect;
   logic [5:0]  capture_redirect_id;
@@ -112,11 +128,11 @@ module bpu_inflight_queue
       capture_redirect_slot <= be_redirect_slot;
       capture_redirect_taken <= be_redirect_taken;
       capture_redirect_class <= be_redirect_class;
-      capture_redirect_live <= live_id(be_redirect_id, head, ids_in_use);
+      capture_redirect_live <= in_use(be_redirect_id, head, tail, ids_in_use);
     end
   end
 
-  // checkpoint macro on the ungated clock, because its read enable comes straight from the pin
+  // Clock the checkpoint macro ungated, because its read enable comes straight from the pin.
   logic        checkpoint_pending;
   logic [5:0]  checkpoint_id;
   checkpoint_t checkpoint_data;
@@ -126,7 +142,7 @@ module bpu_inflight_queue
   logic [63:0] read_data;
   logic        retire_read;
 
-  // a redirect reading the row being written takes the port, the write is dropped
+  // Drop a write to the row a redirect reads at the same edge. Only a block issued in that cycle loses it.
   assign checkpoint_write = checkpoint_pending && !(be_redirect_valid && be_redirect_id == checkpoint_id);
   assign read_enable = be_redirect_valid || retire_read;
 
@@ -218,7 +234,7 @@ module bpu_inflight_queue
   assign stack_clear = redirect_valid && !redirect_live;
   assign dead_redirect = stack_clear;
 
-  // pointers as a redirect of this cycle leaves them
+  // pointers after the repair
   logic [5:0] repaired_head;
   logic [6:0] repaired_in_use;
 
@@ -233,8 +249,9 @@ module bpu_inflight_queue
     end
   end
 
-  // retire queue, oldest at entry 0
+  // retire queue, a ring of four slots from the head slot
   logic [2:0]  queue_count;
+  logic [1:0]  queue_head;
   logic [5:0]  queue_id [RetireQueueDepth];
   logic        queue_last [RetireQueueDepth];
   logic        queue_train [RetireQueueDepth];
@@ -246,22 +263,42 @@ module bpu_inflight_queue
   logic        head_ready;
   logic [63:0] head_checkpoint;
 
-  // entries that a redirect of this cycle leaves, a leading run in program order
+  // identifiers a live redirect keeps, from its head to the named one
+  function automatic logic kept(input logic [5:0] id, input logic [5:0] first, input logic [5:0] named);
+    logic [5:0] distance;
+    logic [5:0] limit;
+    distance = id - first;
+    limit = named - first;
+    return distance <= limit;
+  endfunction
+
+  // entries a redirect keeps
   logic [2:0] kept_count;
 
   always_comb begin
     kept_count = queue_count;
     if (redirect_valid) begin
       for (int k = RetireQueueDepth - 1; k >= 0; k--) begin
-        if (3'(k) < queue_count && !live_id(queue_id[k], repaired_head, repaired_in_use)) begin
+        if (3'(k) < queue_count
+            && !(redirect_live && kept(queue_id[2'(queue_head + 2'(k))], head, capture_redirect_id))) begin
           kept_count = 3'(k);
         end
       end
     end
   end
 
-  // the head leaves without training, or when its job starts, or when a new retire pushes it out
-  logic arrival;
+  // head fields
+  logic [5:0] head_id;
+  logic       head_last;
+  logic       head_train;
+
+  assign head_id = queue_id[queue_head];
+  assign head_last = queue_last[queue_head];
+  assign head_train = queue_train[queue_head];
+
+  // head leave and push-out
+  // The head stays during a repair cycle, so no liveness test sees repaired pointers.
+  logic arrival_live;
   logic arrival_train;
   logic head_present;
   logic head_data;
@@ -269,103 +306,97 @@ module bpu_inflight_queue
   logic push_out;
   logic leave;
   logic free;
-  logic [5:0] free_id;
+  logic [1:0] tail_slot;
 
-  assign arrival = be_retire_valid && live_id(be_retire_id, head, ids_in_use);
+  assign arrival_live = be_retire_valid && in_use(be_retire_id, head, tail, ids_in_use);
   assign arrival_train = be_retire_branch && !sweep_busy && !sweep_start;
-  assign dead_retire = be_retire_valid && !live_id(be_retire_id, head, ids_in_use);
+  assign dead_retire = be_retire_valid && !in_use(be_retire_id, head, tail, ids_in_use);
 
   assign head_present = kept_count != 3'd0;
   assign head_data = head_reading || head_ready;
-  assign train_valid = head_present && queue_train[0] && head_data;
-  assign train_live = live_id(queue_id[0], repaired_head, repaired_in_use);
-  assign head_leave = head_present && (!queue_train[0] || (head_data && train_take));
-  assign push_out = arrival && head_present && !head_leave && kept_count == 3'(RetireQueueDepth);
+  assign train_valid = !redirect_valid && head_present && head_train && head_data;
+  assign train_live = live_id(head_id, head, ids_in_use);
+  assign head_leave = !redirect_valid && head_present && (!head_train || (head_data && train_take));
+  assign push_out = arrival_live && !head_leave && kept_count == 3'(RetireQueueDepth);
   assign leave = head_leave || push_out;
-  assign retire_dropped = push_out && queue_train[0];
+  assign retire_dropped = push_out && head_train;
 
-  assign free = leave && queue_last[0] && live_id(queue_id[0], repaired_head, repaired_in_use);
-  assign free_id = queue_id[0];
+  // free through the leaving head
+  assign free = leave && head_last && (redirect_valid || live_id(head_id, head, ids_in_use));
+  assign tail_slot = queue_head + kept_count[1:0];
 
-  // read the head checkpoint in its first cycle at the head with the port free
-  assign retire_read = head_present && queue_train[0] && !head_data && !leave && !be_redirect_valid && !sweep_start
-                    && !(checkpoint_write && checkpoint_id == queue_id[0]);
-  assign read_id = be_redirect_valid ? be_redirect_id : queue_id[0];
+  // read the head checkpoint
+  assign retire_read = head_present && head_train && !head_data && !be_redirect_valid && !sweep_start
+                    && !(checkpoint_pending && checkpoint_id == head_id);
+  assign read_id = be_redirect_valid ? be_redirect_id : head_id;
 
-  assign train_address = queue_address[0];
-  assign train_taken = queue_taken[0];
-  assign train_target = queue_target[0];
-  assign train_class = queue_class[0];
+  assign train_address = queue_address[queue_head];
+  assign train_taken = queue_taken[queue_head];
+  assign train_target = queue_target[queue_head];
+  assign train_class = queue_class[queue_head];
   assign train_checkpoint = head_reading ? read_data : head_checkpoint;
 
-  // count of queued retires with training, for ordering hints against them
+  // count queued training
   always_comb begin
     train_count = '0;
     for (int k = 0; k < RetireQueueDepth; k++) begin
-      if (3'(k) < queue_count && queue_train[k]) begin
+      if (3'(k) < queue_count && queue_train[2'(queue_head + 2'(k))]) begin
         train_count = train_count + 3'd1;
       end
     end
   end
 
-  // shift on a leave, append the arrival, drop training on a sweep
+  // write the arrival into the tail slot
+  always_ff @(posedge clk_update) begin
+    for (int k = 0; k < RetireQueueDepth; k++) begin
+      if (be_retire_valid && tail_slot == 2'(k) && (kept_count != 3'(RetireQueueDepth) || leave)) begin
+        queue_id[k] <= be_retire_id;
+        queue_last[k] <= be_retire_last;
+        queue_address[k] <= be_retire_addr[47:2];
+        queue_taken[k] <= be_retire_taken;
+        queue_target[k] <= be_retire_target[47:2];
+        queue_class[k] <= be_retire_class;
+      end
+    end
+  end
+
   always_ff @(posedge clk_update) begin
     if (reset) begin
       queue_count <= '0;
+      queue_head <= '0;
       head_reading <= 1'b0;
       head_ready <= 1'b0;
     end else begin
-      logic [2:0] count;
-      count = kept_count;
+      queue_count <= kept_count - 3'(leave) + 3'(arrival_live);
+      queue_head <= queue_head + 2'(leave);
 
-      head_reading <= retire_read;
-      if (head_reading) begin
+      head_reading <= retire_read && !leave;
+      if (leave || !head_present || sweep_start) begin
+        head_ready <= 1'b0;
+      end else if (head_reading) begin
         head_ready <= 1'b1;
-        head_checkpoint <= read_data;
       end
 
-      if (leave) begin
-        for (int k = 0; k < RetireQueueDepth - 1; k++) begin
-          queue_id[k] <= queue_id[k + 1];
-          queue_last[k] <= queue_last[k + 1];
-          queue_train[k] <= queue_train[k + 1];
-          queue_address[k] <= queue_address[k + 1];
-          queue_taken[k] <= queue_taken[k + 1];
-          queue_target[k] <= queue_target[k + 1];
-          queue_class[k] <= queue_class[k + 1];
-        end
-        head_ready <= 1'b0;
-        head_reading <= 1'b0;
-        count = count - 3'd1;
-      end
-
-      if (arrival) begin
-        queue_id[count[1:0]] <= be_retire_id;
-        queue_last[count[1:0]] <= be_retire_last;
-        queue_train[count[1:0]] <= arrival_train;
-        queue_address[count[1:0]] <= be_retire_addr[47:2];
-        queue_taken[count[1:0]] <= be_retire_taken;
-        queue_target[count[1:0]] <= be_retire_target[47:2];
-        queue_class[count[1:0]] <= be_retire_class;
-        count = count + 3'd1;
-      end
-
-      if (kept_count == 3'd0) begin
-        head_ready <= 1'b0;
-        head_reading <= retire_read;
-      end
-
-      if (sweep_start) begin
-        for (int k = 0; k < RetireQueueDepth; k++) begin
+      for (int k = 0; k < RetireQueueDepth; k++) begin
+        if (sweep_start) begin
           queue_train[k] <= 1'b0;
+        end else if (be_retire_valid && tail_slot == 2'(k) && (kept_count != 3'(RetireQueueDepth) || leave)) begin
+          queue_train[k] <= arrival_train;
         end
-        head_ready <= 1'b0;
-        head_reading <= 1'b0;
       end
-
-      queue_count <= count;
     end
   end
+
+  // hold the head checkpoint
+  always_ff @(posedge clk_update) begin
+    if (head_reading) begin
+      head_checkpoint <= read_data;
+    end
+  end
+
+  logic [5:0] free_id;
+
+  assign free_id = head_id;
 
   // identifier pointers and epoch
   logic [6:0] free_count;
@@ -399,11 +430,18 @@ module bpu_inflight_queue
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (ids_in_use[5:0] == tail - head)
+        else $error("identifiers in use %0d do not match head %0d and tail %0d", ids_in_use, head, tail);
+    end
+  end
+
   assign issue_id = tail;
   assign ids_available = ids_in_use != 7'(InflightEntries);
   assign ids_plenty = ids_in_use <= 7'(InflightEntries - ReserveIds);
 
-  // state changes at the coming edge, for the root clock gates
+  // root gate enable terms
   assign predict_busy = redirect_valid || advance || patch_valid || checkpoint_pending || free;
   assign update_busy = be_retire_valid || redirect_valid || queue_count != 3'd0 || sweep_start;
 

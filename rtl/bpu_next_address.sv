@@ -88,6 +88,7 @@ module bpu_next_address
   logic [47:2] f2_stack_top;
   logic [47:2] f2_target_hold;
   logic [47:2] f2_final_target;
+  logic [42:0] f2_successor;
   logic        f2_choice_taken;
   logic [2:0]  f2_choice_slot;
 
@@ -105,10 +106,10 @@ module bpu_next_address
   logic [47:2] next_address;
   logic [12:0] next_global_index;
 
-  // F0 acts when no update cycle, full buffer or failed search holds it
-  assign allowed = !grant_active && !request_full && !waiting;
+  // hold conditions of F0, which also yields to a redirect or the first fetch after reset
+  assign allowed = !grant_active && !request_full && !waiting && !redirect_valid && !start_pending;
 
-  // the final target, assembled in the first F2 cycle and held while F2 waits
+  // Assemble the final target in the first F2 cycle and hold it while F2 waits, because the copies move on.
   assign f2_final_target = f2_first ? f2_way_target | f2_register_target | ({46{f2_stack}} & f2_stack_top)
                                     : f2_target_hold;
 
@@ -118,22 +119,21 @@ module bpu_next_address
     end
   end
 
-  // F2 compares the final choice with the choice F0 followed, now in FA
+  // compare with the choice F0 followed
   assign f2_differ = f2_final_taken != f2_choice_taken
                   || (f2_final_taken && (f2_slot != f2_choice_slot || f2_final_target != fetch_address));
   assign f2_resteer = f2_valid && !f2_tries && f2_differ;
   assign resteer = allowed && f2_resteer;
 
-  // identifiers: normal issue keeps the reserve, the first block after a redirect may use it
+  // keep the identifier reserve
   assign ids_ok = ids_available && (ids_plenty || reserve_open);
 
-  assign advance = allowed && fetch_valid && !redirect_valid && !start_pending && !(f2_valid && (f2_tries || f2_differ))
-                && !tries_active && ids_ok;
+  assign advance = allowed && fetch_valid && !(f2_valid && (f2_tries || f2_differ)) && !tries_active && ids_ok;
 
   // early candidates
   assign sequential_address = {next_block(fetch_address[47:5]), 3'b000};
   assign fetch_successor = sequential_address;
-  assign f2_next_address = f2_final_taken ? f2_final_target : {next_block(f2_address[47:5]), 3'b000};
+  assign f2_next_address = f2_final_taken ? f2_final_target : {f2_successor, 3'b000};
 
   always_comb begin
     if (redirect_valid) begin
@@ -157,14 +157,14 @@ module bpu_next_address
   assign override_load = redirect_valid || start_pending || (allowed && (f2_resteer || try_load || try_read));
   assign fetch_load = override_load || advance;
 
-  // resteer loop: target-register target or the next block, hashed with the block's own vote
+  // resteer loop
   assign loop_address = choice_taken ? choice_target : sequential_address;
   assign loop_global_index = {loop_address[17:6] ^ history[11:0], loop_address[5] ^ choice_taken};
 
   assign next_address = override_load ? override_address : loop_address;
   assign next_global_index = override_load ? override_global_index : loop_global_index;
 
-  // macro read for the block F0 loads, none during the sweep
+  // read the macros for the loaded block
   assign fetch_read = fetch_load && !sweep_busy && !sweep_start;
   assign read_set = next_address[12:5];
   assign read_bimodal_row = next_address[15:8];
@@ -220,7 +220,7 @@ module bpu_next_address
     end
   end
 
-  // F2 register, the final choice of the block issued last
+  // F2 register
   always_ff @(posedge clk) begin
     if (reset) begin
       f2_first <= 1'b0;
@@ -245,6 +245,7 @@ module bpu_next_address
     if (advance) begin
       f2_tries <= final_tries;
       f2_address <= fetch_address;
+      f2_successor <= sequential_address[47:5];
       f2_slot <= final_slot;
       f2_history <= history;
       f2_final_taken <= final_taken;
@@ -257,8 +258,8 @@ module bpu_next_address
     end
   end
 
-  // state changes at the coming edge, for the root clock gate
-  assign fetch_busy = start_pending || redirect_valid || fetch_live || fetch_read || sweep_start
+  // root gate enable term
+  assign fetch_busy = start_pending || redirect_valid || fetch_live || fetch_read || sweep_start || f2_first
                    || (allowed && (fetch_valid || f2_valid || tries_active));
 
 endmodule

@@ -3,7 +3,7 @@
 package bpu_pkg;
 
   // target-register entries, 8 to 24
-  parameter int TargetEntries = 16;
+  parameter int TargetEntries = 24;
 
   // widths and depths
   localparam int AddrWidth = 48;
@@ -45,7 +45,7 @@ package bpu_pkg;
   localparam logic [1:0] ActionPush = 2'd1;
   localparam logic [1:0] ActionPop = 2'd2;
 
-  // write-buffer groups: target-buffer ways 0 to 3, bimodal pair, global macros 5 to 8
+  // write-buffer groups after the four target-buffer ways
   localparam logic [3:0] GroupBimodal = 4'd4;
   localparam logic [3:0] GroupGlobal = 4'd5;
 
@@ -116,7 +116,7 @@ package bpu_pkg;
     return value;
   endfunction
 
-  // next block number, with a log-depth carry so that the successor stays off the resteer loop's tail
+  // Build the carry of the next block number as a prefix tree, because the successor feeds the resteer loop.
   function automatic logic [42:0] next_block(input logic [42:0] block);
     logic [42:0] ones;
     logic [42:0] result;

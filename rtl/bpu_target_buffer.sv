@@ -46,11 +46,12 @@ module bpu_target_buffer
   output logic [3:0]        final_ways,
   output logic              final_stack,
   output logic              final_tries,
-  output logic [2:0]        final_class,
+  output logic              final_push,
+  output logic              final_pop,
   output logic [1:0]        final_source,
   output logic [1:0]        final_counter,
 
-  // target of the way the F2 block took, from the copies that still hold its rows
+  // way target of the F2 block
   input  logic [3:0]        f2_ways,
   output logic [47:2]       f2_way_target,
 
@@ -244,15 +245,19 @@ module bpu_target_buffer
 
   assign tr_target_select = final_select & slot_tr_target;
 
-  // gather the attributes and target source of the winning slot
+  // attributes of the winning slot
   always_comb begin
     final_tries = |(final_select & slot_tries);
     final_stack = |(final_select & slot_stack);
-    final_class = '0;
+    final_push = 1'b0;
+    final_pop = 1'b0;
+    for (int s = 0; s < 6; s++) begin
+      final_push = final_push | (final_select[s] & is_call(slot_class[s]));
+      final_pop = final_pop | (final_select[s] & slot_class[s] == ClassReturn);
+    end
     final_source = '0;
     final_counter = '0;
     for (int s = 0; s < 6; s++) begin
-      final_class = final_class | ({3{final_select[s]}} & slot_class[s]);
       final_source = final_source | ({2{final_select[s]}} & slot_source[s]);
       final_counter = final_counter | ({2{final_select[s]}} & slot_counter[s]);
     end

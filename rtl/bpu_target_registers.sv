@@ -71,7 +71,8 @@ module bpu_target_registers
     end
   end
 
-  // vote of each entry from its class and counter; the stack-top valid bit is late, so returns vote apart
+  // vote of each entry
+  // Returns vote apart, because the stack-top valid bit arrives late.
   logic [Entries-1:0] static_vote;
 
   always_comb begin
@@ -132,7 +133,7 @@ module bpu_target_registers
     choice_target = choice_target | ({46{take_stack}} & stack_top);
   end
 
-  // entry holding the slot whose stored target the final choice took, read back in F2
+  // target entry of the final choice, read back in F2
   always_comb begin
     for (int e = 0; e < Entries; e++) begin
       target_picked[e] = block_match[e] && (entry_onehot[e] & target_select) != 6'd0;
@@ -148,7 +149,7 @@ module bpu_target_registers
     end
   end
 
-  // search by branch address, one port for training and one for hints
+  // search by branch address
   logic [Entries-1:0]    train_match;
   logic                  train_hit;
   logic [IndexWidth-1:0] train_index;
@@ -187,7 +188,7 @@ module bpu_target_registers
   // return hints keep no target
   assign hint_stored_target = hint_class == ClassReturn ? '0 : hint_target;
 
-  // train, then write the hint, which wins an entry it takes by rotation; a flush wins over both
+  // Train first and write the hint after, so a hint that takes the entry by rotation wins. A flush wins over both.
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;

@@ -143,7 +143,7 @@ module bpu_update
 
   assign grant_active = grant_read || grant_write;
 
-  // the oldest entry of each group goes out in a write cycle, chosen a cycle ahead to keep the port mux short
+  // Choose the oldest entry of each group a cycle ahead, to keep the port mux short.
   logic [WriteBufferDepth-1:0] buffer_drain;
 
   assign buffer_drain = {WriteBufferDepth{grant_write}} & buffer_first;
@@ -206,7 +206,7 @@ module bpu_update
     end
   end
 
-  // a step reads no macro when every row it needs is in the buffer and stays there at this edge
+  // skip reads of buffered rows
   logic [3:0] way_buffered;
   logic       bimodal_buffered;
   logic       global_buffered;
@@ -226,7 +226,8 @@ module bpu_update
         if (buffer_group[e] == GroupBimodal && buffer_index[e] == job_bimodal_row) begin
           bimodal_buffered = 1'b1;
         end
-        if (buffer_group[e] == GroupGlobal + {2'b00, job_global_macro} && buffer_index[e] == job_global_index[12:5]) begin
+        if (buffer_group[e] == GroupGlobal + {2'b00, job_global_macro}
+            && buffer_index[e] == job_global_index[12:5]) begin
           global_buffered = 1'b1;
         end
       end
@@ -261,7 +262,8 @@ module bpu_update
         if (buffer_group[e] == GroupBimodal && buffer_index[e] == job_bimodal_row) begin
           bimodal_row = buffer_data[e];
         end
-        if (buffer_group[e] == GroupGlobal + {2'b00, job_global_macro} && buffer_index[e] == job_global_index[12:5]) begin
+        if (buffer_group[e] == GroupGlobal + {2'b00, job_global_macro}
+            && buffer_index[e] == job_global_index[12:5]) begin
           global_row = buffer_data[e];
         end
       end
@@ -322,11 +324,33 @@ module bpu_update
     end
   end
 
+  // positions of the job's counters in their rows
+  logic [6:0] bimodal_position;
+  logic [6:0] global_position;
+
+  assign bimodal_position = {job_bimodal_field, 4'b0000} + {3'b000, job_slot, 1'b0};
+  assign global_position = {job_global_index[2:0], 4'b0000} + {3'b000, job_slot, 1'b0};
+
+  // compare targets beside the tag match
+  logic [3:0] target_equal;
+  logic [3:0] target_zero;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      target_equal[w] = way_entry[w].target == job_target;
+      target_zero[w] = way_entry[w].target == '0;
+    end
+  end
+
   logic [1:0]   modify_way;
   logic         modify_hit;
   logic [127:0] modify_row;
   logic [127:0] modify_bimodal;
   logic [127:0] modify_global;
+  logic [1:0]   bimodal_counter;
+  logic [1:0]   global_counter;
+  logic         modify_target_equal;
+  logic         modify_target_zero;
 
   always_ff @(posedge clk) begin
     if (job_valid && job_phase == PhaseLookup) begin
@@ -335,6 +359,10 @@ module bpu_update
       modify_row <= way_row[chosen_way];
       modify_bimodal <= bimodal_row;
       modify_global <= global_row;
+      bimodal_counter <= bimodal_row[bimodal_position +: 2];
+      global_counter <= global_row[global_position +: 2];
+      modify_target_equal <= target_equal[chosen_way];
+      modify_target_zero <= target_zero[chosen_way];
     end
   end
 
@@ -348,16 +376,8 @@ module bpu_update
   logic          global_change;
   logic          job_done;
   logic          next_final;
-  logic [1:0]    bimodal_counter;
-  logic [1:0]    global_counter;
-  logic [6:0]    bimodal_position;
-  logic [6:0]    global_position;
 
   assign old_entry = buffer_entry_t'(modify_row);
-  assign bimodal_position = {job_bimodal_field, 4'b0000} + {3'b000, job_slot, 1'b0};
-  assign global_position = {job_global_index[2:0], 4'b0000} + {3'b000, job_slot, 1'b0};
-  assign bimodal_counter = modify_bimodal[bimodal_position +: 2];
-  assign global_counter = modify_global[global_position +: 2];
 
   always_comb begin
     buffer_entry_t fresh;
@@ -367,6 +387,9 @@ module bpu_update
     logic          bimodal_right;
     logic          global_right;
     logic          target_match;
+    logic          target_kept;
+    logic          use_up;
+    logic          chooser_set;
     logic [1:0]    new_global_counter;
     logic [1:0]    new_bimodal_counter;
     logic [45:0]   stored_target;
@@ -385,7 +408,10 @@ module bpu_update
     dynamic = job_class == ClassDynamic;
     bimodal_right = bimodal_counter[1] == job_taken;
     global_right = global_counter[1] == job_taken;
-    target_match = old_entry.target == job_target;
+    target_match = modify_target_equal;
+    target_kept = job_class == ClassReturn ? modify_target_zero : modify_target_equal;
+    use_up = right && old_entry.use_count != 2'd3;
+    chooser_set = dynamic && bimodal_right != global_right;
 
     new_entry = old_entry;
     entry_write = 1'b0;
@@ -399,7 +425,7 @@ module bpu_update
         if (modify_hit) begin
           new_entry.target = stored_target;
           new_entry.branch_class = job_class;
-          entry_write = new_entry != old_entry;
+          entry_write = !target_kept || old_entry.branch_class != job_class;
         end else begin
           new_entry = fresh;
           entry_write = 1'b1;
@@ -411,16 +437,21 @@ module bpu_update
           if (job_taken && job_class != ClassReturn) begin
             new_entry.target = job_target;
           end
-          if (right && old_entry.use_count != 2'd3) begin
+          if (use_up) begin
             new_entry.use_count = old_entry.use_count + 2'd1;
           end
         end else begin
           new_entry = fresh;
         end
-        if ((modify_hit || job_taken) && dynamic && bimodal_right != global_right) begin
+        if ((modify_hit || job_taken) && chooser_set) begin
           new_entry.chooser = global_right;
         end
-        entry_write = modify_hit ? new_entry != old_entry : job_taken;
+        if (modify_hit) begin
+          entry_write = (job_taken && job_class != ClassReturn && !target_match) || use_up
+                     || (chooser_set && old_entry.chooser != global_right);
+        end else begin
+          entry_write = job_taken;
+        end
         if (dynamic) begin
           new_bimodal_counter = counter_step(bimodal_counter, job_taken);
           new_global_counter = counter_step(global_counter, job_taken);
@@ -448,11 +479,11 @@ module bpu_update
       end
     endcase
 
-    new_bimodal = modify_bimodal;
-    new_bimodal[bimodal_position +: 2] = new_bimodal_counter;
+    // Merge by mask, because a variable part-select write comes out of Yosys
+    // as a negative-offset select that Verilator wraps
+    new_bimodal = (modify_bimodal & ~(128'h3 << bimodal_position)) | (128'(new_bimodal_counter) << bimodal_position);
     bimodal_change = new_bimodal_counter != bimodal_counter;
-    new_global = modify_global;
-    new_global[global_position +: 2] = new_global_counter;
+    new_global = (modify_global & ~(128'h3 << global_position)) | (128'(new_global_counter) << global_position);
     global_change = new_global_counter != global_counter;
   end
 
@@ -664,7 +695,7 @@ module bpu_update
     end
   end
 
-  // grant of the next cycle: a full buffer writes, reads go before writes unless fetch is stalled
+  // grant of the next cycle
   logic [2:0] next_pending;
   logic       next_reading;
 
@@ -712,7 +743,7 @@ module bpu_update
 
   assign buffer_room = next_pending != 3'(WriteBufferDepth);
 
-  // state changes at the coming edge, for the root clock gates
+  // root gate enable terms
   assign update_busy = sweep_busy || flush_tables || job_valid || grant_active || buffer_valid != '0
                     || drop_backlog != 3'd0 || retire_dropped || train_valid || hint_pending;
   assign table_busy = sweep_busy || grant_active || (job_valid && job_phase == PhaseLookup);
