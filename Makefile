@@ -30,7 +30,7 @@ TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC := constraints/bpu_func.sdc
 SHIFT_SDC := constraints/bpu_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/bpu_common.tcl
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/bpu_common.tcl constraints/bpu_ports.tcl
 
 # Stage settings
 CLOCK_GATE_MIN_FLOPS ?= 4
@@ -40,7 +40,8 @@ BIMODAL_PATTERN ?= *bimodal*
 UPPER_PATTERN ?= *_low.*
 PLACE_DENSITY ?= 0.70
 GPL_TIMING_DRIVEN ?= 1
-GPL_ROUTABILITY_DRIVEN ?= 1
+# Routability-driven placement never reached its congestion target on this floorplan and cost slack, so it is off.
+GPL_ROUTABILITY_DRIVEN ?= 0
 PLACE_MAX_UTILIZATION ?= 90
 REPAIR_TNS_PERCENT ?= 100
 export CLOCK_GATE_MIN_FLOPS ABC_DELAY_PS ABC_LOAD_FF BIMODAL_PATTERN UPPER_PATTERN PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
@@ -66,7 +67,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 TOOLS := $(shell yosys -V 2>&1 | head -1) $(shell openroad -version 2>&1 | head -1)
 
 .PHONY: all synth scan floorplan pdn global-place place check-constraints check-floorplan \
-	check-floorplan-fault early picture congestion ci-flow ci clean FORCE
+	check-floorplan-fault check-supplies-fault early picture congestion ci-flow ci-layout ci-function ci clean FORCE
 
 all: place check-floorplan
 
@@ -107,7 +108,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
 	@cat $(REPORTS)/floorplan.txt
 
 $(STAMPS)/pdn.hash: $(FLOORPLAN_DB) FORCE
-	$(call stamp,flow/settings.tcl flow/pdn.tcl $(FLOORPLAN_DB))
+	$(call stamp,flow/settings.tcl flow/pdn.tcl flow/check_supplies.tcl $(FLOORPLAN_DB))
 
 $(PDN_DB): $(STAMPS)/pdn.hash
 	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl > /dev/null
@@ -134,7 +135,7 @@ congestion: $(PLACE_DB)
 	@grep -A12 "Final congestion report" $(LOGS)/congestion.log
 	@cat $(REPORTS)/congestion.txt
 
-# Hold both modes' constraints to check_setup on the placed netlist
+# Hold both modes' constraints to check_setup on the globally placed netlist
 check-constraints: $(GLOBAL_PLACE_DB)
 	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 	    echo "check_setup with $$sdc"; \
@@ -162,27 +163,45 @@ check-floorplan-fault: $(CHECK_DB)
 	    grep -m1 "^FAIL" $(LOGS)/check_fault_$$fault.log; \
 	done
 
+# Show that the supply check fails on an unhooked pin
+check-supplies-fault: $(PDN_DB)
+	@if CHECK_DB=$(PDN_DB) SUPPLY_FAULT=1 $(OPENROAD) -log $(LOGS)/check_supplies_fault.log flow/check_supplies.tcl \
+	        > /dev/null; then \
+	    echo "check_supplies passed with an unhooked supply pin"; exit 1; \
+	fi
+	@echo "check_supplies failed as it should with an unhooked supply pin:"
+	@grep -m1 "^ERROR" $(LOGS)/check_supplies_fault.log
+
 # Judge constraints and taps with the sign-off command, on the globally placed database
 early: $(GLOBAL_PLACE_DB)
 	signoff run signoff/bpu.toml --early $(GLOBAL_PLACE_DB) -D outline=$(OUTLINE) -j $(NUM_THREADS) \
-	    --out $(BUILD)/signoff_early
+	    --out $(OUT)/signoff_early
 
 # Draw the placed block
-picture: $(BUILD)/place.png
+picture: $(OUT)/place.png
 
-$(BUILD)/place.png: $(PLACE_DB) scripts/layout_picture.py
+$(OUT)/place.png: $(PLACE_DB) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(PLACE_DEF) $@
 
 # Continuous integration through global placement
 # Global placement runs without timing and routability passes here, to stay well inside CI's time.
-QUICK_DB := $(BUILD)/global_place_quick.odb
+QUICK_DB := $(OUT)/global_place_quick.odb
 QUICK := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 GLOBAL_PLACE_DB=$(QUICK_DB)
 ci-flow:
 	$(MAKE) $(QUICK) $(QUICK_DB) check-constraints
-	$(MAKE) $(QUICK) CHECK_DB=$(QUICK_DB) CHECK_STAGE=global check-floorplan check-floorplan-fault
+	$(MAKE) $(QUICK) CHECK_DB=$(QUICK_DB) CHECK_STAGE=global check-floorplan check-floorplan-fault \
+	    check-supplies-fault
 
-ci: ci-flow
+ci-layout: ci-flow
 	$(MAKE) $(QUICK) early
+
+# Sign-off function checks for CI, beside the layout part
+SIGNOFF_THREADS ?= 8
+ci-function:
+	signoff run signoff/bpu.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci-function
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
 
 clean:
 	rm -rf $(BUILD)

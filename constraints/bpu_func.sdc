@@ -1,10 +1,11 @@
 # Dickite-BPU functional mode
+source [file join [file dirname [info script]] bpu_ports.tcl]
 
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1250 [interface_ports clk]
 
 # Register port clock, asynchronous to clk
-create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+create_clock -name reg_clk -period 5000 [interface_ports reg_clk]
 
 # Clock margins
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -17,11 +18,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The implementation flow sets flow_scan_en_free to leave scan_en open, so that repair also sees the shift paths.
 if {![info exists ::flow_scan_en_free]} {
     # Functional mode runs with scan shift disabled.
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [interface_ports scan_en]
 } else {
     # scan_en settles between shift and capture at the 10 ns shift clock and is constant in both sign-off modes,
     # so its fanout tree is bounded by the shift period instead of the core clock during implementation.
-    set_max_delay 10000 -from [get_ports scan_en]
+    set_max_delay 10000 -from [interface_ports scan_en]
 }
 
 source [file join [file dirname [info script]] bpu_common.tcl]

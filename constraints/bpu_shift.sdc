@@ -1,10 +1,11 @@
 # Dickite-BPU scan shift mode
+source [file join [file dirname [info script]] bpu_ports.tcl]
 
 # Core clock pin, shifting
-create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name clk -period 10000 [interface_ports clk]
 
 # Register port clock pin, shifting chain 7
-create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+create_clock -name reg_clk -period 10000 [interface_ports reg_clk]
 
 # Clock margins
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -15,7 +16,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Scan shift on
 # Shift mode holds every scan flop on its SI input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [interface_ports scan_en]
 
 source [file join [file dirname [info script]] bpu_common.tcl]
 

@@ -2,7 +2,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 load_checkpoint $::env(PDN_DB)
-set block [ord::get_db_block]
 
 # Read the functional constraints with scan_en free, so that shift paths are seen too
 set ::flow_scan_en_free 1

@@ -39,28 +39,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# Check that every supply pin is on its net
-set unconnected 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type ni {POWER GROUND}} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne $type} {
-            puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
-            incr unconnected
-        }
-    }
-}
-if {$unconnected} {
-    stage_failed "$unconnected supply pins are not connected"
-}
-
-# Check that each supply net reaches every cell and macro
-foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -error_file $::env(REPORT_DIR)/power_grid_$net.rpt} result] || !$result} {
-        stage_failed "the $net grid is broken (see power_grid_$net.rpt)"
-    }
-}
+# Check the supply connections
+source [file join [file dirname [info script]] check_supplies.tcl]
 
 save_checkpoint $::env(PDN_DB)

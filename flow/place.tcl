@@ -27,6 +27,15 @@ repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization $::
 # Legalize
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# Repair setup again from legal positions
+# Legalization moves the cells that the first pass sized and buffered, so a second pass on legal positions
+# recovers much of the slack that the first leaves.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization $::env(PLACE_MAX_UTILIZATION)
+
+# Legalize
+detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
     stage_failed "illegal placement: $message"

@@ -124,16 +124,25 @@ for {set chain 0} {$chain < $stripes} {incr chain} {
 }
 lappend chains [serpentine [dict get $domain_flops reg_clk] $band]
 
-# Net that a scan port reaches past its port buffer
-proc port_inner_net {name} {
-    set bterm [[ord::get_db_block] findBTerm $name]
+# Net that a scan input reaches past its port buffer, which is added where the port drove nothing before
+proc scan_input_net {name} {
+    global scan_block scan_db
+    set bterm [$scan_block findBTerm $name]
     set net [$bterm getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
             return [[[$iterm getInst] findITerm Y] getNet]
         }
     }
-    return $net
+    set index [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $scan_block [$scan_db findMaster BUFx4_ASAP7_75t_L] ${index}_buffer]
+    set inner [odb::dbNet_create $scan_block ${index}_buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [[$scan_block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    return $inner
 }
 
 # Stitch each chain from scan_in to scan_out
@@ -155,7 +164,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
-    set previous [port_inner_net scan_in\[$chain\]]
+    set previous [scan_input_net scan_in\[$chain\]]
     foreach inst $members {
         set serial_in [$inst findITerm SI]
         $serial_in disconnect

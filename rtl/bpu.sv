@@ -244,6 +244,7 @@ module bpu
   logic [2:0]        train_class;
   logic [63:0]       train_checkpoint;
   logic [2:0]        train_count;
+  logic              train_arriving;
   logic              dead_redirect;
   logic              dead_retire;
   logic              retire_dropped;
@@ -555,6 +556,7 @@ module bpu
     .train_class        (train_class),
     .train_checkpoint   (train_checkpoint),
     .train_count        (train_count),
+    .train_arriving     (train_arriving),
     .dead_redirect      (dead_redirect),
     .dead_retire        (dead_retire),
     .retire_dropped     (retire_dropped),
@@ -630,6 +632,7 @@ module bpu
     .prefill_first   (prefill_first),
     .prefill_take    (prefill_take),
     .train_count     (train_count),
+    .train_arriving  (train_arriving),
     .train_take      (train_take),
     .hint_address    (hint_address),
     .hint_target     (hint_target),

@@ -27,6 +27,7 @@ module bpu_hint
   output logic        prefill_first,
   input  logic        prefill_take,
   input  logic [2:0]  train_count,
+  input  logic        train_arriving,
   input  logic        train_take,
 
   output logic [47:2] hint_address,
@@ -77,7 +78,8 @@ module bpu_hint
       if (accepted) begin
         written <= 1'b0;
         prefill <= 1'b1;
-        ahead <= train_count;
+        // A retire captured at the same edge is older by the tie rule
+        ahead <= train_count + 3'(train_arriving);
       end else begin
         if (register_done) begin
           written <= 1'b1;

@@ -68,6 +68,7 @@ module bpu_inflight_queue
   output logic [2:0]  train_class,
   output logic [63:0] train_checkpoint,
   output logic [2:0]  train_count,
+  output logic        train_arriving,
 
   // events and gate enables
   output logic        dead_redirect,
@@ -310,6 +311,7 @@ module bpu_inflight_queue
 
   assign arrival_live = be_retire_valid && in_use(be_retire_id, head, tail, ids_in_use);
   assign arrival_train = be_retire_branch && !sweep_busy && !sweep_start;
+  assign train_arriving = arrival_live && arrival_train;
   assign dead_retire = be_retire_valid && !in_use(be_retire_id, head, tail, ids_in_use);
 
   assign head_present = kept_count != 3'd0;

@@ -13,7 +13,7 @@ def main():
     parser = argparse.ArgumentParser(description="Draw a DEF with its LEF views into a PNG file.")
     parser.add_argument("def_file")
     parser.add_argument("png_file")
-    parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -29,11 +29,27 @@ def main():
     options = db.LoadLayoutOptions()
     options.lefdef_config.lef_files = lefs
     options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.produce_cell_outlines = True
+    options.lefdef_config.cell_outline_layer = "OUTLINE"
     print(f"layout_picture: reading {args.def_file}")
     view = lay.LayoutView()
-    view.load_layout(args.def_file, options, "", True)
-    properties = os.path.join(platform, "KLayout", "asap7.lyp")
-    view.load_layer_props(properties)
+    index = view.load_layout(args.def_file, options, "", True)
+    layout = view.cellview(index).layout()
+
+    # Show only the cell and macro outlines and the pins, so that placement density shows
+    view.clear_layers()
+    for name, frame, fill in (("OUTLINE", 0x404040, 0x8fb0d0), ("M4.PIN", 0xd02020, 0xd02020),
+                              ("M5.PIN", 0xd02020, 0xd02020)):
+        for layer in layout.layer_indexes():
+            info = layout.get_info(layer)
+            if info.name == name:
+                node = lay.LayerPropertiesNode()
+                node.source = f"{info.layer}/{info.datatype}"
+                node.frame_color = frame
+                node.fill_color = fill
+                node.dither_pattern = 0
+                view.insert_layer(view.end_layers(), node)
+    view.set_config("background-color", "#ffffff")
     view.max_hier()
     view.zoom_fit()
 

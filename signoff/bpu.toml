@@ -9,8 +9,6 @@ outline = "base"
 
 [files]
 synth = "build/flow/synth/bpu_synth.v"
-odb = "build/flow/$outline/final.odb"
-gds = "build/flow/$outline/final.gds"
 
 [[mode]]
 name = "func"

@@ -2155,7 +2155,8 @@ module bpu_tb;
     if (latency_exact >= 0) fail($sformatf("case %s: latency expectation left unchecked", name));
     latency_exact = -1;
     case_on = 1'b0;
-    $display("cases: %s %0d requests %s", name, case_count, errors == 0 ? "passed" : "checked with errors");
+    if (errors == 0) $display("cases: %s %0d requests passed", name, case_count);
+    else $display("cases: %s %0d requests checked, errors so far", name, case_count);
     subcase = "";
   endtask
 
@@ -2436,6 +2437,7 @@ module bpu_tb;
     fetch(2);
     expect_request(0, code(1, 0), 1'b1, 2, "R5 second block");
     expect_request(1, code(9, 0), 1'b0, 0, "R5 second block target");
+    expect_register(RegDropped, 32'd0, "R5 merged rows drop nothing");
     end_subcase();
   endtask
 
@@ -3205,6 +3207,451 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // offer a hint in this cycle, so that it transfers at the coming edge
+  task automatic hint_now(logic [47:0] address, logic [47:0] target, int class_code);
+    queue_hint(address, target, class_code);
+    dec_hint_valid = 1'b1;
+    dec_hint_addr = address;
+    dec_hint_target = target;
+    dec_hint_class = 3'(class_code);
+    if (dec_hint_ready !== 1'b1) fail($sformatf("dec_hint_ready low for hint %s with nothing held", hex48(address)));
+    tick();
+  endtask
+
+  // offer the port from a restart and check a loop of taken target-register exits with no bubble
+  task automatic loop_check(logic [47:0] start, int blocks, int step, int entry, int slot, string what);
+    restart(start);
+    log_clear();
+    log_on = 1'b1;
+    set_ready(1'b1);
+    ticks(2 * blocks + 4);
+    set_ready(1'b0);
+    tick();
+    log_on = 1'b0;
+    if (log_addr.size() < 2 * blocks) fail($sformatf("%s: %0d requests in %0d cycles", what, log_addr.size(), 2 * blocks + 4));
+    for (int k = 0; k < log_addr.size(); k++) begin
+      expect_request(k, code(step * (k % blocks), k == 0 ? entry_slot(start) : entry), 1'b1, slot, what);
+      if (k > 0 && log_cycle[k] != log_cycle[k - 1] + 1) fail($sformatf("%s: bubble before request %0d", what, k));
+    end
+    retire_all();
+  endtask
+
+  // every target register: loops, targets changed by hint, and two branches of one block
+  task automatic case_entries();
+    int pairs = target_entries / 2;
+    begin_subcase("every target register, hint updates in place, target pick among a block's entries");
+    fresh_start();
+    write_register(RegControl, 32'h01);
+
+    // one jump in each entry, chained into a loop
+    for (int k = 0; k < target_entries; k++)
+      hint(code(8 * k, 5), code(8 * ((k + 1) % target_entries), 0), ClassJump);
+    loop_check(code(0, 0), target_entries, 8, 0, 5, "loop through every entry");
+
+    // new targets for held branches keep every other entry
+    for (int k = 0; k < target_entries; k++)
+      hint(code(8 * k, 5), code(8 * ((k + 1) % target_entries), 2), ClassJump);
+    loop_check(code(0, 2), target_entries, 8, 2, 5, "loop after a new target for each entry");
+    expect_register(RegResteers, 32'd0, "target registers alone never resteer");
+
+    // two branches of one block in separate entries, picked by slot
+    write_register(RegFlush, 32'h1);
+    for (int j = 0; j < pairs; j++) begin
+      hint(code(200 + 4 * j, 1), code(300 + 4 * j, 0), j % 2 ? ClassStaticTaken : ClassJump);
+      hint(code(200 + 4 * j, 3), code(400 + 4 * j, 0), j % 2 ? ClassJump : ClassCall);
+    end
+    for (int j = 0; j < pairs; j++) begin
+      restart(code(200 + 4 * j, 0));
+      fetch(2);
+      expect_request(0, code(200 + 4 * j, 0), 1'b1, 1, "first of two held branches");
+      expect_request(1, code(300 + 4 * j, 0), 1'b0, 0, "target of the first slot");
+      restart(code(200 + 4 * j, 2));
+      fetch(2);
+      expect_request(0, code(200 + 4 * j, 2), 1'b1, 3, "second of two held branches");
+      expect_request(1, code(400 + 4 * j, 0), 1'b0, 0, "target of slot 3");
+    end
+    expect_register(RegResteers, 32'd0, "target pick among a block's entries needs no resteer");
+
+    // dynamic entries with both counter states, static not-taken entries between them
+    write_register(RegFlush, 32'h1);
+    for (int j = 0; j < pairs; j++) begin
+      hint(code(500 + 4 * j, 1), code(600 + 4 * j, 0), ClassStaticNotTaken);
+      hint(code(500 + 4 * j, 4), code(700 + 4 * j, 0), ClassDynamic);
+    end
+    for (int j = 0; j < pairs; j++) begin
+      restart(code(500 + 4 * j, 0));
+      fetch(2);
+      expect_request(0, code(500 + 4 * j, 0), 1'b1, 4, "dynamic entry at counter 2");
+      expect_request(1, code(700 + 4 * j, 0), 1'b0, 0, "dynamic entry at counter 2");
+      retire(log_id[0], 1'b1, code(500 + 4 * j, 4), 1'b0, '0, ClassDynamic);
+      ticks(20);
+      restart(code(500 + 4 * j, 0));
+      fetch(2);
+      expect_request(0, code(500 + 4 * j, 0), 1'b0, 0, "dynamic entry at counter 1");
+      expect_request(1, code(501 + 4 * j, 0), 1'b0, 0, "dynamic entry at counter 1");
+    end
+    expect_register(RegResteers, 32'd0, "votes of every entry need no resteer");
+    write_register(RegControl, 32'h1F);
+    end_subcase();
+  endtask
+
+  // target-buffer choices: first taken slot, the target register's target, hint and retire order
+  task automatic case_table_choice();
+    begin_subcase("target-buffer slot order, target source and hint-retire order");
+    fresh_start();
+
+    // two taken target-buffer branches, the earlier slot wins
+    hint(code(0, 3), code(40, 0), ClassJump);
+    hint(code(0, 4), code(44, 0), ClassJump);
+    hint(code(1, 4), code(48, 0), ClassStaticTaken);
+    hint(code(1, 5), code(52, 0), ClassJump);
+    hint(code(2, 5), code(56, 0), ClassJump);
+    hint(code(3, 0), code(60, 0), ClassStaticNotTaken);
+    hint(code(3, 4), code(64, 0), ClassJump);
+    hint(code(4, 4), code(65, 0), ClassStaticNotTaken);
+    hint(code(4, 5), code(76, 0), ClassJump);
+    write_register(RegFlush, 32'h1);
+    restart(code(0, 0));
+    fetch(2);
+    expect_request(0, code(0, 0), 1'b1, 3, "slots 3 and 4 taken");
+    expect_request(1, code(40, 0), 1'b0, 0, "slots 3 and 4 taken");
+    restart(code(0, 4));
+    fetch(2);
+    expect_request(0, code(0, 4), 1'b1, 4, "entry after slot 3");
+    expect_request(1, code(44, 0), 1'b0, 0, "entry after slot 3");
+    restart(code(1, 0));
+    fetch(2);
+    expect_request(0, code(1, 0), 1'b1, 4, "slots 4 and 5 taken");
+    expect_request(1, code(48, 0), 1'b0, 0, "slots 4 and 5 taken");
+    restart(code(2, 0));
+    fetch(2);
+    expect_request(0, code(2, 0), 1'b1, 5, "slot 5 alone");
+    expect_request(1, code(56, 0), 1'b0, 0, "slot 5 alone");
+    restart(code(4, 0));
+    fetch(2);
+    expect_request(0, code(4, 0), 1'b1, 5, "not-taken slot 4 before slot 5");
+    expect_request(1, code(76, 0), 1'b0, 0, "not-taken slot 4 before slot 5");
+    restart(code(3, 0));
+    fetch(2);
+    expect_request(0, code(3, 0), 1'b1, 4, "not-taken slot 0 before slot 4");
+    expect_request(1, code(64, 0), 1'b0, 0, "not-taken slot 0 before slot 4");
+
+    // the target register's target wins over a trained target-buffer target
+    hint(code(10, 1), code(70, 0), ClassJump);
+    restart(code(10, 0));
+    fetch(2);
+    retire(log_id[0], 1'b1, code(10, 1), 1'b1, code(74, 0), ClassJump);
+    retire(log_id[1]);
+    ticks(30);
+    write_register(RegResteers, 32'h0);
+    restart(code(10, 0));
+    fetch(2);
+    expect_request(0, code(10, 0), 1'b1, 1, "branch in both predictors");
+    expect_request(1, code(70, 0), 1'b0, 0, "target register's target over the trained one");
+    expect_register(RegResteers, 32'd0, "both predictors agree on the target register's target");
+    write_register(RegFlush, 32'h1);
+    restart(code(10, 0));
+    fetch(2);
+    expect_request(1, code(74, 0), 1'b0, 0, "trained target-buffer target");
+
+    // a global-table exit that the target register holds without voting takes the register's target
+    for (int slot = 0; slot < 6; slot++) begin
+      int block = 128 + 32 * slot;
+      hint(code(block, slot), code(block + 12, 0), ClassDynamic);
+      for (int round = 0; round < 2; round++) begin
+        restart(code(block, 0));
+        fetch(1);
+        retire(log_id[0], 1'b1, code(block, slot), 1'b1, code(block + 16, 0), ClassDynamic);
+        ticks(30);
+      end
+      for (int round = 0; round < 2; round++) begin
+        restart(code(block + 4, 0));
+        fetch(1);
+        redirect(log_id[0], code(block, 0), 1'b1, 0, 1'b1, ClassJump);
+        fetch(1);
+        expect_request(0, code(block, 0), round == 0, slot, "history 1 selects another global counter");
+        retire(live_order[0]);
+        retire(log_id[0], 1'b1, code(block, slot), 1'b0, '0, ClassDynamic);
+        ticks(30);
+      end
+      restart(code(block, 0));
+      fetch(2);
+      expect_request(0, code(block, 0), 1'b1, slot, "global counter taken, register counter not");
+      expect_request(1, code(block + 12, 0), 1'b0, 0, "resteer to the target register's target");
+    end
+
+    // hint one cycle before the retire, and one cycle after
+    for (int order = 0; order < 2; order++) begin
+      int block = 20 + 2 * order;
+      restart(code(block, 0));
+      fetch(1);
+      if (order == 0) hint_now(code(block, 1), code(80 + 4 * order, 0), ClassJump);
+      retire(log_id[0], 1'b1, code(block, 1), 1'b1, code(90 + 4 * order, 0), ClassJump);
+      if (order == 1) hint_now(code(block, 1), code(80 + 4 * order, 0), ClassJump);
+      ticks(40);
+      write_register(RegFlush, 32'h1);
+      restart(code(block, 0));
+      fetch(2);
+      expect_request(0, code(block, 0), 1'b1, 1, $sformatf("hint and retire, order %0d", order));
+      expect_request(1, order == 0 ? code(90, 0) : code(84, 0), 1'b0, 0,
+                     $sformatf("the younger of hint and retire lands last, order %0d", order));
+    end
+
+    // hint and retire of one branch in one cycle: the retire wins the tie, so the hint lands last
+    restart(code(26, 0));
+    fetch(1);
+    queue_hint(code(26, 1), code(88, 0), ClassJump);
+    dec_hint_valid = 1'b1;
+    dec_hint_addr = code(26, 1);
+    dec_hint_target = code(88, 0);
+    dec_hint_class = 3'(ClassJump);
+    if (dec_hint_ready !== 1'b1) fail("dec_hint_ready low with nothing held");
+    retire(log_id[0], 1'b1, code(26, 1), 1'b1, code(98, 0), ClassJump);
+    ticks(40);
+    write_register(RegFlush, 32'h1);
+    restart(code(26, 0));
+    fetch(2);
+    expect_request(0, code(26, 0), 1'b1, 1, "hint and retire in one cycle");
+    expect_request(1, code(88, 0), 1'b0, 0, "the retire wins the tie, so the hint lands last");
+    end_subcase();
+  endtask
+
+  // rows of one set in two ways, and rows of several sets queued together
+  task automatic case_rows();
+    begin_subcase("write-buffer rows of one set and of several sets");
+    fresh_start();
+    write_register(RegDropped, 32'h0);
+
+    // two ways of one set trained by back-to-back retires
+    for (int round = 0; round < 2; round++) begin
+      int block = 8 * round;
+      restart(code(block, 0));
+      fetch(1);
+      redirect(log_id[0], code(block, 2), 1'b1, 1, 1'b1, ClassJump);
+      fetch(1);
+      expect_request(0, code(block, 2), 1'b0, 0, "redirect to slot 2");
+      set_ready(round == 1);
+      retire(live_order[0], 1'b1, code(block, 1), 1'b1, code(block, 2), ClassJump);
+      retire(log_id[0], 1'b1, code(block, 3), 1'b1, code(block + 40, 0), ClassJump);
+      ticks(30);
+      set_ready(1'b0);
+      retire_all();
+      restart(code(block, 0));
+      fetch(3);
+      expect_request(0, code(block, 0), 1'b1, 1, "first way of the set");
+      expect_request(1, code(block, 2), 1'b1, 3, "second way of the set");
+      expect_request(2, code(block + 40, 0), 1'b0, 0, "second way of the set");
+    end
+
+    // six blocks trained back to back while fetch runs
+    restart(code(64, 0));
+    fetch(6);
+    set_ready(1'b1);
+    for (int k = 0; k < 6; k++) begin
+      retire(log_id[k], 1'b1, code(64 + k, 1 + k % 5), 1'b1, code(128 + 4 * k, 0), ClassJump);
+      ticks(2);
+    end
+    ticks(40);
+    set_ready(1'b0);
+    retire_all();
+    for (int k = 0; k < 6; k++) begin
+      restart(code(64 + k, 0));
+      fetch(2);
+      expect_request(0, code(64 + k, 0), 1'b1, 1 + k % 5, "queued row landed");
+      expect_request(1, code(128 + 4 * k, 0), 1'b0, 0, "queued row landed");
+    end
+    expect_register(RegDropped, 32'd0, "one row a retire finds room");
+    end_subcase();
+  endtask
+
+  // train an indirect branch at its first virtual branch, from a restart
+  task automatic indirect_train(int block, int slot, logic [47:0] target);
+    restart(code(block, 0));
+    fetch(1);
+    retire(log_id[0], 1'b1, code(block, slot), 1'b1, target, ClassIndirect);
+    ticks(30);
+  endtask
+
+  task automatic indirect_expect(int block, int slot, logic [47:0] target, string what);
+    restart(code(block, 0));
+    fetch(2);
+    expect_request(0, code(block, 0), 1'b1, slot, what);
+    expect_request(1, target, 1'b0, 0, what);
+  endtask
+
+  // global counters in each macro, rows apart in one macro, and copies of a held block
+  task automatic case_global_rows();
+    begin_subcase("global counters per macro and row, held block copies");
+    fresh_start();
+
+    // same row and field in the four macros, different slots
+    for (int m = 0; m < 4; m++) indirect_train(8 * m, 1 + m, code(900 + 8 * m, 0));
+    for (int m = 0; m < 4; m++) indirect_expect(8 * m, 1 + m, code(900 + 8 * m, 0), $sformatf("global macro %0d", m));
+
+    // rows 0 and 64 of macro 1, the second moved to try 1
+    indirect_train(2056, 2, code(960, 0));
+    indirect_expect(2056, 2, code(960, 0), "global row 64");
+    restart(code(2056, 0));
+    fetch(1);
+    retire(log_id[0], 1'b1, code(2056, 2), 1'b1, code(964, 0), ClassIndirect);
+    ticks(40);
+    indirect_expect(8, 2, code(908, 0), "global row 0 after row 64 moved down");
+    indirect_expect(2056, 2, code(964, 0), "global row 64 by try 1");
+
+    // dynamic branch on the bimodal table, taken twice
+    for (int round = 0; round < 2; round++) begin
+      restart(code(42, 0));
+      fetch(1);
+      retire(log_id[0], 1'b1, code(42, 1), 1'b1, code(970, 0), ClassDynamic);
+      ticks(30);
+    end
+    indirect_expect(42, 1, code(970, 0), "bimodal counter at 2");
+
+    // held in F1 while training reads other rows of the same macros
+    for (int round = 0; round < 2; round++) begin
+      int held = round == 0 ? 16 : 42;
+      int other = round == 0 ? 48 : 50;
+      restart(code(other, 0));
+      fetch(1);
+      redirect(log_id[0], code(held - 2, 0));
+      ticks(8);
+      retire(live_order[0], 1'b1, code(other, 1), 1'b1, code(980, 0), ClassDynamic);
+      ticks(30);
+      hint(code(other + 4, 2), code(984, 0), ClassJump);
+      ticks(10);
+      fetch(4);
+      expect_request(0, code(held - 2, 0), 1'b0, 0, "blocks before the held one");
+      expect_request(1, code(held - 1, 0), 1'b0, 0, "blocks before the held one");
+      expect_request(2, code(held, 0), 1'b1, round == 0 ? 3 : 1, "held block keeps its rows");
+      expect_request(3, round == 0 ? code(916, 0) : code(970, 0), 1'b0, 0, "held block keeps its rows");
+    end
+    end_subcase();
+  endtask
+
+  // returns against an empty return stack at every depth
+  task automatic case_stack_depth();
+    begin_subcase("return with an invalid stack top at every depth");
+    fresh_start();
+    hint(code(70, 2), '0, ClassReturn);
+    restart(code(70, 0));
+    fetch(1);
+    expect_request(0, code(70, 0), 1'b0, 0, "return at depth 0");
+    for (int depth = 31; depth >= 1; depth--) begin
+      redirect(log_id[0], code(70, 0), 1'b1, 2, 1'b1, ClassReturn);
+      retire(log_id[0]);
+      fetch(1);
+      expect_request(0, code(70, 0), 1'b0, 0, $sformatf("return at pointer %0d without a push", depth));
+    end
+    end_subcase();
+  endtask
+
+  // redirect fields for the current cycle, without waiting
+  task automatic redirect_now(int id, logic [47:0] address);
+    be_redirect_valid = 1'b1;
+    be_redirect_id = 6'(id);
+    be_redirect_addr = address;
+    be_redirect_branch = 1'b0;
+  endtask
+
+  // update jobs held back by redirects: merged rows, rows of one index, hint ahead of a waiting retire
+  task automatic case_update_order();
+    int blocks [8] = '{'h249, 'h492, 'h124, 'h6DB, 'h5B6, 'h36D, 'h7FF, 'h000};
+    begin_subcase("update jobs held back by redirects");
+    fresh_start();
+    write_register(RegDropped, 32'h0);
+
+    // two trainings of one dynamic branch, set index equal to bimodal index, a redirect in between
+    for (int offset = 0; offset < 8; offset++) begin
+      int block = blocks[offset];
+      int named;
+      restart(code(block, 0));
+      fetch(1);
+      redirect(log_id[0], code(block, 0), 1'b1, 1, 1'b1, ClassDynamic);
+      fetch(2);
+      named = log_id[1];
+      set_ready(1'b1);
+      retire(live_order[0], 1'b1, code(block, 1), 1'b1, code(block, 0), ClassDynamic);
+      retire(log_id[0], 1'b1, code(block, 1), 1'b1, code(block, 0), ClassDynamic);
+      ticks(offset);
+      redirect(named, code(block + 8, 0));
+      ticks(40);
+      set_ready(1'b0);
+      retire_all();
+      restart(code(block, 0));
+      fetch(2);
+      expect_request(0, code(block, 0), 1'b1, 1, $sformatf("two trainings landed, offset %0d", offset));
+      expect_request(1, code(block, 0), 1'b1, 1, $sformatf("two trainings landed, offset %0d", offset));
+    end
+    expect_register(RegDropped, 32'd0, "merged rows drop nothing");
+
+    // a hint that is ready while an older retire waits behind redirects starts first
+    restart(code(40, 0));
+    fetch(2);
+    redirect_now(log_id[1], code(60, 0));
+    retire(log_id[0], 1'b1, code(40, 1), 1'b1, code(44, 0), ClassJump);
+    redirect_now(log_id[1], code(60, 0));
+    hint_now(code(40, 1), code(48, 0), ClassJump);
+    for (int k = 0; k < 3; k++) redirect(log_id[1], code(60, 0));
+    ticks(40);
+    retire(log_id[1]);
+    ticks(10);
+    write_register(RegFlush, 32'h1);
+    restart(code(40, 0));
+    fetch(2);
+    expect_request(0, code(40, 0), 1'b1, 1, "hint prefill ahead of a retire waiting for its checkpoint");
+    expect_request(1, code(44, 0), 1'b0, 0, "hint prefill ahead of a retire waiting for its checkpoint");
+    end_subcase();
+  endtask
+
+  // dynamic branches in both predictors with direction_enable 0 take each entry's own counter
+  task automatic case_register_counters();
+    begin_subcase("target-register counters with the direction tables off");
+    fresh_start();
+    write_register(RegControl, 32'h1B);
+    write_register(RegResteers, 32'h0);
+    for (int round = 0; round < 6; round++) begin
+      write_register(RegFlush, 32'h1);
+      for (int k = 0; k < target_entries; k++)
+        hint(code(8 * k + round, (k + round) % 6), code(8 * k + round + 4, 0), ClassDynamic);
+      for (int k = 0; k < target_entries; k++) begin
+        if (k % 4 < 2) continue;
+        restart(code(8 * k + round, 0));
+        fetch(1);
+        retire(log_id[0], 1'b1, code(8 * k + round, (k + round) % 6), 1'b0, '0, ClassDynamic);
+        ticks(8);
+      end
+      for (int k = 0; k < target_entries; k++) begin
+        int block = 8 * k + round;
+        int slot = (k + round) % 6;
+        restart(code(block, 0));
+        fetch(2);
+        if (k % 4 < 2) begin
+          expect_request(0, code(block, 0), 1'b1, slot, $sformatf("entry %0d at counter 2", k));
+          expect_request(1, code(block + 4, 0), 1'b0, 0, $sformatf("entry %0d at counter 2", k));
+        end else begin
+          expect_request(0, code(block, 0), 1'b0, 0, $sformatf("entry %0d at counter 1", k));
+          expect_request(1, code(block + 1, 0), 1'b0, 0, $sformatf("entry %0d at counter 1", k));
+        end
+      end
+    end
+    expect_register(RegResteers, 32'd0, "register counter and final choice agree");
+    write_register(RegControl, 32'h1F);
+
+    // a walk step that only lowers a global counter of macro 0 keeps try 0 predicting
+    indirect_train(64, 1, code(80, 0));
+    for (int round = 0; round < 2; round++) begin
+      restart(code(64, 0));
+      fetch(2);
+      expect_request(0, code(64, 0), 1'b1, 1, "indirect predicted by try 0");
+      expect_request(1, code(80, 0), 1'b0, 0, "indirect predicted by try 0");
+      retire(log_id[0], 1'b1, code(64, 1), 1'b1, round == 0 ? code(80, 0) : code(84, 0), ClassIndirect);
+      retire(log_id[1]);
+      ticks(40);
+    end
+    indirect_expect(64, 1, code(80, 0), "global counter lowered from 3 to 2");
+    end_subcase();
+  endtask
+
   // each sub-case runs in its own process, which keeps the simulator's generated functions small
   int directed_now = -1;
 
@@ -3370,6 +3817,48 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 27);
+    case_entries();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 28);
+    case_table_choice();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 29);
+    case_rows();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 30);
+    case_global_rows();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 31);
+    case_stack_depth();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 32);
+    case_update_order();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 33);
+    case_register_counters();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -3379,9 +3868,8 @@ module bpu_tb;
     cycle_limit = 65000;
     probe_target_entries();
     $display("directed: %0d target registers", target_entries);
-    for (int step = 0; step < 16; step++) directed_step(step);
+    for (int step = 0; step < 17; step++) directed_step(step);
     $display("directed: R18 scan chains are stitched in the netlist and checked by the scan shift simulation; R22 drives scan_in with scan_en low");
-    directed_step(16);
     directed_step(17);
     directed_step(18);
     $display("directed: R21 utilization is a floorplan figure with nothing at the ports, checked by the floorplan script");
@@ -3392,7 +3880,7 @@ module bpu_tb;
     directed_step(23);
     directed_step(24);
     directed_step(25);
-    directed_step(26);
+    for (int step = 26; step < 34; step++) directed_step(step);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
