@@ -5,11 +5,12 @@ load_checkpoint $::env(PLACE_DB)
 set block [ord::get_db_block]
 
 # Route globally with the platform's derating of 25% on the signal layers
+# Ten rip-up rounds are enough to see where the overflow sits, and more took over half an hour.
 source $platform_dir/setRC.tcl
 set_global_routing_layer_adjustment $signal_layers 0.25
 set report $::env(REPORT_DIR)/congestion.rpt
 file delete $report
-global_route -allow_congestion -verbose -congestion_report_file $report
+global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $report
 
 # Sort the overflowing global cells by region
 # Regions: the strip above the macro band, the channels between the columns, and the band over the macros.

@@ -35,7 +35,7 @@ views derated by 10%, so they are estimates.
 The block is not signed off. The RTL, the testbench, the reference model, the constraints and the flow
 through detailed placement with scan chains stitched are in place. The flow stops at placement, so no
 clock tree, routing, GDS or whole sign-off run exists yet. Every open item, with its figure, is listed
-in `signoff/pending` and `tb/pending`.
+in `signoff/pending`.
 
 ## Using the repository
 
