@@ -1,6 +1,6 @@
 # Dickite-BPU supply connection check
-# Sourced by pdn.tcl on the new grid, or run alone on CHECK_DB; SUPPLY_FAULT unhooks one pin first.
 
+# Load CHECK_DB when run alone rather than from pdn.tcl
 if {![info exists block]} {
     source [file join [file dirname [info script]] settings.tcl]
     load_checkpoint $::env(CHECK_DB)

@@ -77,5 +77,5 @@ proc stage_failed {message} {
     exit 1
 }
 
-set_thread_count $::env(NUM_THREADS)
+set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 suppress_message STA 1212

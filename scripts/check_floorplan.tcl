@@ -1,5 +1,4 @@
 # Dickite-BPU floorplan and scan rules
-# Run with openroad on CHECK_DB; CHECK_FAULT breaks the database first to show that the check fails.
 
 set repository [file dirname [file dirname [file normalize [info script]]]]
 source [file join $repository flow settings.tcl]
@@ -47,7 +46,7 @@ set utilization_tolerance 0.5
 set short_utilization_range {54.0 56.0}
 set scan_chains 8
 
-# Break the database on request
+# Break the database on request, to show that the check fails
 set fault [expr {[info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : ""}]
 switch $fault {
     "" {}

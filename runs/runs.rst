@@ -1,0 +1,105 @@
+==========
+Run record
+==========
+
+Every run below was made with the project's own flow (``make place``) at four threads, at the SS corner
+with 5% OCV, 10% derate on the macros and 35 ps setup uncertainty, ideal clocks, scan flops swapped in and
+clock gates in place. Slack figures rest on typical-only SRAM views derated by 10%, so they are
+estimates. Hold, overflow after global routing and DRC are not measured yet, because no run has reached
+clock tree synthesis or routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - TargetEntries
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - SLVT share
+   * - ``synth-1``
+     - 16
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,288.1
+     - 42,028
+     - 0%
+   * - ``synth-2``
+     - 24
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,816.4
+     - 45,578
+     - 0%
+   * - ``place-1``
+     - 16
+     - detailed placement
+     - -98.2
+     - -79,353.7
+     - not run
+     - not run
+     - not run
+     - 6,292.5
+     - 47,149
+     - 3.78%
+   * - ``place-2``
+     - 16
+     - detailed placement
+     - -63.3
+     - -13,835.9
+     - not run
+     - not run
+     - not run
+     - 6,182.4
+     - 45,467
+     - 7.06%
+   * - ``place-3``
+     - 16
+     - detailed placement
+     - -327.4
+     - -370,534.6
+     - not run
+     - not run
+     - not run
+     - 6,435.9
+     - 44,985
+     - 7.97%
+   * - ``place-4``
+     - 16
+     - detailed placement
+     - -136.8
+     - -111,453.2
+     - not run
+     - not run
+     - not run
+     - 6,891.8
+     - 50,218
+     - 9.92%
+   * - ``place-5``
+     - 24
+     - detailed placement
+     - PLACE5_WNS
+     - PLACE5_TNS
+     - not run
+     - not run
+     - not run
+     - PLACE5_AREA
+     - PLACE5_CELLS
+     - PLACE5_SLVT
+
+Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
+Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
+cells. The records of the runs that decided something are in this folder.
