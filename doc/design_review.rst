@@ -5,7 +5,10 @@ Dickite-BPU design review
 The plan was reviewed before design work, against the requirements alone, for faults in ordinary
 operation, in limits, errors and mode changes, and in budgets. Findings R1 to R22 come from that review.
 A second review of the fixed plan found S1 and S2. Every fix below is in the specification and the
-interface. A row stays open until the test or run that covers it lands and passes.
+interface. A row stays open until the test or run that covers it lands and passes. A closed row's bench
+case passes in every run of the testbench on the committed RTL; an open row still lacks part of its
+coverage (sign-off timing with parasitics, the four-state reset simulation, the scan shift simulation, or
+timing after the clock tree).
 
 Bench cases are named after their row and run inside the testbench runs ``test=directed``,
 ``test=core_reset``, ``test=reg_reset``, ``test=regs``, ``test=workload`` and ``test=idle``.
@@ -37,14 +40,14 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - History and return stack change at the end of F1 from the final choice, so a dropped block never
        touches them.
      - Bench run ``test=directed``, case R2 (that block, then four returns, none mispredicted).
-     - open
+     - closed
    * - R3
      - A branch at slot 1, predicted taken and resolved not taken, resumed at slot 2. With a
        bundle-grained entry the refetch predicted slot 1 again, which never retires, and fetch livelocked.
      - serious
      - Fetch and redirect addresses carry the slot in bits 3:2, and both resolvers take an entry slot.
      - Bench run ``test=directed``, case R3 (slot 0 and slot 1, forward progress, one redirect each).
-     - open
+     - closed
    * - R4
      - Retire trained one row per table, so virtual branches 1 to 3 of an indirect branch never held a
        target and no try could hit.
@@ -53,7 +56,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        records the try, and retire walks the virtual branches.
      - Bench run ``test=directed``, case R4 (indirect call alternating between two and then four targets,
        predicted by tries after training), and ``test=workload``.
-     - open
+     - closed
    * - R5
      - Two retires to one bimodal row both read it before the first write landed, and the second write put
        back the first counter's old value.
@@ -61,7 +64,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - The write buffer holds rows and merges updates to a buffered row. Writes to one row stay in order.
      - Bench run ``test=directed``, case R5 (two slots of one block, and two blocks sharing a row, retired
        back to back).
-     - open
+     - closed
    * - R6
      - The checkpoint arrived after F0 had hashed the redirect block's global index, so that block was
        read with wrong-path history.
@@ -69,7 +72,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - The in-flight queue is read at edge 0 straight from ``be_redirect_id``, and F0 hashes with the
        repaired history in the next cycle.
      - Bench run ``test=directed``, case R6 (redirect into a history-dependent block).
-     - open
+     - closed
    * - R7
      - A hint decoded on every loop iteration filled all four ways with one branch, and a double hit
        returned the OR of two targets.
@@ -77,13 +80,13 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - Prefill reads the set and updates the way that holds the branch. A double hit takes the lowest way.
      - Bench run ``test=directed``, case R7 (loop hinted on every iteration, other branches of the set
        survive).
-     - open
+     - closed
    * - R8
      - After 16 hints had rotated, a retire that named entry 5 trained another branch.
      - moderate
      - Retire trains by address and slot. A hint for a held branch keeps its counter.
      - Bench run ``test=directed``, case R8 (16 hints between a prediction and its retire).
-     - open
+     - closed
    * - R9
      - A dynamic branch held in a target register and in the target buffer, which the global table
        predicts perfectly, mispredicted every not-taken outcome because either taken vote won.
@@ -92,7 +95,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        fall-through with one bubble.
      - Bench run ``test=directed``, case R9 (alternating branch held in both, mispredicts only while
        training).
-     - open
+     - closed
    * - R10
      - A training write granted for the edge at which F0 loads a redirect, or a registered buffer-full
        hold, put the redirect address on the north pins in the fifth cycle.
@@ -101,7 +104,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        of every write, read and hold, and no table cycle is granted at edges 1 and 2 of a redirect.
      - Bench run ``test=directed``, case R10 (redirect during a write drain and during a stall with the
        buffer full, latency 3), and ``FIGURE redirect_latency_cycles`` in ``test=workload``.
-     - open
+     - closed
    * - R11
      - With 64 identifiers in use and the oldest waiting on a miss, a redirect waited for a retire, for
        hundreds of cycles.
@@ -110,15 +113,16 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        interface bounds the back end (see S2).
      - Bench run ``test=directed``, case R11 (retires held off until the limit, then redirects naming an
        old block and the youngest block, latency 3).
-     - open
+     - closed
    * - R12
      - Sixty-four blocks with no branch were never retired and never freed their identifiers, so fetch
        stopped for good.
      - serious
      - The back end retires every block exactly once with ``be_retire_last``, a branch-free block
        included.
-     - Bench run ``test=workload``, case R12 (3 KB of straight-line code).
-     - open
+     - Bench run ``test=directed``, case R12 (over 200 blocks, more than 6 KB, of
+       straight-line code, with no idle cycle), and ``test=workload``.
+     - closed
    * - R13
      - A core reset taken while idle left both root gates off, so gated flops kept stale state and
        outputs were unknown in a four-state run.
@@ -136,7 +140,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        once with the data it read, and new accesses wait for the end of a core reset.
      - Bench runs ``test=reg_reset`` and ``test=core_reset``, case R14 (each reset stepped across a read
        and a write).
-     - open
+     - closed
    * - R15
      - A retire freed its identifier while its checkpoint read waited behind a redirect, and the next
        block overwrote the row before it was read.
@@ -146,7 +150,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        never used as live.
      - Bench run ``test=directed``, case R15, with an assertion that the read and write addresses of the
        in-flight queue never match at one edge for a live identifier.
-     - open
+     - closed
    * - R16
      - An old-path block taken by the cache around the redirect edge carried the identifier that the
        redirect block was then given.
@@ -155,7 +159,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        discards.
      - Bench run ``test=directed``, case R16 (redirects with ``ic_req_ready`` high and low around the
        capture).
-     - open
+     - closed
    * - R17
      - The kit's macro models OR a write into the old word, go unknown in idle cycles, and do not compile
        in Icarus, so the sweep cleared nothing in a four-state run.
@@ -181,7 +185,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        Training during a sweep is discarded uncounted. Macros and copy registers share one gated branch.
      - Bench run ``test=directed``, case R19 (redirect in each try cycle, flush in mid-traffic, stall in
        the cycle after a read).
-     - open
+     - closed
    * - R20
      - Nothing named the first fetch address after reset, and a redirect right after reset named no live
        identifier.
@@ -190,7 +194,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        with cleared history and return stack.
      - Bench runs ``test=core_reset`` and ``test=reg_reset``, case R20 (first cycles after each reset
        against the model).
-     - open
+     - closed
    * - R21
      - Counting macros and cells over the whole core, a 4% strip raises 50% only to 52.1%, short of the
        required 55%.
@@ -199,7 +203,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        netlist. The cell area counts a reserve for the macro-input hold buffers, and the core height is a
        whole number of 25-row groups.
      - Floorplan script printing utilization for both outlines.
-     - open
+     - closed
    * - R22
      - A stock model of the resteer loop measured -92 ps at SS in LVT with ideal clocks and -147 ps after
        a stock tree clocked the macros 50 ps early. The F1 read path had no budget.
@@ -217,7 +221,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - Such a redirect is always taken. It frees every identifier, clears history and return stack,
        fetches its address with latency 3, and is counted.
      - Bench run ``test=directed``, case S1 (in mid-traffic and in the first cycle after a reset).
-     - open
+     - closed
    * - S2
      - A bound on redirects without a retire between them does not keep an identifier free. Retires wait
        in the retire queue behind redirects before their identifiers are freed, so a back end within that
@@ -227,4 +231,4 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        from capture to freeing (a fifth pushes the oldest out), and R = B + 4 + 1 = 8.
      - Bench run ``test=directed``, case S2 (redirect chain on the youngest block with retire reads held
        behind redirects up to the bound, every latency 3, never 64 identifiers in use).
-     - open
+     - closed

@@ -27,8 +27,9 @@ Parameters
      - Value
      - Note
    * - ``TargetEntries``
-     - 16
-     - Parameter, allowed 8 to 24. It is set after the first synthesis to land nearest 50,000 cells.
+     - 24
+     - Parameter, allowed 8 to 24. The first synthesis gave 42,028 cells at 16 entries and 45,578 at
+       24, so 24 lands nearest the planned 50,000 (runs ``synth-1`` and ``synth-2``).
    * - ``AddrWidth``
      - 48
      - Byte addresses, bits 1:0 always zero.
@@ -675,12 +676,12 @@ to the address pins of the fourteen prediction macros, in one cycle at SS.
      - ps
    * - FA clock to Q (SDFHx4, 23 fF)
      - 90
-   * - 43-bit block compare in 16 entries
+   * - 43-bit block compare in 24 entries (the compare is parallel, so the entry count adds fanout only)
      - 210
    * - slot qualify and six-slot resolve over all entries
      - 170
-   * - 16-way target and index select
-     - 150
+   * - 24-way target and index select (one more AND-OR level than 16)
+     - 165
    * - next-address mux and history hash
      - 100
    * - fanout to 48 flops and 14 macros, up to 150 um
@@ -692,9 +693,9 @@ to the address pins of the fourteen prediction macros, in one cycle at SS.
    * - skew between FA and the macro clock pins
      - 40
    * - total
-     - 1,115
+     - 1,130
    * - margin to 1,250
-     - 135
+     - 120
 
 A stock-synthesis model of the loop placed in this floorplan measured -92 ps at SS in LVT with ideal
 clocks, and +122 ps in SLVT. The loop cone (about 18% of the cells) is therefore planned in SLVT from the
@@ -1008,10 +1009,12 @@ Resets
 
 Each reset is asserted asynchronously at its pin and released through ``bpu_reset_sync``, two
 ``DFFASRHQNx1_ASAP7_75t_L`` flops clocked by its own clock. The synchronized reset (``core_reset`` on
-``clk``, ``reg_reset`` on ``reg_clk``, active high) asserts at once and releases after two edges.
+``clk``, ``reg_reset`` on ``reg_clk``, active high) asserts at once and releases after two edges. A third
+synchronizer releases ``reg_rst_n`` on ``clk`` for the reset-address registers, which live on ``clk`` but
+return to their defaults only with the register-port reset.
 ``ic_req_valid`` and ``dec_hint_ready`` are gated with ``core_reset``, so they fall in the cycle in which
 ``rst_n`` falls. Every other flop sees it synchronously, because ASAP7 scan
-flops have no asynchronous reset. ``scan_en`` holds both synchronizer outputs inactive during shift. A
+flops have no asynchronous reset. ``scan_en`` holds every synchronizer output inactive during shift. A
 reset must be held for at least four cycles of its clock. The effect of each reset alone is specified in
 the Interface specification.
 
@@ -1027,7 +1030,7 @@ The design has full scan with mux-D scan flops (``SDFH``), eight chains on ``sca
 so the flow swaps every flop for an ``SDFH`` cell and stitches the chains with its own database script.
 
 * Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``reg_clk`` flops, so no chain crosses a domain.
-* The four reset-synchronizer flops are the only flops outside the chains.
+* The six reset-synchronizer flops are the only flops outside the chains.
 * The ``clk`` flops are split by x position into seven slices of equal count, west to east, one per chain,
   so chain lengths 0 to 6 differ by at most one. Each chain is ordered by location within its slice.
 * Scan pins are on the south edge, each chain's pins under its slice, and chain 7's pins at the register

@@ -3291,6 +3291,28 @@ module bpu_tb;
       expect_request(1, code(501 + 4 * j, 0), 1'b0, 0, "dynamic entry at counter 1");
     end
     expect_register(RegResteers, 32'd0, "votes of every entry need no resteer");
+
+    // the same entries reached through a call, so that the return-stack top is valid
+    write_register(RegControl, 32'h0F);
+    restart(code(900, 0));
+    fetch(1);
+    retire(log_id[0], 1'b1, code(900, 2), 1'b1, code(500, 0), ClassCall);
+    ticks(20);
+    write_register(RegResteers, 32'h0);
+    for (int j = 0; j < pairs; j++) begin
+      if (j > 0) begin
+        restart(code(900, 0));
+        fetch(1);
+        retire(log_id[0], 1'b1, code(900, 2), 1'b1, code(500 + 4 * j, 0), ClassCall);
+        ticks(20);
+      end
+      restart(code(900, 0));
+      fetch(3);
+      expect_request(0, code(900, 0), 1'b1, 2, "call from the target buffer");
+      expect_request(1, code(500 + 4 * j, 0), 1'b0, 0, "no vote from a valid stack top without a return");
+      expect_request(2, code(501 + 4 * j, 0), 1'b0, 0, "no vote from a valid stack top without a return");
+    end
+    expect_register(RegResteers, 32'(2 * pairs - 1), "one resteer for each call and each new call target");
     write_register(RegControl, 32'h1F);
     end_subcase();
   endtask
