@@ -827,6 +827,12 @@ The first synthesis replaces the planned C, and the outline follows from it by t
 outline's utilization is C / (0.96 (12,874 + 2C) - 12,874), which is 54.5% for the planned C and stays
 between 54% and 55% for C from 5,100 to 7,000 um2.
 
+With ``TargetEntries`` at 24, the floorplan of run ``place-6`` measured C = 6,702.8 um2 (scan flops and the
+hold-buffer reserve in). The script rounded the height to 17 row groups, so the core is 229.0 x 114.75 um
+(26,279 um2, aspect 2.0), starting utilization is 50.00% in the base outline and 54.26% in the short one,
+and the channels between the macro columns are 12.96 um wide. These figures replace the planned ones
+above.
+
 Macro band
 ----------
 

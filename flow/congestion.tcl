@@ -23,10 +23,13 @@ foreach inst [$block getInsts] {
     }
 }
 set counts [dict create strip 0 channels 0 macros 0]
+set overflow [dict create strip 0 channels 0 macros 0]
 if {[file exists $report]} {
     set stream [open $report]
+    set excess 0
     while {[gets $stream line] >= 0} {
-        if {![regexp {bounds \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} continue
+        regexp {overflow:(\d+)} $line -> excess
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
         set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]]
         set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2.0}]]
         set region channels
@@ -41,13 +44,15 @@ if {[file exists $report]} {
             }
         }
         dict incr counts $region
+        dict incr overflow $region $excess
     }
     close $stream
 }
 set summary [open $::env(REPORT_DIR)/congestion.txt w]
 puts $summary "# Written by flow/congestion.tcl"
 dict for {region count} $counts {
-    puts "Overflowing global cells in the $region: $count"
+    puts "Overflowing global cells in the $region: $count, overflow [dict get $overflow $region]"
     puts $summary "overflow_cells_$region $count"
+    puts $summary "overflow_$region [dict get $overflow $region]"
 }
 close $summary
