@@ -98,7 +98,7 @@ class ModelError(Exception):
     pass
 
 
-# Address helpers
+# Address functions
 
 def block_of(address):
     return (address >> 5) & BLOCK_MASK

@@ -92,14 +92,15 @@ sized and buffered. ``TargetEntries`` also went from 16 to 24 (see the sizing re
      - retire queue head to target-register counters
    * - place-6
      - 24
-     - PLACE6_WNS
-     - PLACE6_TNS
-     - PLACE6_CELLS
-     - PLACE6_SLVT
-     - PLACE6_PATH
+     - not finished
+     - not finished
+     - 44,110 at synthesis
+     - not measured
+     - before repair: return-stack pointer to stack entries
 
 The share of each change in the gain from place-4 to place-5 was not isolated. place-6 repeats place-5 on
-the committed RTL, which adds the hint and retire tie order in the update path.
+the committed RTL, which adds the hint and retire tie order in the update path. Its detailed placement had
+not finished when this record was written, so the placed figure of the committed RTL is still open.
 
 Not checked at this stage: hold (no clock tree yet), routing congestion after global routing, and clock
 skew. Slack rests on the typical-only SRAM views with a 10% derate, so it is an estimate.

@@ -91,15 +91,30 @@ clock tree synthesis or routing.
    * - ``place-5``
      - 24
      - detailed placement
-     - PLACE5_WNS
-     - PLACE5_TNS
+     - +2.5
+     - 0
      - not run
      - not run
      - not run
-     - PLACE5_AREA
-     - PLACE5_CELLS
-     - PLACE5_SLVT
+     - 6,895.5
+     - 48,564
+     - 7.13%
+   * - ``place-6``
+     - 24
+     - global placement (detailed placement not finished)
+     - -1,363.1 before repair
+     - -1,728,282.1 before repair
+     - not run
+     - not run
+     - not run
+     - not measured
+     - 44,110 at synthesis
+     - not measured
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
-cells. The records of the runs that decided something are in this folder.
+cells. The records of the runs that decided something are in this folder. ``place-5`` ran on the RTL of commit
+``fcc20e1``. ``place-6`` repeats it on the committed RTL, which adds the hint and retire tie order in the
+update path, and had not finished its detailed placement when this table was written. Its global-placement
+slack is taken before any repair, with unbuffered high-fanout nets, so it is not comparable with the
+placed figures.

@@ -180,7 +180,7 @@ module bpu_tb;
     end
   end
 
-  // small helpers
+  // small functions
 
   function automatic int entry_slot(logic [47:0] address);
     return 3 * int'(address[4]) + int'(address[3:2]);
@@ -1706,7 +1706,7 @@ module bpu_tb;
     $display("idle: %0d cycles with no change at the ports", cycle - start);
   endtask
 
-  // register-port helpers that leave the core cycle running
+  // register-port tasks that leave the core cycle running
 
   function automatic void reg_start(bit write, logic [15:0] address, logic [31:0] data);
     reg_cmd_write = write;

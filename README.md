@@ -11,28 +11,32 @@ built for 1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C).
 ![Placed base outline](runs/place_base.png)
 
 The picture is the placed base outline of run `place-5` (macro band along the south edge, logic strip
-above it).
+above it, in-flight queue macro by the west pins).
 
 ## Targets and results
 
-The figures come from commit `COMMIT` of this repository. Timing figures rest on typical-only SRAM
+The bench, CI and floorplan figures come from commit `4ddf997` of this repository. The placement figures come
+from run `place-5`, made on the RTL of commit `fcc20e1` with the flow scripts of that time, committed in `3983fef`; the committed RTL adds
+only the hint and retire tie order in the update path since then, and its own placement run (`place-6`) had
+not finished when these figures were taken. Timing figures rest on typical-only SRAM
 views derated by 10%, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 | bench on RTL, `signoff run --only bench` |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 | bench on RTL, every run |
-| Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 (9% under, at the top of the allowed range) | `synth-2` |
-| Starting utilization, base outline | 50% | 50.00% | `place-5` floorplan |
-| Starting utilization, short outline | about 55% | 54.67% (computed from the base netlist) | `place-5` floorplan |
-| Placed worst setup slack at SS | no worse than -62 ps | PLACED_WNS | `place-5` |
-| SLVT share of cells | at most 35% | SLVT_SHARE | `place-5` |
-| Mutants caught (all / control) | 85% / 70% | MUTANTS | `signoff run --only mutants` |
+| Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 (9% under, at the top of the allowed range); 44,110 on the committed RTL | `synth-2`, `place-6` |
+| Starting utilization, base outline | 50% | 50.00% (core 229.0 x 114.75 um) | `place-6` floorplan |
+| Starting utilization, short outline | about 55% | 54.26% (computed from the base netlist) | `place-6` floorplan |
+| Placed worst setup slack at SS | no worse than -62 ps | +2.5 ps (TNS 0) | `place-5` |
+| SLVT share of cells | at most 35% | 7.13% (placement report, no own check yet) | `place-5` |
+| Mutants caught (all / control) | 85% / 70% | 83% (25 of 30) / 85% (17 of 20) | `signoff run --only mutants`, CI |
 | Clock skew, IR drop, idle power, hold, DRC, LVS | see `signoff/bpu.limits.toml` | not measured yet | no routed database |
 
 ## State
 
-The block is not signed off. The RTL, the testbench, the reference model, the constraints and the flow
+The block is not signed off. `make ci` passes from a clean checkout in about 9 minutes, with the mutant
+shortfall listed as open. The RTL, the testbench, the reference model, the constraints and the flow
 through detailed placement with scan chains stitched are in place. The flow stops at placement, so no
 clock tree, routing, GDS or whole sign-off run exists yet. Every open item, with its figure, is listed
 in `signoff/pending`.
