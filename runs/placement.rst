@@ -92,15 +92,25 @@ sized and buffered. ``TargetEntries`` also went from 16 to 24 (see the sizing re
      - retire queue head to target-register counters
    * - place-6
      - 24
-     - not finished
-     - not finished
-     - 44,110 at synthesis
-     - not measured
-     - before repair: return-stack pointer to stack entries
+     - -353.3
+     - -423,086.3
+     - 50,562
+     - 9.51%
+     - fetch address to return-stack entries
 
 The share of each change in the gain from place-4 to place-5 was not isolated. place-6 repeats place-5 on
-the committed RTL, which adds the hint and retire tie order in the update path. Its detailed placement had
-not finished when this record was written, so the placed figure of the committed RTL is still open.
+the committed RTL, which adds the hint and retire tie order in the update path, a change far from the
+loop. It missed by 353 ps, every worst path ending in the return-stack entries:
+
+.. code-block:: text
+
+   fetch_address[41]_reg -> u_return_stack.addresses[933]_reg   -353.3
+   fetch_address[41]_reg -> u_return_stack.addresses[887]_reg   -352.6
+
+Synthesis of the two RTL versions gave 43,971 and 44,110 cells, so the mapping of the push path differs
+between them, and place-5's positive slack was not robust. The return-stack push (the return address
+chosen by the final exit slot, written into one of 32 entries of 46 bits) is the path to restructure next,
+for example by registering the push and writing the entry one cycle later with a bypass of the top.
 
 Not checked at this stage: hold (no clock tree yet), routing congestion after global routing, and clock
 skew. Slack rests on the typical-only SRAM views with a 10% derate, so it is an estimate.

@@ -101,20 +101,18 @@ clock tree synthesis or routing.
      - 7.13%
    * - ``place-6``
      - 24
-     - global placement (detailed placement not finished)
-     - -1,363.1 before repair
-     - -1,728,282.1 before repair
+     - detailed placement
+     - -353.3
+     - -423,086.3
      - not run
      - not run
      - not run
-     - not measured
-     - 44,110 at synthesis
-     - not measured
+     - 7,256.5
+     - 50,562
+     - 9.51%
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
 cells. The records of the runs that decided something are in this folder. ``place-5`` ran on the RTL of commit
 ``fcc20e1``. ``place-6`` repeats it on the committed RTL, which adds the hint and retire tie order in the
-update path, and had not finished its detailed placement when this table was written. Its global-placement
-slack is taken before any repair, with unbuffered high-fanout nets, so it is not comparable with the
-placed figures.
+update path, and misses by 353 ps on the return-stack push (see the placement record).

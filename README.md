@@ -10,15 +10,15 @@ built for 1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C).
 
 ![Placed base outline](runs/place_base.png)
 
-The picture is the placed base outline of run `place-5` (macro band along the south edge, logic strip
+The picture is the placed base outline of run `place-6` (macro band along the south edge, logic strip
 above it, in-flight queue macro by the west pins).
 
 ## Targets and results
 
-The bench, CI and floorplan figures come from commit `4ddf997` of this repository. The placement figures come
-from run `place-5`, made on the RTL of commit `fcc20e1` with the flow scripts of that time, committed in `3983fef`; the committed RTL adds
-only the hint and retire tie order in the update path since then, and its own placement run (`place-6`) had
-not finished when these figures were taken. Timing figures rest on typical-only SRAM
+The bench, CI and floorplan figures come from commit `4ddf997` of this repository. The placement figures
+come from run `place-6` on the committed RTL. Run `place-5`, on the RTL of commit `fcc20e1` (before the
+hint and retire tie order was added to the update path), placed at +2.5 ps, so the placed slack is not
+robust yet. Timing figures rest on typical-only SRAM
 views derated by 10%, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -28,8 +28,8 @@ views derated by 10%, so they are estimates.
 | Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 (9% under, at the top of the allowed range); 44,110 on the committed RTL | `synth-2`, `place-6` |
 | Starting utilization, base outline | 50% | 50.00% (core 229.0 x 114.75 um) | `place-6` floorplan |
 | Starting utilization, short outline | about 55% | 54.26% (computed from the base netlist) | `place-6` floorplan |
-| Placed worst setup slack at SS | no worse than -62 ps | +2.5 ps (TNS 0) | `place-5` |
-| SLVT share of cells | at most 35% | 7.13% (placement report, no own check yet) | `place-5` |
+| Placed worst setup slack at SS | no worse than -62 ps | -353.3 ps, return-stack push (missed); +2.5 ps in `place-5` | `place-6` |
+| SLVT share of cells | at most 35% | 9.51% (placement report, no own check yet) | `place-6` |
 | Mutants caught (all / control) | 85% / 70% | 83% (25 of 30) / 85% (17 of 20) | `signoff run --only mutants`, CI |
 | Clock skew, IR drop, idle power, hold, DRC, LVS | see `signoff/bpu.limits.toml` | not measured yet | no routed database |
 
