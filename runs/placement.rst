@@ -112,5 +112,16 @@ between them, and place-5's positive slack was not robust. The return-stack push
 chosen by the final exit slot, written into one of 32 entries of 46 bits) is the path to restructure next,
 for example by registering the push and writing the entry one cycle later with a bypass of the top.
 
+Congestion
+==========
+
+A global route of the place-6 database (``make congestion``, with the kit's 25% routing derating) left a
+total overflow of 274,467, almost all of it horizontal: M4 at 101% and M6 at 93% use. The overflow lies in
+the logic strip (8,084 global cells), over the macro band (9,393) and in the channels (2,523). Over the
+macros, M6 is the only horizontal signal layer, and the M6 power straps there take part of it. As placed,
+the block will not route. The changes to try are M5 alone for the grid over the macros, write data
+registered in each channel so that it runs down the channel, and the target-buffer and bimodal columns
+under the loop.
+
 Not checked at this stage: hold (no clock tree yet), routing congestion after global routing, and clock
 skew. Slack rests on the typical-only SRAM views with a 10% derate, so it is an estimate.
