@@ -277,6 +277,12 @@ clear sets the pointer to 0 and clears every valid bit. A restore sets the point
 push or pop at the same edge. With ``ras_enable`` at 0 the stack is still pushed and popped, but its top
 is treated as invalid for prediction.
 
+The top entry and the entry below it are also held in registers, so that fetch never selects the top by
+the pointer. A push or pop is staged for one cycle and applied to the entries at the next edge, while the
+stack outputs already show the staged action. The late final choice therefore loads only the staged flags
+and the return address. A restore reads its top from the entries, or from a staged push that writes the
+same entry, and the entry below it follows one cycle later.
+
 A redirect restores the pointer but not the entries. An entry that a wrong-path block pushed therefore
 stays above the restored pointer with its valid bit set until a later push overwrites it. Entries at and
 below the restored pointer are intact unless the wrong path popped and then pushed. Such a push overwrites

@@ -155,6 +155,7 @@ module bpu
 
   // signals between the units
   logic [47:2]       fetch_address;
+  logic [47:2]       match_address;
   logic [12:0]       fetch_global_index;
   logic              fetch_live;
   logic              fetch_has_data;
@@ -175,6 +176,9 @@ module bpu
   logic              choice_taken;
   logic [2:0]        choice_slot;
   logic [47:2]       choice_target;
+  logic              choice_stack;
+  logic [5:0]        choice_select;
+  logic [5:0][17:5]  slot_row_index;
   logic [5:0]        tr_held;
   logic [5:0]        tr_vote;
   logic [5:0][2:0]   tr_class;
@@ -183,6 +187,8 @@ module bpu
   logic [TargetEntries-1:0] tr_target_entries;
   logic [TargetEntries-1:0] f2_entries;
   logic [47:2]       f2_register_target;
+  logic              f2_rewritten;
+  logic [47:2]       rewritten_target;
   logic [3:0]        f2_ways;
   logic [47:2]       f2_way_target;
   logic [47:2]       fetch_successor;
@@ -210,6 +216,7 @@ module bpu
   logic              stack_valid;
   logic              stack_push;
   logic              stack_pop;
+  logic [1:0]        stack_action;
   logic [47:2]       return_address;
 
   logic              try_read;
@@ -295,32 +302,37 @@ module bpu
   assign stack_valid = stack_top_valid && ras_enable;
 
   bpu_target_registers u_target_registers (
-    .clk             (clk_predict),
-    .reset           (core_reset),
-    .enable          (tr_enable),
-    .flush           (flush_target_registers),
-    .fetch_address   (fetch_address),
-    .stack_valid     (stack_valid),
-    .stack_top       (stack_top),
-    .choice_taken    (choice_taken),
-    .choice_slot     (choice_slot),
-    .choice_target   (choice_target),
-    .slot_held       (tr_held),
-    .slot_vote       (tr_vote),
-    .slot_class      (tr_class),
-    .slot_counter    (tr_counter),
-    .target_select   (tr_target_select),
-    .target_entries  (tr_target_entries),
-    .f2_entries      (f2_entries),
-    .f2_target       (f2_register_target),
-    .hint_write      (hint_register_write),
-    .hint_address    (hint_address),
-    .hint_target     (hint_target),
-    .hint_class      (hint_class),
-    .hint_done       (hint_register_done),
-    .train           (register_train),
-    .train_address   (register_train_address),
-    .train_taken     (register_train_taken)
+    .clk              (clk_predict),
+    .reset            (core_reset),
+    .enable           (tr_enable),
+    .flush            (flush_target_registers),
+    .fetch_address    (match_address),
+    .stack_valid      (stack_valid),
+    .stack_top        (stack_top),
+    .choice_taken     (choice_taken),
+    .choice_slot      (choice_slot),
+    .choice_target    (choice_target),
+    .choice_stack     (choice_stack),
+    .choice_select    (choice_select),
+    .slot_row_index   (slot_row_index),
+    .slot_held        (tr_held),
+    .slot_vote        (tr_vote),
+    .slot_class       (tr_class),
+    .slot_counter     (tr_counter),
+    .target_select    (tr_target_select),
+    .target_entries   (tr_target_entries),
+    .f2_entries       (f2_entries),
+    .f2_target        (f2_register_target),
+    .f2_rewritten     (f2_rewritten),
+    .rewritten_target (rewritten_target),
+    .hint_write       (hint_register_write),
+    .hint_address     (hint_address),
+    .hint_target      (hint_target),
+    .hint_class       (hint_class),
+    .hint_done        (hint_register_done),
+    .train            (register_train),
+    .train_address    (register_train_address),
+    .train_taken      (register_train_taken)
   );
 
   bpu_next_address u_next_address (
@@ -335,6 +347,9 @@ module bpu
     .choice_taken       (choice_taken),
     .choice_slot        (choice_slot),
     .choice_target      (choice_target),
+    .choice_stack       (choice_stack),
+    .choice_select      (choice_select),
+    .slot_row_index     (slot_row_index),
     .final_taken        (final_taken),
     .final_slot         (final_slot),
     .final_ways         (final_ways),
@@ -346,6 +361,8 @@ module bpu
     .f2_entries         (f2_entries),
     .f2_way_target      (f2_way_target),
     .f2_register_target (f2_register_target),
+    .f2_rewritten       (f2_rewritten),
+    .rewritten_target   (rewritten_target),
     .history            (history),
     .redirect_valid     (redirect_valid),
     .redirect_address   (redirect_address),
@@ -359,6 +376,7 @@ module bpu
     .tries_active       (tries_active),
     .try_failed         (try_failed),
     .fetch_address      (fetch_address),
+    .match_address      (match_address),
     .fetch_global_index (fetch_global_index),
     .fetch_live         (fetch_live),
     .fetch_has_data     (fetch_has_data),
@@ -454,6 +472,7 @@ module bpu
   // return stack, updated from the final choice of each issued block
   assign stack_push = advance && final_push;
   assign stack_pop = advance && final_pop;
+  assign stack_action = stack_push ? ActionPush : stack_pop ? ActionPop : ActionNone;
   assign return_address = final_slot[2] || final_slot == 3'd3 ? fetch_successor : {fetch_address[47:5], 3'b100};
 
   bpu_return_stack #(
@@ -526,7 +545,7 @@ module bpu
     .issue_history      (history),
     .issue_pointer      (stack_pointer_now),
     .issue_top_valid    (stack_top_valid),
-    .issue_action       (stack_push ? ActionPush : stack_pop ? ActionPop : ActionNone),
+    .issue_action       (stack_action),
     .issue_source       (final_source),
     .issue_counter      (final_counter),
     .issue_taken        (final_taken),

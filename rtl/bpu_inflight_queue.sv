@@ -302,10 +302,15 @@ module bpu_inflight_queue
   logic arrival_live;
   logic arrival_train;
   logic head_present;
+  logic head_queued;
   logic head_data;
   logic head_leave;
   logic push_out;
   logic leave;
+  logic kept_full;
+  logic head_free;
+  logic free_arriving;
+  logic free_staying;
   logic free;
   logic [1:0] tail_slot;
 
@@ -314,17 +319,36 @@ module bpu_inflight_queue
   assign train_arriving = arrival_live && arrival_train;
   assign dead_retire = be_retire_valid && !in_use(be_retire_id, head, tail, ids_in_use);
 
+  // Outside a repair cycle every queued entry is kept, so the head tests the registered count.
   assign head_present = kept_count != 3'd0;
+  assign head_queued = queue_count != 3'd0;
   assign head_data = head_reading || head_ready;
-  assign train_valid = !redirect_valid && head_present && head_train && head_data;
+  assign train_valid = !redirect_valid && head_queued && head_train && head_data;
   assign train_live = live_id(head_id, head, ids_in_use);
-  assign head_leave = !redirect_valid && head_present && (!head_train || (head_data && train_take));
-  assign push_out = arrival_live && !head_leave && kept_count == 3'(RetireQueueDepth);
+  assign head_leave = !redirect_valid && head_queued && (!head_train || (head_data && train_take));
+  assign kept_full = kept_count == 3'(RetireQueueDepth);
+  assign push_out = arrival_live && !head_leave && kept_full;
   assign leave = head_leave || push_out;
   assign retire_dropped = push_out && head_train;
 
   // free through the leaving head
-  assign free = leave && head_last && (redirect_valid || live_id(head_id, head, ids_in_use));
+  assign head_free = head_last && (redirect_valid || live_id(head_id, head, ids_in_use));
+  assign free_arriving = head_free && (head_leave || kept_full);
+  assign free_staying = head_free && head_leave;
+  assign free = arrival_live ? free_arriving : free_staying;
+
+  // Form the next queue state for both outcomes of an arrival, which is known late from the retire pins.
+  logic       leave_arriving;
+  logic [2:0] count_arriving;
+  logic [2:0] count_staying;
+  logic [1:0] first_arriving;
+  logic [1:0] first_staying;
+
+  assign leave_arriving = head_leave || kept_full;
+  assign count_arriving = kept_count - 3'(leave_arriving) + 3'd1;
+  assign count_staying = kept_count - 3'(head_leave);
+  assign first_arriving = queue_head + 2'(leave_arriving);
+  assign first_staying = queue_head + 2'(head_leave);
   assign tail_slot = queue_head + kept_count[1:0];
 
   // read the head checkpoint
@@ -369,8 +393,8 @@ module bpu_inflight_queue
       head_reading <= 1'b0;
       head_ready <= 1'b0;
     end else begin
-      queue_count <= kept_count - 3'(leave) + 3'(arrival_live);
-      queue_head <= queue_head + 2'(leave);
+      queue_count <= arrival_live ? count_arriving : count_staying;
+      queue_head <= arrival_live ? first_arriving : first_staying;
 
       head_reading <= retire_read && !leave;
       if (leave || !head_present || sweep_start) begin
@@ -401,9 +425,22 @@ module bpu_inflight_queue
   assign free_id = head_id;
 
   // identifier pointers and epoch
+  // The head and count for both outcomes of an arrival are formed ahead, as for the retire queue.
   logic [6:0] free_count;
+  logic [6:0] in_use_kept;
+  logic [6:0] in_use_freed;
+  logic [5:0] head_arriving;
+  logic [5:0] head_staying;
+  logic [6:0] in_use_arriving;
+  logic [6:0] in_use_staying;
 
   assign free_count = {1'b0, free_id - repaired_head} + 7'd1;
+  assign in_use_kept = repaired_in_use + 7'(advance);
+  assign in_use_freed = in_use_kept - free_count;
+  assign head_arriving = free_arriving ? free_id + 6'd1 : repaired_head;
+  assign head_staying = free_staying ? free_id + 6'd1 : repaired_head;
+  assign in_use_arriving = free_arriving ? in_use_freed : in_use_kept;
+  assign in_use_staying = free_staying ? in_use_freed : in_use_kept;
 
   always_ff @(posedge clk_predict) begin
     if (reset) begin
@@ -422,13 +459,8 @@ module bpu_inflight_queue
         tail <= tail + 6'd1;
       end
 
-      if (free) begin
-        head <= free_id + 6'd1;
-        ids_in_use <= repaired_in_use + 7'(advance) - free_count;
-      end else begin
-        head <= repaired_head;
-        ids_in_use <= repaired_in_use + 7'(advance);
-      end
+      head <= arrival_live ? head_arriving : head_staying;
+      ids_in_use <= arrival_live ? in_use_arriving : in_use_staying;
     end
   end
 

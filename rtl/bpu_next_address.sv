@@ -18,6 +18,9 @@ module bpu_next_address
   input  logic        choice_taken,
   input  logic [2:0]  choice_slot,
   input  logic [47:2] choice_target,
+  input  logic        choice_stack,
+  input  logic [5:0]  choice_select,
+  input  logic [5:0][17:5] slot_row_index,
 
   // final choice for the block in F1
   input  logic        final_taken,
@@ -33,6 +36,8 @@ module bpu_next_address
   output logic [TargetEntries-1:0] f2_entries,
   input  logic [47:2] f2_way_target,
   input  logic [47:2] f2_register_target,
+  input  logic        f2_rewritten,
+  input  logic [47:2] rewritten_target,
 
   // history before the block in F1
   input  logic [15:0] history,
@@ -55,6 +60,7 @@ module bpu_next_address
 
   // fetch-address register
   output logic [47:2] fetch_address,
+  output logic [47:2] match_address,
   output logic [12:0] fetch_global_index,
   output logic        fetch_live,
   output logic        fetch_has_data,
@@ -91,6 +97,8 @@ module bpu_next_address
   logic [42:0] f2_successor;
   logic        f2_choice_taken;
   logic [2:0]  f2_choice_slot;
+  logic        f2_choice_stack;
+  logic        f2_target_differ;
 
   logic        f2_differ;
   logic        f2_resteer;
@@ -102,6 +110,11 @@ module bpu_next_address
   logic [47:2] override_address;
   logic [12:0] override_global_index;
   logic [47:2] loop_address;
+  logic [17:5] choice_index;
+  logic [7:0]  choice_global_row;
+  logic [17:5] loop_index;
+  logic [7:0]  loop_global_row;
+  logic [17:5] next_index;
   logic [12:0] loop_global_index;
   logic [47:2] next_address;
   logic [12:0] next_global_index;
@@ -120,8 +133,41 @@ module bpu_next_address
   end
 
   // compare with the choice F0 followed
+  // Targets can differ only at a slot that both choices take and the target registers hold, so the final target is
+  // the stack top or that entry's target. The entry's target is the fetch address (zero for a return) unless a hint
+  // rewrote the entry at the issue edge, and testing these cases keeps the entry select out of the advance path.
+  logic target_differ_first;
+  logic target_differ_hold;
+
+  always_comb begin
+    if (f2_stack) begin
+      target_differ_first = f2_stack_top != fetch_address;
+    end else if (f2_rewritten) begin
+      target_differ_first = rewritten_target != fetch_address;
+    end else begin
+      target_differ_first = f2_choice_stack && fetch_address != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f2_first) begin
+      target_differ_hold <= target_differ_first;
+    end
+  end
+
+  assign f2_target_differ = f2_first ? target_differ_first : target_differ_hold;
   assign f2_differ = f2_final_taken != f2_choice_taken
-                  || (f2_final_taken && (f2_slot != f2_choice_slot || f2_final_target != fetch_address));
+                  || (f2_final_taken && (f2_slot != f2_choice_slot || f2_target_differ));
+
+  // check against the assembled target
+  always_ff @(posedge clk) begin
+    if (!reset && f2_valid && !f2_tries) begin
+      assert (f2_differ == (f2_final_taken != f2_choice_taken
+                            || (f2_final_taken && (f2_slot != f2_choice_slot || f2_final_target != fetch_address))))
+        else $error("F2 compare differs from the assembled target %h", f2_final_target);
+    end
+  end
+
   assign f2_resteer = f2_valid && !f2_tries && f2_differ;
   assign resteer = allowed && f2_resteer;
 
@@ -164,11 +210,34 @@ module bpu_next_address
   assign next_address = override_load ? override_address : loop_address;
   assign next_global_index = override_load ? override_global_index : loop_global_index;
 
+  // Select the macro rows from the per-slot index bits of the target registers, hashed ahead of the select
+  always_comb begin
+    choice_index = '0;
+    choice_global_row = '0;
+    for (int s = 0; s < 6; s++) begin
+      logic [17:5] row_index;
+      row_index = slot_row_index[s];
+      choice_index = choice_index | ({13{choice_select[s]}} & row_index);
+      choice_global_row = choice_global_row | ({8{choice_select[s]}} & (row_index[17:10] ^ history[11:4]));
+    end
+  end
+
+  assign loop_index = choice_taken ? choice_index : sequential_address[17:5];
+  assign loop_global_row = choice_taken ? choice_global_row : sequential_address[17:10] ^ history[11:4];
+  assign next_index = override_load ? override_address[17:5] : loop_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (choice_index == choice_target[17:5])
+        else $error("row select %h differs from the target %h", choice_index, choice_target);
+    end
+  end
+
   // read the macros for the loaded block
   assign fetch_read = fetch_load && !sweep_busy && !sweep_start;
-  assign read_set = next_address[12:5];
-  assign read_bimodal_row = next_address[15:8];
-  assign read_global_row = next_global_index[12:5];
+  assign read_set = next_index[12:5];
+  assign read_bimodal_row = next_index[15:8];
+  assign read_global_row = override_load ? override_global_index[12:5] : loop_global_row;
 
   // fetch-address register
   always_ff @(posedge clk) begin
@@ -220,6 +289,12 @@ module bpu_next_address
     end
   end
 
+  // Copy the fetch address for the target-register compare, which has a fan-out of its own.
+  // The copy loads the register's next value every cycle, so synthesis does not merge it with the gated register.
+  always_ff @(posedge clk) begin
+    match_address <= fetch_load ? next_address : fetch_address;
+  end
+
   // F2 register
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,6 +330,7 @@ module bpu_next_address
       f2_stack_top <= stack_top;
       f2_choice_taken <= choice_taken;
       f2_choice_slot <= choice_slot;
+      f2_choice_stack <= choice_stack;
     end
   end
 

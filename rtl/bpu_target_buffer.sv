@@ -160,19 +160,21 @@ module bpu_target_buffer
   always_comb begin
     for (int s = 0; s < 6; s++) begin
       logic [3:0] at_slot;
+      logic [3:0] lowest;
       for (int w = 0; w < 4; w++) begin
         at_slot[w] = way_hit[w] && way_slot[w] == 3'(s);
       end
-      slot_way[s][0] = at_slot[0];
-      slot_way[s][1] = at_slot[1] && !at_slot[0];
-      slot_way[s][2] = at_slot[2] && at_slot[1:0] == 2'b00;
-      slot_way[s][3] = at_slot[3] && at_slot[2:0] == 3'b000;
+      lowest[0] = at_slot[0];
+      lowest[1] = at_slot[1] && !at_slot[0];
+      lowest[2] = at_slot[2] && at_slot[1:0] == 2'b00;
+      lowest[3] = at_slot[3] && at_slot[2:0] == 3'b000;
+      slot_way[s] = lowest;
       tb_held[s] = |at_slot;
       tb_class[s] = '0;
       tb_chooser[s] = 1'b0;
       for (int w = 0; w < 4; w++) begin
-        tb_class[s] = tb_class[s] | ({3{slot_way[s][w]}} & way_class[w]);
-        tb_chooser[s] = tb_chooser[s] | (slot_way[s][w] & way_chooser[w]);
+        tb_class[s] = tb_class[s] | ({3{lowest[w]}} & way_class[w]);
+        tb_chooser[s] = tb_chooser[s] | (lowest[w] & way_chooser[w]);
       end
     end
   end
@@ -199,7 +201,9 @@ module bpu_target_buffer
       logic       dynamic_taken;
       logic       buffer_taken;
       logic       return_class;
+      logic [1:0] virtual_counter;
 
+      virtual_counter = global_counter[s];
       dynamic_counter = directions ? (tb_chooser[s] ? global_counter[s] : bimodal_counter[s]) : tr_counter[s];
       dynamic_taken = (directions || tr_held[s]) && dynamic_counter[1];
       return_class = tb_class[s] == ClassReturn;
@@ -215,8 +219,8 @@ module bpu_target_buffer
       slot_virtual[s] = tb_held[s] && is_indirect(tb_class[s]) && !tr_held[s] && virtual_tries;
       slot_stack[s] = tb_held[s] ? return_class : tr_class[s] == ClassReturn;
       slot_tr_target[s] = tb_held[s] ? (!return_class && !slot_virtual[s] && tr_held[s]) : tr_class[s] != ClassReturn;
-      slot_tb_target[s] = tb_held[s] && !return_class && !tr_held[s] && (!slot_virtual[s] || global_counter[s][1]);
-      slot_tries[s] = slot_virtual[s] && !global_counter[s][1];
+      slot_tb_target[s] = tb_held[s] && !return_class && !tr_held[s] && (!slot_virtual[s] || virtual_counter[1]);
+      slot_tries[s] = slot_virtual[s] && !virtual_counter[1];
       slot_class[s] = tb_held[s] ? tb_class[s] : tr_class[s];
 
       if (!tb_held[s]) begin
@@ -262,11 +266,9 @@ module bpu_target_buffer
       final_counter = final_counter | ({2{final_select[s]}} & slot_counter[s]);
     end
 
-    for (int w = 0; w < 4; w++) begin
-      final_ways[w] = 1'b0;
-      for (int s = 0; s < 6; s++) begin
-        final_ways[w] = final_ways[w] | (final_select[s] & slot_tb_target[s] & slot_way[s][w]);
-      end
+    final_ways = '0;
+    for (int s = 0; s < 6; s++) begin
+      final_ways = final_ways | ({4{final_select[s] & slot_tb_target[s]}} & slot_way[s]);
     end
   end
 

@@ -19,6 +19,9 @@ module bpu_target_registers
   output logic             choice_taken,
   output logic [2:0]       choice_slot,
   output logic [47:2]      choice_target,
+  output logic             choice_stack,
+  output logic [5:0]       choice_select,
+  output logic [5:0][17:5] slot_row_index,
 
   // per-slot view for the final choice
   output logic [5:0]       slot_held,
@@ -29,6 +32,8 @@ module bpu_target_registers
   output logic [Entries-1:0] target_entries,
   input  logic [Entries-1:0] f2_entries,
   output logic [47:2]      f2_target,
+  output logic             f2_rewritten,
+  output logic [47:2]      rewritten_target,
 
   // hint write
   input  logic             hint_write,
@@ -58,7 +63,6 @@ module bpu_target_registers
   logic [Entries-1:0]       returning;
   logic [5:0]               entry_onehot [Entries];
   logic [5:0]               taken;
-  logic [5:0]               choice_select;
   logic [Entries-1:0]       picked;
   logic [Entries-1:0]       target_picked;
 
@@ -122,15 +126,25 @@ module bpu_target_registers
 
   // select the target of the winning entry, or the stack top for a return
   always_comb begin
-    logic take_stack;
     choice_target = '0;
-    take_stack = 1'b0;
+    choice_stack = 1'b0;
     for (int e = 0; e < Entries; e++) begin
       picked[e] = voting[e] && (entry_onehot[e] & choice_select) != 6'd0;
       choice_target = choice_target | ({46{picked[e] & ~returning[e]}} & entry_target[e]);
-      take_stack = take_stack | (picked[e] & returning[e]);
+      choice_stack = choice_stack | (picked[e] & returning[e]);
     end
-    choice_target = choice_target | ({46{take_stack}} & stack_top);
+    choice_target = choice_target | ({46{choice_stack}} & stack_top);
+  end
+
+  // Select the macro index bits of the target per slot beside the resolver, so that F0 needs only a six-way select.
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      slot_row_index[s] = {13{return_held[s] & stack_valid}} & stack_top[17:5];
+      for (int e = 0; e < Entries; e++) begin
+        slot_row_index[s] = slot_row_index[s]
+                          | ({13{block_match[e] & static_vote[e] & entry_onehot[e][s]}} & entry_target[e][17:5]);
+      end
+    end
   end
 
   // target entry of the final choice, read back in F2
@@ -151,8 +165,7 @@ module bpu_target_registers
 
   // search by branch address
   logic [Entries-1:0]    train_match;
-  logic                  train_hit;
-  logic [IndexWidth-1:0] train_index;
+  logic [Entries-1:0]    train_first;
   logic [Entries-1:0]    hint_match;
   logic                  hint_hit;
   logic [IndexWidth-1:0] hint_index;
@@ -163,21 +176,25 @@ module bpu_target_registers
   assign hint_slot = slot_index(hint_address[4:2]);
 
   always_comb begin
-    train_hit = 1'b0;
-    train_index = '0;
     hint_hit = 1'b0;
     hint_index = '0;
     for (int e = Entries - 1; e >= 0; e--) begin
       train_match[e] = entry_valid[e] && entry_block[e] == train_address[47:5] && entry_slot[e] == train_slot;
       hint_match[e] = entry_valid[e] && entry_block[e] == hint_address[47:5] && entry_slot[e] == hint_slot;
-      if (train_match[e]) begin
-        train_hit = 1'b1;
-        train_index = IndexWidth'(e);
-      end
       if (hint_match[e]) begin
         hint_hit = 1'b1;
         hint_index = IndexWidth'(e);
       end
+    end
+  end
+
+  // Train the lowest matching entry by a one-hot select instead of an index, which keeps the retire path short.
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    for (int e = 0; e < Entries; e++) begin
+      train_first[e] = train_match[e] && !lower;
+      lower = lower || train_match[e];
     end
   end
 
@@ -188,14 +205,37 @@ module bpu_target_registers
   // return hints keep no target
   assign hint_stored_target = hint_class == ClassReturn ? '0 : hint_target;
 
+  // Note the entry and target of the last hint write, so F2 can see a rewrite of its entry at the issue edge
+  logic [Entries-1:0] rewritten;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rewritten <= '0;
+    end else begin
+      for (int e = 0; e < Entries; e++) begin
+        rewritten[e] <= hint_write && IndexWidth'(e) == (hint_hit ? hint_index : rotation);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hint_write) begin
+      rewritten_target <= hint_stored_target;
+    end
+  end
+
+  assign f2_rewritten = (f2_entries & rewritten) != '0;
+
   // Train first and write the hint after, so a hint that takes the entry by rotation wins. A flush wins over both.
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
       rotation <= '0;
     end else begin
-      if (train && train_hit) begin
-        entry_counter[train_index] <= counter_step(entry_counter[train_index], train_taken);
+      for (int e = 0; e < Entries; e++) begin
+        if (train && train_first[e]) begin
+          entry_counter[e] <= counter_step(entry_counter[e], train_taken);
+        end
       end
 
       if (hint_write && hint_hit) begin

@@ -118,15 +118,8 @@ module bpu_update
   logic [1:0]  job_global_macro;
 
   assign job_slot = slot_index(job_address[4:2]);
-  assign step_number = job_kind == JobFinal ? least_step : job_step;
-  assign virtual_block = job_address[47:5] ^ hash_value(step_number);
-  assign shifted_history = job_checkpoint.history << step_number;
-  assign job_set = virtual_block[7:0];
-  assign job_tag = virtual_block[42:8];
   assign job_bimodal_row = job_address[15:8];
   assign job_bimodal_field = job_address[7:5];
-  assign job_global_index = job_kind == JobTrain ? job_checkpoint.global_index
-                                                 : virtual_block[12:0] ^ shifted_history[12:0];
   assign job_global_macro = job_global_index[4:3];
 
   // write buffer
@@ -279,13 +272,19 @@ module bpu_update
   logic [1:0] victim_way;
   logic [1:0] chosen_way;
 
-  buffer_entry_t way_entry [4];
+  logic [3:0][1:0] way_use;
+  logic [3:0]      target_equal;
+  logic [3:0]      target_zero;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_entry[w] = buffer_entry_t'(way_row[w]);
-      match_any[w] = way_entry[w].valid && way_entry[w].tag == job_tag && way_entry[w].slot == job_slot;
-      match_hit[w] = match_any[w] && (job_kind != JobWalk || is_indirect(way_entry[w].branch_class));
+      buffer_entry_t entry;
+      entry = buffer_entry_t'(way_row[w]);
+      match_any[w] = entry.valid && entry.tag == job_tag && entry.slot == job_slot;
+      match_hit[w] = match_any[w] && (job_kind != JobWalk || is_indirect(entry.branch_class));
+      way_use[w] = entry.use_count;
+      target_equal[w] = entry.target == job_target;
+      target_zero[w] = entry.target == '0;
     end
   end
 
@@ -305,11 +304,11 @@ module bpu_update
     end
 
     victim_way = '0;
-    lowest_use = way_entry[0].use_count;
+    lowest_use = way_use[0];
     for (int w = 1; w < 4; w++) begin
-      if (way_entry[w].use_count < lowest_use) begin
+      if (way_use[w] < lowest_use) begin
         victim_way = 2'(w);
-        lowest_use = way_entry[w].use_count;
+        lowest_use = way_use[w];
       end
     end
 
@@ -328,19 +327,8 @@ module bpu_update
   logic [6:0] bimodal_position;
   logic [6:0] global_position;
 
-  assign bimodal_position = {job_bimodal_field, 4'b0000} + {3'b000, job_slot, 1'b0};
-  assign global_position = {job_global_index[2:0], 4'b0000} + {3'b000, job_slot, 1'b0};
-
-  // compare targets beside the tag match
-  logic [3:0] target_equal;
-  logic [3:0] target_zero;
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      target_equal[w] = way_entry[w].target == job_target;
-      target_zero[w] = way_entry[w].target == '0;
-    end
-  end
+  assign bimodal_position = {job_bimodal_field, job_slot, 1'b0};
+  assign global_position = {job_global_index[2:0], job_slot, 1'b0};
 
   logic [1:0]   modify_way;
   logic         modify_hit;
@@ -465,7 +453,12 @@ module bpu_update
           new_global_counter = 2'd2;
         end else begin
           new_global_counter = counter_step(global_counter, target_match);
-          if (!target_match) begin
+          if (target_match) begin
+            if (old_entry.use_count != 2'd3) begin
+              new_entry.use_count = old_entry.use_count + 2'd1;
+              entry_write = 1'b1;
+            end
+          end else begin
             job_done = 1'b0;
             next_final = job_step == 2'd3;
           end
@@ -695,6 +688,62 @@ module bpu_update
     end
   end
 
+  // Register the rows of each step as the job starts or steps, so no lookup waits for the hash.
+  logic step_up;
+  logic least_take;
+  logic [12:0] start_global_index;
+  checkpoint_t start_checkpoint;
+
+  assign step_up = modify_active && job_kind == JobWalk && modify_hit && !modify_target_equal;
+  assign least_take = !least_valid || old_entry.use_count < least_use;
+
+  // number of the next step, which is the least-used one after the last
+  always_comb begin
+    if (job_step != 2'd3) begin
+      step_number = job_step + 2'd1;
+    end else if (least_take) begin
+      step_number = job_step;
+    end else begin
+      step_number = least_step;
+    end
+  end
+
+  assign virtual_block = job_address[47:5] ^ hash_value(step_number);
+  assign shifted_history = job_checkpoint.history << step_number;
+
+  assign start_checkpoint = checkpoint_t'(train_checkpoint);
+
+  always_comb begin
+    if (start_hint) begin
+      start_global_index = hint_address[17:5];
+    end else if (is_indirect(train_class)) begin
+      start_global_index = train_address[17:5] ^ start_checkpoint.history[12:0];
+    end else begin
+      start_global_index = start_checkpoint.global_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_hint) begin
+      job_set <= hint_address[12:5];
+      job_tag <= hint_address[47:13];
+    end else if (start_train) begin
+      job_set <= train_address[12:5];
+      job_tag <= train_address[47:13];
+    end else if (step_up) begin
+      job_set <= virtual_block[7:0];
+      job_tag <= virtual_block[42:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_hint || start_train) begin
+      job_global_index <= start_global_index;
+    end else if (step_up) begin
+      job_global_index <= virtual_block[12:0] ^ shifted_history[12:0];
+    end
+  end
+
   // grant of the next cycle
   logic [2:0] next_pending;
   logic       next_reading;
@@ -727,17 +776,24 @@ module bpu_update
   end
 
   // report drops one a cycle
+  // Both sums for a retire drop are formed ahead, because the drop flag comes late from the retire pins.
   logic [2:0] drop_backlog;
-  logic [2:0] drop_total;
+  logic [2:0] drop_sum;
+  logic [2:0] drop_sum_retire;
+  logic [2:0] drop_left;
+  logic [2:0] drop_left_retire;
 
-  assign drop_total = drop_backlog + drops + 3'(retire_dropped);
-  assign write_dropped = drop_total != 3'd0;
+  assign drop_sum = drop_backlog + drops;
+  assign drop_sum_retire = drop_sum + 3'd1;
+  assign drop_left = drop_sum - 3'(drop_sum != 3'd0);
+  assign drop_left_retire = drop_sum_retire - 3'(drop_sum_retire != 3'd0);
+  assign write_dropped = retire_dropped ? drop_sum_retire != 3'd0 : drop_sum != 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_backlog <= '0;
     end else begin
-      drop_backlog <= drop_total - 3'(write_dropped);
+      drop_backlog <= retire_dropped ? drop_left_retire : drop_left;
     end
   end
 
