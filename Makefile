@@ -67,7 +67,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 TOOLS := $(shell yosys -V 2>&1 | head -1) $(shell openroad -version 2>&1 | head -1)
 
 .PHONY: all synth scan floorplan pdn global-place place check-constraints check-floorplan \
-	check-floorplan-fault check-supplies-fault early picture congestion ci-flow ci-layout ci-function ci clean FORCE
+	check-floorplan-fault check-supplies-fault early picture congestion ci-flow ci-layout ci-function four-state \
+	four-state-fault ci clean FORCE
 
 all: place check-floorplan
 
@@ -198,10 +199,22 @@ ci-layout: ci-flow
 # Sign-off function checks for CI, beside the layout part
 SIGNOFF_THREADS ?= 8
 ci-function:
-	signoff run signoff/bpu.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci-function
+	signoff run signoff/bpu.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \
+	    --out build/signoff/ci-function
+
+# Four-state reset run in Icarus, and its failure with a reset left unknown
+four-state:
+	sh tests/four_state/run.sh
+
+four-state-fault:
+	@if FOUR_STATE_FAULT=core_reset sh tests/four_state/run.sh > /dev/null; then \
+	    echo "the four-state run passed with the core reset unknown"; exit 1; \
+	fi
+	@echo "the four-state run failed as it should with the core reset unknown"
 
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-layout four-state
+	$(MAKE) four-state-fault
 
 clean:
 	rm -rf $(BUILD)

@@ -3674,6 +3674,165 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // a held block keeps its own rows while a prefill reads another row of its global macro
+  task automatic case_held_rows();
+    logic [47:0] target = code(900, 0);
+    begin_subcase("held block against a prefill read of another global row");
+    fresh_start();
+
+    // indirect branch predicted by try 0, and a jump whose global row is the next row of the same macro
+    indirect_train(80, 2, target);
+    hint(code(112, 4), code(700, 0), ClassJump);
+    indirect_expect(80, 2, target, "try 0 predicts before the hold");
+
+    // hold block 80 in F1 behind two requests, then repeat the hint so that only its prefill read runs
+    restart(code(78, 0));
+    ticks(10);
+    hint(code(112, 4), code(700, 0), ClassJump);
+    ticks(10);
+    fetch(4);
+    expect_request(0, code(78, 0), 1'b0, 0, "blocks ahead of the held one");
+    expect_request(1, code(79, 0), 1'b0, 0, "blocks ahead of the held one");
+    expect_request(2, code(80, 0), 1'b1, 2, "held block keeps its global counter");
+    expect_request(3, target, 1'b0, 0, "held block keeps its global counter");
+    end_subcase();
+  endtask
+
+  // a hint after a target-register flush takes a new entry, never the invalid one that held its branch
+  task automatic case_flushed_entry();
+    begin_subcase("hint after a target-register flush");
+    fresh_start();
+    write_register(RegControl, 32'h01);
+    hint(code(120, 1), code(130, 0), ClassJump);
+    write_register(RegFlush, 32'h1);
+    hint(code(120, 1), code(131, 0), ClassJump);
+    restart(code(120, 0));
+    fetch(2);
+    expect_request(0, code(120, 0), 1'b1, 1, "flushed branch hinted again");
+    expect_request(1, code(131, 0), 1'b0, 0, "flushed branch hinted again");
+    write_register(RegControl, 32'h1F);
+    end_subcase();
+  endtask
+
+  // two trainings of one row, held in the write buffer by a run of redirects, merge without a drop
+  task automatic case_held_merge();
+    begin_subcase("merges in a write buffer held back by redirects");
+    fresh_start();
+    write_register(RegDropped, 32'h0);
+
+    // one gap of two cycles without a redirect lets the second training read its rows
+    for (int gap = 3; gap < 10; gap++) begin
+      int block = 'h180 + 4 * gap;
+      int named;
+      restart(code(block, 0));
+      fetch(1);
+      redirect(log_id[0], code(block, 0), 1'b1, 1, 1'b1, ClassDynamic);
+      fetch(2);
+      named = log_id[1];
+      set_ready(1'b1);
+      retire(live_order[0], 1'b1, code(block, 1), 1'b1, code(block, 0), ClassDynamic);
+      retire(log_id[0], 1'b1, code(block, 1), 1'b1, code(block, 0), ClassDynamic);
+      for (int k = 2; k < gap + 8; k++) begin
+        if (k < 3 || k == gap || k == gap + 1) tick();
+        else redirect(named, code(block + 64, 0));
+      end
+      ticks(40);
+      set_ready(1'b0);
+      retire_all();
+      restart(code(block, 0));
+      fetch(2);
+      expect_request(0, code(block, 0), 1'b1, 1, $sformatf("both trainings landed, gap at %0d", gap));
+      expect_request(1, code(block, 0), 1'b1, 1, $sformatf("both trainings landed, gap at %0d", gap));
+    end
+    expect_register(RegDropped, 32'd0, "rows of one index merge in a held buffer");
+    end_subcase();
+  endtask
+
+  // a target change merges into the fourth buffered row while older rows of its way are written
+  task automatic case_held_update();
+    begin_subcase("target update merged into the fourth row of a held write buffer");
+    fresh_start();
+    write_register(RegDropped, 32'h0);
+    for (int gap = 3; gap < 10; gap++) begin
+      int block = 'h300 + 8 * gap;
+      logic [47:0] jump = code(block + 4, 2);
+      logic [47:0] target = code('h710 + gap, 0);
+      restart(code(block, 0));
+      fetch(4);
+      set_ready(1'b1);
+
+      // three rows of a dynamic branch, a jump into a fourth row, then a new target for that jump
+      retire(log_id[0], 1'b1, code(block, 1), 1'b1, code(block + 16, 0), ClassDynamic);
+      retire(log_id[1], 1'b1, jump, 1'b1, code('h700, 0), ClassJump);
+      retire(log_id[2], 1'b1, jump, 1'b1, target, ClassJump);
+
+      // hold redirects in every cycle but two of every four from the gap on, which leaves one grant in four
+      for (int k = 3; k < gap + 20; k++) begin
+        if (k >= gap && (k - gap) % 4 < 2) tick();
+        else redirect(log_id[3], code(block + 64, 0));
+      end
+      ticks(40);
+      set_ready(1'b0);
+      retire_all();
+      restart(code(block + 4, 0));
+      fetch(2);
+      expect_request(0, code(block + 4, 0), 1'b1, 2, $sformatf("jump takes its newest target, gap at %0d", gap));
+      expect_request(1, target, 1'b0, 0, $sformatf("jump takes its newest target, gap at %0d", gap));
+    end
+    expect_register(RegDropped, 32'd0, "four rows fit the write buffer");
+    end_subcase();
+  endtask
+
+  // a virtual branch that matches has its use counter raised, which keeps it when a fifth target comes
+  task automatic case_walk_use();
+    int first [6] = '{800, 800, 810, 820, 830, 840};
+    begin_subcase("training walk raises the use counter of a matching virtual branch");
+    fresh_start();
+
+    // match virtual branch 0 once, fill virtual branches 1 to 3, then replace the least used
+    foreach (first[k]) indirect_train('h500, 1, code(first[k], 0));
+    write_register(RegTries, 32'h0);
+    indirect_expect('h500, 1, code(840, 0), "fifth target takes virtual branch 1, the least used");
+    expect_register(RegTries, 32'd3, "search cycles of a try-1 prediction, fifth target in virtual branch 1");
+
+    // match virtual branch 0 again, whose counter only rises from 0 to 1, so try 1 still predicts
+    indirect_train('h500, 1, code(800, 0));
+    write_register(RegTries, 32'h0);
+    indirect_expect('h500, 1, code(840, 0), "try 1 predicts after virtual branch 0 matches again");
+    expect_register(RegTries, 32'd3, "search cycles of a try-1 prediction after virtual branch 0 matches again");
+    end_subcase();
+  endtask
+
+  // train a dynamic branch taken, as the first block after a restart
+  task automatic dynamic_train(int block, int slot, logic [47:0] target);
+    restart(code(block, 0));
+    fetch(1);
+    retire(log_id[0], 1'b1, code(block, slot), 1'b1, target, ClassDynamic);
+    ticks(30);
+  endtask
+
+  // a dynamic training rewrites a global row beside its other rows and keeps another block's counter
+  task automatic case_shared_global_row();
+    begin_subcase("global row shared by a dynamic branch and an indirect branch");
+    fresh_start();
+
+    // block 'h258 try 0 at field 0 slot 1 of a global macro 3 row, block 'h259 dynamic at field 1 of that row
+    indirect_train('h258, 1, code('h600, 0));
+    indirect_expect('h258, 1, code('h600, 0), "try 0 before the dynamic training");
+    dynamic_train('h259, 2, code('h620, 0));
+    indirect_expect('h258, 1, code('h600, 0), "try 0 counter kept by the row write of another block");
+
+    // block 'h200 at counter 1 predicted by try 1, block 'hA00 at bimodal counter 2 in the same field,
+    // then block 'h201 writes its bimodal row and the global row of block 'h200 in one cycle
+    indirect_train('h200, 1, code('h640, 0));
+    indirect_train('h200, 1, code('h650, 0));
+    indirect_expect('h200, 1, code('h650, 0), "try 1 after try 0 fell to 1");
+    for (int round = 0; round < 2; round++) dynamic_train('hA00, 1, code('h660, 0));
+    dynamic_train('h201, 2, code('h670, 0));
+    indirect_expect('h200, 1, code('h650, 0), "try 0 counter kept beside a bimodal row write");
+    end_subcase();
+  endtask
+
   // each sub-case runs in its own process, which keeps the simulator's generated functions small
   int directed_now = -1;
 
@@ -3881,6 +4040,42 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 34);
+    case_held_rows();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 35);
+    case_flushed_entry();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 36);
+    case_held_merge();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 37);
+    case_shared_global_row();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 38);
+    case_held_update();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 39);
+    case_walk_use();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -3902,7 +4097,7 @@ module bpu_tb;
     directed_step(23);
     directed_step(24);
     directed_step(25);
-    for (int step = 26; step < 34; step++) directed_step(step);
+    for (int step = 26; step < 40; step++) directed_step(step);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
