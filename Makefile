@@ -38,7 +38,8 @@ ABC_DELAY_PS ?= 1000
 ABC_LOAD_FF ?= 3.9
 BIMODAL_PATTERN ?= *bimodal*
 UPPER_PATTERN ?= *_low.*
-PLACE_DENSITY ?= 0.70
+# The platform's density, which spreads the logic evenly over the strip and the channels
+PLACE_DENSITY ?= 0.60
 GPL_TIMING_DRIVEN ?= 1
 # Routability-driven placement never reached its congestion target on this floorplan and cost slack, so it is off.
 GPL_ROUTABILITY_DRIVEN ?= 0
@@ -134,7 +135,7 @@ $(PLACE_DB): $(STAMPS)/place.hash
 congestion: $(PLACE_DB)
 	$(OPENROAD) -log $(LOGS)/congestion.log flow/congestion.tcl > /dev/null
 	@grep -A12 "Final congestion report" $(LOGS)/congestion.log
-	@cat $(REPORTS)/congestion.txt
+	$(PYTHON) scripts/congestion_map.py $(REPORTS)/congestion_bins.csv | tee $(REPORTS)/congestion_map.txt
 
 # Hold both modes' constraints to check_setup on the globally placed netlist
 check-constraints: $(GLOBAL_PLACE_DB)

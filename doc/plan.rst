@@ -836,17 +836,20 @@ between 54% and 55% for C from 5,100 to 7,000 um2.
 With ``TargetEntries`` at 24, the floorplan of run ``place-6`` measured C = 6,702.8 um2 (scan flops and the
 hold-buffer reserve in). The script rounded the height to 17 row groups, so the core is 229.0 x 114.75 um
 (26,279 um2, aspect 2.0), starting utilization is 50.00% in the base outline and 54.26% in the short one,
-and the channels between the macro columns are 12.96 um wide. These figures replace the planned ones
-above.
+and the centre channel is 31.36 um wide beside four outer channels of 8.64 um. These figures replace the
+planned ones above.
 
 Macro band
 ----------
 
 The macros take half the core, so they form a band 84 um tall along the south edge, and the logic lives in
-the strip above them (about 26 um) and in the channels between them. Every macro pin is on one side (west
-in R0), so the columns stand in R0 or MY and face each other in pairs across channels of about 12 um.
-Channel width is whatever the width leaves after the columns and a 2 um margin at each end, divided by
-five.
+the strip above them (about 28 um) and in the channels between them. Every macro pin is on one side (west
+in R0), so the columns stand in R0 or MY and face each other in pairs across five channels. The four outer
+channels are 8.64 um wide. They hold the macro pins, the hold buffers of the macro inputs and the logic
+that reads their macros, and the pin nets leave them on M5 over the columns as well as along the channel.
+The centre channel, between the history and target-buffer groups, takes the width that is left (31.36 um
+at the measured C). It extends the middle of the strip downwards, because a quick global route with five
+equal channels ran out of horizontal tracks in the strip's middle (see the congestion record in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -854,63 +857,63 @@ five.
 
    * - Column (west to east)
      - Orientation
-     - x (planned, um)
+     - x (um)
      - Note
    * - in-flight queue (64x64)
      - MY
-     - 2.0 to 10.4
+     - 4.3 to 12.7
      - Top of the band, next to the west pins and the capture logic.
    * - channel 1
      -
-     - 10.4 to 22.4
+     - 12.7 to 21.2
      - Redirect read, checkpoint repair, global macro 0 read logic.
    * - global macro 0, 1
      - R0, MY
-     - 22.4 to 55.8
+     - 21.2 to 54.6
      -
    * - channel 2
      -
-     - 55.8 to 67.8
+     - 54.6 to 63.1
      - Counter select of global macros 1 and 2.
    * - global macro 2, 3
      - R0, MY
-     - 67.8 to 101.2
+     - 63.1 to 96.5
      -
-   * - channel 3
+   * - channel 3 (centre)
      -
-     - 101.2 to 113.2
-     - Clock trunk, root gates at its top, global macro 3 and way 0 logic.
+     - 96.5 to 127.9
+     - Clock trunk, root gates at its top, global macro 3 and way 0 logic, resteer loop below the strip.
    * - target-buffer way 0, 1
      - R0, MY
-     - 113.2 to 146.7
+     - 127.9 to 161.3
      - Stacks of lo (upper) and hi (lower).
    * - channel 4
      -
-     - 146.7 to 158.7
+     - 161.3 to 169.8
      - Tag compare of ways 1 and 2.
    * - target-buffer way 2, 3
      - R0, MY
-     - 158.7 to 192.1
+     - 169.8 to 203.2
      -
    * - channel 5
      -
-     - 192.1 to 204.1
-     - Way 3 and bimodal logic, register port at its south end.
+     - 203.2 to 211.7
+     - Way 3 and bimodal logic.
    * - bimodal stack
      - R0
-     - 204.1 to 220.8
+     - 211.7 to 228.4
      - Macro 0 upper, macro 1 lower.
 
 Each channel holds the logic that reads its macros (tag compare for each way, counter select for each
 direction macro, copy registers and write-data drivers), and only compact results go up to the strip. The
 address, clock and enable pins of the upper macro of each stack are at the top of the band, and those of
-the lower macro 42 um down, in the channel. Signals cross the macros on M5 to M7.
+the lower macro 42 um down, in the channel. Signals cross the macros on M5 to M7, and M6 is the only
+horizontal layer there.
 
 The strip holds the resteer loop near its centre, above channel 3 and the target-buffer ways and under the
-north pins. Its west end holds the back-end
-capture and the training logic, next to the in-flight queue macro. Its east end holds the hint intake. The
-register port sits at the south-east corner. This arrangement is a first cut. Placed timing of the loop and
-of the F1 read path, and global-route congestion in the strip and channels, decide the final arrangement.
+north pins. Its west end holds the back-end capture and the training logic, next to the in-flight queue
+macro. Its east end holds the hint intake. Global placement aims at a density of 0.60, the platform's
+figure, so that the logic spreads evenly over the strip and the channels.
 
 Pins
 ----
@@ -943,7 +946,7 @@ Pins
      - ``reg_*``, ``scan_*``, ``clk``, ``rst_n``
      - 104
      - M5
-     - ``clk`` at the centre, ``rst_n`` beside it, scan pins by chain, register port at the east end.
+     - South end of channel 3: scan pins by chain around ``scan_en``, ``rst_n`` and ``clk``, then the register port.
 
 Every port is driven by ``BUFx4_ASAP7_75t_L`` and sees 3 fF on the north edge and 5 fF elsewhere. In the
 short outline the frozen netlist is placed and routed again. West, east and south pins keep their exact
@@ -1058,8 +1061,9 @@ every chain of the netlist and checks each chain's length against its flop count
 Power grid
 ==========
 
-Rails run on M1 and M2. Straps run on M5 and M6 over the standard-cell area and on M7 over the whole core,
-and M5 straps cross the macros to reach their M4 power pins. M8 and M9 carry the chip's straps at the
+Rails run on M1 and M2. Straps run on M5 and M6 over the standard-cell area at a 5.4 um pitch and on M7
+over the whole core. Over the macros, M5 straps at 2.7 um reach their M4 power pins, and M6 straps run at
+21.6 um only, because M6 is the only horizontal signal layer there. M8 and M9 carry the chip's straps at the
 chip's pitch, which this plan takes as the 40 um bump pitch with VDD and VSS alternating every 20 um.
 Signals route on M2 to M7, and none uses M8 or M9.
 

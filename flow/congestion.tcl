@@ -5,54 +5,57 @@ load_checkpoint $::env(PLACE_DB)
 set block [ord::get_db_block]
 
 # Route globally with the platform's derating of 25% on the signal layers
-# Ten rip-up rounds are enough to see where the overflow sits, and more took over half an hour.
+# Three rip-up rounds show where the demand sits, and ten took over half an hour on a congested placement.
 source $platform_dir/setRC.tcl
 set_global_routing_layer_adjustment $signal_layers 0.25
-set report $::env(REPORT_DIR)/congestion.rpt
-file delete $report
-global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $report
+global_route -allow_congestion -verbose -congestion_iterations 3
 
-# Sort the overflowing global cells by region
-# Regions: the strip above the macro band, the channels between the columns, and the band over the macros.
-set macros {}
-set band_top 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getBBox]
-        set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
-    }
-}
-set counts [dict create strip 0 channels 0 macros 0]
-set overflow [dict create strip 0 channels 0 macros 0]
-if {[file exists $report]} {
-    set stream [open $report]
-    set excess 0
-    while {[gets $stream line] >= 0} {
-        regexp {overflow:(\d+)} $line -> excess
-        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
-        set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]]
-        set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2.0}]]
-        set region channels
-        if {$y > $band_top} {
-            set region strip
+# Add up the guides' wire length in bins of 6 um for each layer
+set dbu [ord::microns_to_dbu 1.0]
+set bin [ord::microns_to_dbu 6.0]
+array set length {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set layer [[$guide getLayer] getName]
+        if {$layer in {M2 M4 M6}} {
+            set low [$box xMin]
+            set high [$box xMax]
+            set across [expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]
         } else {
-            foreach box $macros {
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                    set region macros
-                    break
-                }
+            set low [$box yMin]
+            set high [$box yMax]
+            set across [expr {(([$box xMin] + [$box xMax]) / 2) / $bin}]
+        }
+        for {set along [expr {$low / $bin}]} {$along <= ($high - 1) / $bin} {incr along} {
+            set part [expr {double(min($high, ($along + 1) * $bin) - max($low, $along * $bin)) / $dbu}]
+            if {$layer in {M2 M4 M6}} {
+                set key $layer,$along,$across
+            } else {
+                set key $layer,$across,$along
+            }
+            if {[info exists length($key)]} {
+                set length($key) [expr {$length($key) + $part}]
+            } else {
+                set length($key) $part
             }
         }
-        dict incr counts $region
-        dict incr overflow $region $excess
     }
-    close $stream
 }
-set summary [open $::env(REPORT_DIR)/congestion.txt w]
-puts $summary "# Written by flow/congestion.tcl"
-dict for {region count} $counts {
-    puts "Overflowing global cells in the $region: $count, overflow [dict get $overflow $region]"
-    puts $summary "overflow_cells_$region $count"
-    puts $summary "overflow_$region [dict get $overflow $region]"
+
+# Write the bins and the macro outlines for scripts/congestion_map.py
+set stream [open $::env(REPORT_DIR)/congestion_bins.csv w]
+puts $stream "# Written by flow/congestion.tcl"
+puts $stream "layer,x_bin,y_bin,length_um"
+foreach key [lsort [array names length]] {
+    puts $stream [format "%s,%.2f" $key $length($key)]
 }
-close $summary
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $stream [format "macro,%.3f,%.3f,%.3f,%.3f" [expr {double([$box xMin]) / $dbu}] \
+            [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+close $stream

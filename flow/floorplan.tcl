@@ -141,10 +141,15 @@ if {$outline eq "short"} {
 set strip [expr {$groups * $row_height}]
 set aspect [expr {($core_width + 2 * $margin) / ($core_height + 2 * $margin)}]
 
-# Give the channels the width that the columns leave
-set channel [expr {floor(($core_width - $fixed_width) / $channels / 0.432) * 0.432}]
-if {$channel < $channel_least} {
-    stage_failed [format "channels of %.2f um, at least %.1f needed" $channel $channel_least]
+# Give the centre channel the width that the columns and the outer channels leave
+# The outer channels only take the macro pins and their hold buffers, with the pin nets escaping on M5 over
+# the columns. The centre channel, between the history and target-buffer groups, extends the middle of the strip
+# downwards, because the strip alone runs out of horizontal tracks there.
+set channel_outer 8.64
+set centre_channel 2
+set channel [expr {floor(($core_width - $fixed_width - ($channels - 1) * $channel_outer) / 0.432) * 0.432}]
+if {$channel < $channel_outer} {
+    stage_failed [format "a centre channel of %.2f um, narrower than the outer ones" $channel]
 }
 if {$core_height - $strip < $band_height + 3 * $halo} {
     stage_failed "the short outline leaves no strip above the band"
@@ -166,7 +171,8 @@ foreach line [list \
     [format "row_groups %d" $groups] \
     [format "strip_um %.3f" $strip] \
     [format "die_aspect %.3f" $aspect] \
-    [format "channel_um %.3f" $channel] \
+    [format "centre_channel_um %.3f" $channel] \
+    [format "outer_channel_um %.3f" $channel_outer] \
     [format "utilization_base_pct %.2f" $utilization_base] \
     [format "utilization_short_pct %.2f" $utilization_short]] {
     puts $line
@@ -213,8 +219,9 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
     }
     set x [expr {$x + [column_width $column]}]
     if {$i + 1 < [llength $columns] && [faces $column [lindex $columns [expr {$i + 1}]]]} {
-        lappend channel_centres [expr {$x + $channel / 2.0}]
-        set x [snap [expr {$x + $channel}] 0.432]
+        set width [expr {[llength $channel_centres] == $centre_channel ? $channel : $channel_outer}]
+        lappend channel_centres [expr {$x + $width / 2.0}]
+        set x [snap [expr {$x + $width}] 0.432]
     }
 }
 if {$x > $core_x1 - $end_margin + 0.5} {
@@ -296,12 +303,7 @@ spread_pins [lreverse $west] $pin_layer_horizontal west [expr {$core_y0 + $band_
 # Decode, east
 spread_pins [lreverse [port_names dec_*]] $pin_layer_horizontal east [expr {$core_y0 + $band_height / 2.0}] $side_top 0.048 0.012
 
-# Register port, south end of channel 5
-set channel_five [lindex $channel_centres 4]
-spread_pins [port_names reg_*] $pin_layer_vertical south [expr {$channel_five - $channel / 2.0 + 1.0}] \
-    [expr {$channel_five + $channel / 2.0 - 1.0}] 0.048 0.012
-
-# Clock, reset and scan by chain, south end of channel 3 under the clock trunk
+# Clock, reset and scan by chain, south end of the centre channel under the clock trunk
 set scan_names {}
 foreach chain {0 1 2 3} {
     lappend scan_names scan_in\[$chain\] scan_out\[$chain\]
@@ -315,8 +317,12 @@ foreach name $scan_names {
         stage_failed "no port $name"
     }
 }
-set channel_three [lindex $channel_centres 2]
-spread_pins $scan_names $pin_layer_vertical south [expr {$channel_three - 4.0}] [expr {$channel_three + 4.0}] 0.048 0.012
+set centre [lindex $channel_centres $centre_channel]
+spread_pins $scan_names $pin_layer_vertical south [expr {$centre - 8.0}] $centre 0.048 0.012
+
+# Register port, south end of the centre channel, east of the clock
+spread_pins [port_names reg_*] $pin_layer_vertical south [expr {$centre + 1.0}] [expr {$centre + $channel / 2.0 - 1.0}] \
+    0.048 0.012
 
 # Record the pins for the outline check
 set pins [open $::env(PIN_TABLE) w]

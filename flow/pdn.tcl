@@ -30,12 +30,15 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid
-# The M5 straps cross the macros and drop onto their M4 supply pins.
+# The M5 straps cross the macros and drop onto their M4 supply pins. The grid's own M6 straps, at four times
+# the core pitch, replace the core's M6 over the macros, because M6 is the only horizontal signal layer there.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {1.0 1.0 1.0 1.0} \
     -orient {R0 MY}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
