@@ -221,3 +221,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# The project's own measurements: scan shift, SLVT share, utilization, pins, skew and idle power
+include scripts/checks.mk
