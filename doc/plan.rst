@@ -934,7 +934,7 @@ Pins
      - Middle half of the edge, each at a fixed x.
    * - east
      - ``dec_*``
-     - 99
+     - 101
      - M4
      - Below the top 4% of the height.
    * - west

@@ -105,14 +105,40 @@ clock tree synthesis or routing.
      - -353.3
      - -423,086.3
      - not run
-     - not run
+     - 274,467
      - not run
      - 7,256.5
      - 50,562
      - 9.51%
+   * - ``place-7``
+     - 24
+     - detailed placement
+     - +4.1
+     - 0
+     - not run
+     - 1,254
+     - not run
+     - 6,989.2
+     - 48,200
+     - 5.62%
+   * - ``place-8``
+     - 24
+     - detailed placement
+     - +3.3
+     - 0
+     - not run
+     - 1,404
+     - not run
+     - 7,081.1
+     - 49,374
+     - 5.00%
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
 cells. The records of the runs that decided something are in this folder. ``place-5`` ran on the RTL of commit
 ``fcc20e1``. ``place-6`` repeats it on the committed RTL, which adds the hint and retire tie order in the
-update path, and misses by 353 ps on the return-stack push (see the placement record).
+update path, and misses by 353 ps on the return-stack push (see the placement record). ``place-7`` and
+``place-8`` use the floorplan of the congestion record. ``place-7`` ran on the restructured RTL before the
+walk's use-counter fix and the Icarus rewrite (see the restructure record), and ``place-8`` on the committed
+RTL. Overflow is the total of a global route with the platform's 25% derating and three rip-up rounds
+(``make congestion``; ten rounds for ``place-6``).
