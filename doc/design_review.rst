@@ -7,8 +7,7 @@ operation, in limits, errors and mode changes, and in budgets. Findings R1 to R2
 A second review of the fixed plan found S1 and S2. Every fix below is in the specification and the
 interface. A row stays open until the test or run that covers it lands and passes. A closed row's bench
 case passes in every run of the testbench on the committed RTL; an open row still lacks part of its
-coverage (sign-off timing with parasitics, the four-state reset simulation, the scan shift simulation, or
-timing after the clock tree).
+coverage (sign-off timing with parasitics, or timing after the clock tree).
 
 Bench cases are named after their row and run inside the testbench runs ``test=directed``,
 ``test=core_reset``, ``test=reg_reset``, ``test=regs``, ``test=workload`` and ``test=idle``.
@@ -129,9 +128,9 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - serious
      - Every clock gate is forced on while its domain's synchronized reset is asserted, and a reset lasts
        at least four cycles.
-     - Four-state reset simulation (Icarus) with ``ic_req_ready`` low through reset, and bench run
-       ``test=core_reset``, case R13 (reset taken while idle).
-     - open
+     - Four-state reset simulation (``make four-state``, Icarus, in CI) with ``ic_req_ready`` low through
+       reset and after each reset alone, and bench run ``test=core_reset``, case R13 (reset taken while idle).
+     - closed
    * - R14
      - The acknowledge reached the register side after the core had cleared its read data, and
        ``reg_rst_n`` during a write let the core write with changed address bits.
@@ -166,16 +165,17 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - serious
      - The project writes overwrite models of all three macros with the kit's pins.
      - Bench run ``test=directed``, case R17 (sweep, write, overwrite, read back, idle cycle), and the
-       four-state reset simulation carried past the sweep.
-     - open
+       four-state reset simulation, which runs 320 cycles past each reset, beyond the 256-cycle sweep.
+     - closed
    * - R18
      - OpenROAD's scan replacement finds no scan twin in the ASAP7 Liberty and builds no chain, and the
        clock gates from synthesis have their test enable tied low.
      - serious
      - The flow swaps flops for ``SDFH`` and stitches eight chains with its own script, and ties the test
        enable of every gate to ``scan_en``.
-     - Scan shift simulation through every chain, with chain lengths against flop counts.
-     - open
+     - Scan shift simulation through every chain, with chain lengths against flop counts (``make
+       check-scan``, eight chains of 86 to 1,011 flops on the netlist of run ``place-8``).
+     - closed
    * - R19
      - A redirect during indirect tries left them running, a register flush was undone by the write
        buffer, training during the sweep was counted as dropped, and a copy register missed its edge when
