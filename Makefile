@@ -45,8 +45,23 @@ GPL_TIMING_DRIVEN ?= 1
 GPL_ROUTABILITY_DRIVEN ?= 0
 PLACE_MAX_UTILIZATION ?= 90
 REPAIR_TNS_PERCENT ?= 100
+CTS_REPAIR_TNS_PERCENT ?= 100
+ROUTE_REPAIR_TNS_PERCENT ?= 100
+HOLD_MARGIN_PS ?= 10
+CTS_SKEW_TARGET_PS ?= 80
+ROUTE_LAYER_ADJUSTMENT ?= 0.25
+# Layer and adjustment pairs that override the signal layers' derating, for example "M2 0.4 M3 0.3"
+ROUTE_LAYER_ADJUSTMENTS ?=
+ROUTE_CONGESTION_ITERATIONS ?= 50
+ROUTE_END_ITERATION ?= 64
+# Set to 0 to skip the timing repairs after global and after detailed routing
+ROUTE_REPAIR ?= 1
+# Set to 1 for a trial that keeps global-route overflow and router markers
+ROUTE_ALLOW_VIOLATIONS ?= 0
 export CLOCK_GATE_MIN_FLOPS ABC_DELAY_PS ABC_LOAD_FF BIMODAL_PATTERN UPPER_PATTERN PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
-	PLACE_MAX_UTILIZATION REPAIR_TNS_PERCENT
+	PLACE_MAX_UTILIZATION REPAIR_TNS_PERCENT CTS_REPAIR_TNS_PERCENT ROUTE_REPAIR_TNS_PERCENT HOLD_MARGIN_PS \
+	CTS_SKEW_TARGET_PS ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_END_ITERATION \
+	ROUTE_REPAIR ROUTE_ALLOW_VIOLATIONS
 
 # Checkpoints
 export SYNTH_DIR := $(BUILD)/synth
@@ -60,6 +75,17 @@ export GLOBAL_PLACE_DB := $(OUT)/global_place.odb
 export PLACE_DB := $(OUT)/place.odb
 export PLACE_NETLIST := $(OUT)/place.v
 export PLACE_DEF := $(OUT)/place.def
+export CTS_DB := $(OUT)/cts.odb
+export ROUTE_DB := $(OUT)/route.odb
+export FINAL_DB := $(OUT)/final.odb
+export FINAL_DEF := $(OUT)/final.def
+export FINAL_NETLIST := $(OUT)/final.v
+FINAL_GDS := $(OUT)/final.gds
+FINAL_SPEF_SS := $(OUT)/final_slow.spef
+FINAL_SPEF_TT := $(OUT)/final_typical.spef
+FINAL_SPEF_FF := $(OUT)/final_fast.spef
+FINAL_SPEF := $(FINAL_SPEF_SS) $(FINAL_SPEF_TT) $(FINAL_SPEF_FF)
+export VIEW_DIR := $(OUT)/views
 BASE_PIN_TABLE := $(BUILD)/pins.csv
 export BASE_FLOORPLAN_REPORT := $(BUILD)/reports/floorplan.txt
 export FUNC_SDC SHIFT_SDC OUTLINE
@@ -67,9 +93,9 @@ export FUNC_SDC SHIFT_SDC OUTLINE
 OPENROAD := openroad -no_init -no_splash -exit
 TOOLS := $(shell yosys -V 2>&1 | head -1) $(shell openroad -version 2>&1 | head -1)
 
-.PHONY: all synth scan floorplan pdn global-place place check-constraints check-floorplan \
-	check-floorplan-fault check-supplies-fault early picture congestion ci-flow ci-layout ci-function four-state \
-	four-state-fault ci clean FORCE
+.PHONY: all synth scan floorplan pdn global-place place cts route finish views signoff signoff-run check-constraints \
+	check-floorplan check-floorplan-fault check-supplies-fault early picture congestion ci-flow ci-layout ci-function \
+	four-state four-state-fault ci clean FORCE
 
 all: place check-floorplan
 
@@ -79,6 +105,10 @@ floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 global-place: $(GLOBAL_PLACE_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_GDS)
+views: $(VIEW_DIR)/bpu.lef
 
 # Hash each stage's inputs, and touch the stamp only when the hash changes
 define stamp
@@ -130,6 +160,59 @@ $(STAMPS)/place.hash: $(GLOBAL_PLACE_DB) FORCE
 $(PLACE_DB): $(STAMPS)/place.hash
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl > /dev/null
 	@cat $(REPORTS)/place.txt
+
+CORNER_SCRIPTS := flow/settings.tcl flow/corners.tcl
+
+$(STAMPS)/cts.hash: $(PLACE_DB) FORCE
+	$(call stamp,$(CORNER_SCRIPTS) flow/cts.tcl $(SDC_FILES) $(PLACE_DB),$(HOLD_MARGIN_PS) $(CTS_SKEW_TARGET_PS) \
+	    $(CTS_REPAIR_TNS_PERCENT) $(PLACE_MAX_UTILIZATION))
+
+$(CTS_DB): $(STAMPS)/cts.hash
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl > $(LOGS)/cts.out 2>&1 \
+	    || { tail -3 $(LOGS)/cts.out; exit 1; }
+	@cat $(REPORTS)/cts.txt
+
+# Route, and repair from the routed parasitics when the report flags a miss
+$(STAMPS)/route.hash: $(CTS_DB) FORCE
+	$(call stamp,$(CORNER_SCRIPTS) flow/route.tcl flow/route_repair.tcl $(SDC_FILES) $(CTS_DB),$(HOLD_MARGIN_PS) \
+	    $(ROUTE_REPAIR_TNS_PERCENT) $(PLACE_MAX_UTILIZATION) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_LAYER_ADJUSTMENTS) \
+	    $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_END_ITERATION) $(ROUTE_REPAIR) $(ROUTE_ALLOW_VIOLATIONS))
+
+$(ROUTE_DB): $(STAMPS)/route.hash
+	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > $(LOGS)/route.out 2>&1 \
+	    || { tail -3 $(LOGS)/route.out; exit 1; }
+	@if [ "$(ROUTE_REPAIR)" = 1 ] && grep -q "^routed_misses 1" $(REPORTS)/route.txt; then \
+	    echo "Repairing the routed block"; \
+	    $(OPENROAD) -log $(LOGS)/route_repair.log flow/route_repair.tcl > $(LOGS)/route_repair.out 2>&1 \
+	        || { tail -3 $(LOGS)/route_repair.out; exit 1; }; \
+	fi
+	@cat $(REPORTS)/route.txt
+
+# Fill, write the final views, extract, and stream the GDS
+$(STAMPS)/finish.hash: $(ROUTE_DB) FORCE
+	$(call stamp,$(CORNER_SCRIPTS) flow/finish.tcl flow/stream_gds.py $(SDC_FILES) $(ROUTE_DB))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) &: $(STAMPS)/finish.hash
+	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl > $(LOGS)/finish.out 2>&1 \
+	    || { tail -3 $(LOGS)/finish.out; exit 1; }
+	$(PYTHON_EXE) flow/stream_gds.py $(FINAL_DEF) $(FINAL_GDS) > $(LOGS)/stream_gds.log \
+	    || { tail -5 $(LOGS)/stream_gds.log; exit 1; }
+	@tail -1 $(LOGS)/stream_gds.log
+	@cat $(REPORTS)/finish.txt
+
+# Hand-off views, each timing model in a session of its own
+VIEW_CORNERS := slow fast
+
+$(STAMPS)/views.hash: $(FINAL_DB) FORCE
+	$(call stamp,$(CORNER_SCRIPTS) flow/views.tcl $(SDC_FILES) $(FINAL_DB) $(FINAL_SPEF))
+
+$(VIEW_DIR)/bpu.lef: $(STAMPS)/views.hash
+	@for view in abstract $(VIEW_CORNERS); do \
+	    echo "Writing the $$view view"; \
+	    VIEW=$$view $(OPENROAD) -log $(LOGS)/views_$$view.log flow/views.tcl > $(LOGS)/views_$$view.out 2>&1 \
+	        || { tail -3 $(LOGS)/views_$$view.out; exit 1; }; \
+	done
+	@ls $(VIEW_DIR)
 
 # Estimate routing congestion on the placed block
 congestion: $(PLACE_DB)
@@ -196,6 +279,20 @@ ci-flow:
 
 ci-layout: ci-flow
 	$(MAKE) $(QUICK) early
+
+# Whole sign-off of both outlines from a clean tree, then the project's own checks
+OWN_CHECKS := check-scan check-slvt check-utilization check-pins check-skew check-idle-power
+SIGNOFF_OUT := build/signoff
+
+signoff:
+	$(MAKE) OUTLINE=base finish
+	$(MAKE) OUTLINE=short finish
+	$(MAKE) signoff-run
+	$(MAKE) $(OWN_CHECKS)
+
+signoff-run:
+	signoff run signoff/bpu.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/bpu-base
+	signoff run signoff/bpu.toml -D outline=short -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/bpu-short
 
 # Sign-off function checks for CI, beside the layout part
 SIGNOFF_THREADS ?= 8

@@ -37,3 +37,69 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to SDFH and stitched into eight chains after synthesis, so scan_out is tied low in the RTL"
+
+# chip bumps, three feed points on the M9 strap under each 16 um pad, inside both outlines
+# VDD pads sit on a 40 um grid over the VDD straps. VSS pads sit 20 um higher, over the VSS straps, which the
+# grid places 3.2 um west of the VDD straps.
+[power]
+sources.VDD = [
+    ["M9", 15.36, 14.0], ["M9", 15.36, 20.0], ["M9", 15.36, 26.0], ["M9", 15.36, 54.0], ["M9", 15.36, 60.0], ["M9", 15.36, 66.0], ["M9", 15.36, 94.0], ["M9", 15.36, 100.0], ["M9", 15.36, 106.0],
+    ["M9", 55.36, 14.0], ["M9", 55.36, 20.0], ["M9", 55.36, 26.0], ["M9", 55.36, 54.0], ["M9", 55.36, 60.0], ["M9", 55.36, 66.0], ["M9", 55.36, 94.0], ["M9", 55.36, 100.0], ["M9", 55.36, 106.0],
+    ["M9", 95.36, 14.0], ["M9", 95.36, 20.0], ["M9", 95.36, 26.0], ["M9", 95.36, 54.0], ["M9", 95.36, 60.0], ["M9", 95.36, 66.0], ["M9", 95.36, 94.0], ["M9", 95.36, 100.0], ["M9", 95.36, 106.0],
+    ["M9", 135.36, 14.0], ["M9", 135.36, 20.0], ["M9", 135.36, 26.0], ["M9", 135.36, 54.0], ["M9", 135.36, 60.0], ["M9", 135.36, 66.0], ["M9", 135.36, 94.0], ["M9", 135.36, 100.0], ["M9", 135.36, 106.0],
+    ["M9", 175.36, 14.0], ["M9", 175.36, 20.0], ["M9", 175.36, 26.0], ["M9", 175.36, 54.0], ["M9", 175.36, 60.0], ["M9", 175.36, 66.0], ["M9", 175.36, 94.0], ["M9", 175.36, 100.0], ["M9", 175.36, 106.0],
+    ["M9", 215.36, 14.0], ["M9", 215.36, 20.0], ["M9", 215.36, 26.0], ["M9", 215.36, 54.0], ["M9", 215.36, 60.0], ["M9", 215.36, 66.0], ["M9", 215.36, 94.0], ["M9", 215.36, 100.0], ["M9", 215.36, 106.0],
+]
+sources.VSS = [
+    ["M9", 12.16, 6.0], ["M9", 12.16, 34.0], ["M9", 12.16, 40.0], ["M9", 12.16, 46.0], ["M9", 12.16, 74.0], ["M9", 12.16, 80.0], ["M9", 12.16, 86.0],
+    ["M9", 52.16, 6.0], ["M9", 52.16, 34.0], ["M9", 52.16, 40.0], ["M9", 52.16, 46.0], ["M9", 52.16, 74.0], ["M9", 52.16, 80.0], ["M9", 52.16, 86.0],
+    ["M9", 92.16, 6.0], ["M9", 92.16, 34.0], ["M9", 92.16, 40.0], ["M9", 92.16, 46.0], ["M9", 92.16, 74.0], ["M9", 92.16, 80.0], ["M9", 92.16, 86.0],
+    ["M9", 132.16, 6.0], ["M9", 132.16, 34.0], ["M9", 132.16, 40.0], ["M9", 132.16, 46.0], ["M9", 132.16, 74.0], ["M9", 132.16, 80.0], ["M9", 132.16, 86.0],
+    ["M9", 172.16, 6.0], ["M9", 172.16, 34.0], ["M9", 172.16, 40.0], ["M9", 172.16, 46.0], ["M9", 172.16, 74.0], ["M9", 172.16, 80.0], ["M9", 172.16, 86.0],
+    ["M9", 212.16, 6.0], ["M9", 212.16, 34.0], ["M9", 212.16, 40.0], ["M9", 212.16, 46.0], ["M9", 212.16, 74.0], ["M9", 212.16, 80.0], ["M9", 212.16, 86.0],
+]
+
+# register port crossings, four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_level_reg"]
+reason = "the request level is sampled on clk by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_level_reg"]
+reason = "the acknowledge level is sampled on reg_clk by two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write_reg", "u_regs.hold_address[*]_reg", "u_regs.hold_data[*]_reg"]
+reason = "loaded one reg_clk cycle before the request level rises and held until it falls, and copied on clk only when the synchronized request first shows"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data[*]_reg"]
+reason = "loaded before the acknowledge level rises and held while it is up, and captured on reg_clk only when the synchronized acknowledge first shows"
+
+# resets, released through two-flop reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through their synchronizers, reg_rst_n on both clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_en holds every synchronized reset inactive during shift, so neither reset pin reaches a flop then"
+
+# address bits 1:0 are zero on every output and ignored on every input
+[[allow]]
+what = "constant_output"
+names = ["ic_req_addr[0]", "ic_req_addr[1]"]
+reason = "fetch addresses are word aligned, so bits 1:0 of the request address are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["be_redirect_addr[0]", "be_redirect_addr[1]", "be_retire_addr[0]", "be_retire_addr[1]", "be_retire_target[0]", "be_retire_target[1]", "dec_hint_addr[0]", "dec_hint_addr[1]", "dec_hint_target[0]", "dec_hint_target[1]"]
+reason = "addresses are word aligned, so bits 1:0 of every address input are ignored"

@@ -1,0 +1,370 @@
+# Dickite-BPU clock tree
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corners $::env(PLACE_DB)
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+set report [open $report_dir/cts.txt w]
+puts $report "# Written by flow/cts.tcl"
+
+# Read the functional constraints with scan_en free, so that shift paths get hold repair too
+set ::flow_scan_en_free 1
+read_sdc $::env(FUNC_SDC)
+set_wire_estimates
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+report_corner_slack placed $report
+
+# Move the root gates next to the clock pin
+# Every gated branch then starts where the free branch does, so the builder can balance them against each other.
+set root_gate_pattern u_clock_control.*
+set clock_port [$block findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set root_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 2 * $row_height}]
+set root_gates {}
+foreach iterm [[$clock_port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match $root_gate_pattern [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend root_gates $inst
+    }
+}
+set offset [expr {-1.0 * [llength $root_gates]}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+    place_inst -name [$inst getName] -location [list [expr {$root_x + $offset}] $root_y]
+    puts "Root gate [$inst getName] moved to the clock pin"
+    set offset [expr {$offset + 2.0}]
+}
+detailed_placement
+
+# Take the SRAM clock pins off their nets
+# The builder would put the macros on a tree of their own, clocked well ahead of the registers, and hold repair
+# would then fill the channels. They get branches of their own once the tree is built.
+set macro_clock_pins {clk rclk wclk}
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "Disconnected [llength $macro_clocks] macro clock pins"
+
+# Build the tree
+set clock_buffer BUFx12_ASAP7_75t_L
+# The builder stops with CTS-0118 on the SLVT inverter that it picks as a dummy load, so it places none.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets \
+    -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Trace clock trees
+proc tree_buffer {inst} {
+    set cell [[$inst getMaster] getName]
+    return [expr {[string match BUF* $cell] || [string match INV* $cell]}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Clock arrival of a pin at a corner, once timing is up to date
+proc clock_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set iterator [$vertex path_iterator rise max]
+    set arrival ""
+    while {[$iterator has_next]} {
+        set path [$iterator next]
+        if {[lindex [$path tag] 1] eq $corner && [string match "*(clock prop)*" [$path tag]]} {
+            set arrival [sta::time_sta_ui [$path arrival]]
+        }
+    }
+    $iterator finish
+    return $arrival
+}
+
+# Put a clock buffer between a net's driver and its loads
+set master [[ord::get_db] findMaster $clock_buffer]
+proc insert_stage {net name x y} {
+    global block master
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clkbuf_$name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
+# Put a clock buffer between a pin and its net
+proc insert_stage_before {iterm name x y} {
+    global block master
+    set net [$iterm getNet]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clkbuf_$name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+}
+
+# Hang the SRAM clocks on branches of their own
+# The macros of one clock net are taken four at a time from west to east. Each gets a buffer at its clock pin,
+# fed by a stage at the group's centre from the net it had, and the balancing below gives the stage its delay.
+set by_net [dict create]
+foreach entry $macro_clocks {
+    lassign $entry iterm net_name
+    lassign [$iterm getAvgXY] found x y
+    dict lappend by_net $net_name [list $x $y $iterm]
+}
+set branch_count 0
+set macro_pins {}
+dict for {net_name pins} $by_net {
+    set pins [lsort -real -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first 4} {
+        set group [lrange $pins $first [expr {$first + 3}]]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $group {
+            set sum_x [expr {$sum_x + [lindex $pin 0]}]
+            set sum_y [expr {$sum_y + [lindex $pin 1]}]
+        }
+        set feeder [odb::dbNet_create $block clknet_macro_$branch_count]
+        $feeder setSigType CLOCK
+        set stage [odb::dbInst_create $block $master clkbuf_macro_$branch_count]
+        $stage setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $stage setPlacementStatus PLACED
+        [$stage findITerm A] connect [$block findNet $net_name]
+        [$stage findITerm Y] connect $feeder
+        set index 0
+        foreach pin $group {
+            lassign $pin x y iterm
+            set macro [[$iterm getInst] getBBox]
+            set side [expr {2 * $x < [$macro xMin] + [$macro xMax] ? -3000 : 3000}]
+            $iterm disconnect
+            $iterm connect $feeder
+            set leaf [insert_stage $feeder macro_${branch_count}_$index [expr {$x + $side}] $y]
+            lappend macro_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            incr index
+        }
+        incr branch_count
+    }
+}
+puts "Built $branch_count macro clock branches"
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Head every clk branch with the gate, port or macro stage that starts it
+# A branch behind a leaf gate is delayed ahead of the gate, so that the gate's clock moves with its registers and
+# the enable keeps its slack. Any other branch is delayed at its topmost net that feeds no other branch.
+set register_pins {}
+foreach pin [get_pins [all_registers -clock_pins -clock clk]] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend register_pins $pin
+    }
+}
+set sinks [concat $register_pins $macro_pins]
+set heads [dict create]
+set members [dict create]
+foreach pin $sinks {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set walk {}
+    set head ""
+    while {$net ne "NULL"} {
+        lappend walk [$net getName]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {$head eq "" && (![tree_buffer $inst] || [regexp {^clkbuf_macro_[0-9]+$} [$inst getName]])} {
+            set head [$net getName]
+        }
+        set net [clock_input $inst]
+    }
+    if {$head eq ""} {
+        set head [lindex $walk end]
+    }
+    dict lappend heads $head $pin
+    foreach name $walk {
+        dict set members $name $head 1
+    }
+    dict set walks [get_full_name $pin] $walk
+}
+set insertion [dict create]
+dict for {head pins} $heads {
+    set top ""
+    foreach name [dict get $walks [get_full_name [lindex $pins 0]]] {
+        if {[dict size [dict get $members $name]] == 1} {
+            set top $name
+        } elseif {$top ne ""} {
+            break
+        }
+    }
+    set driver [net_driver [$block findNet $head]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
+            && ![string match $root_gate_pattern [[$driver getInst] getName]]} {
+        dict set insertion $head [[$driver getInst] findITerm CLK]
+    } else {
+        dict set insertion $head [$block findNet $top]
+    }
+}
+puts "Found [dict size $heads] clk branches"
+
+# Mean slow-corner arrival of each branch
+proc branch_means {heads} {
+    sta::worst_slack_cmd max
+    set means [dict create]
+    dict for {head pins} $heads {
+        set sum 0.0
+        set count 0
+        foreach pin $pins {
+            set arrival [clock_arrival $pin slow]
+            if {$arrival ne ""} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set means $head [expr {$sum / $count}]
+        }
+    }
+    return $means
+}
+
+# Balance the branches
+# Each early branch gets buffers at its head until its mean arrival is within half a stage of the target, which
+# is the arrival that nine tenths of the registers reach.
+sta::worst_slack_cmd max
+set arrivals {}
+foreach pin $register_pins {
+    set arrival [clock_arrival $pin slow]
+    if {$arrival ne ""} {
+        lappend arrivals $arrival
+    }
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
+puts [format "Balancing clk branches to %.1f ps" $target]
+set stage_delay 20.0
+set balance_buffers 0
+for {set round 1} {$round <= 6} {incr round} {
+    set means [branch_means $heads]
+    set inserted [dict create]
+    dict for {head mean} $means {
+        set stages [expr {int(round(($target - $mean) / $stage_delay))}]
+        if {$stages < 1} continue
+        set point [dict get $insertion $head]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            if {[string match *dbITerm $point]} {
+                lassign [$point getAvgXY] found x y
+                insert_stage_before $point balance_$balance_buffers $x $y
+            } else {
+                lassign [[net_driver $point] getAvgXY] found x y
+                insert_stage $point balance_$balance_buffers $x $y
+            }
+            incr balance_buffers
+        }
+        dict set inserted $head $stages
+    }
+    if {![dict size $inserted]} {
+        break
+    }
+    estimate_parasitics -placement
+    set after [branch_means $heads]
+    set gained 0.0
+    set count 0
+    dict for {head stages} $inserted {
+        set gained [expr {$gained + ([dict get $after $head] - [dict get $means $head]) / $stages}]
+        incr count
+    }
+    set stage_delay [expr {max(5.0, $gained / $count)}]
+    puts [format "Round %d: %d branches delayed, %.1f ps a stage" $round [dict size $inserted] $stage_delay]
+}
+puts $report "balance_buffers $balance_buffers"
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Report latency and skew over the clk registers and the SRAM clock pins
+sta::worst_slack_cmd max
+foreach corner [sta::scenes] {
+    set arrivals {}
+    foreach pin $sinks {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+    foreach line [list [format "cts_latency_ps_%s %.1f" $corner $mean] [format "cts_skew_ps_%s %.1f" $corner $skew]] {
+        puts $line
+        puts $report $line
+    }
+    if {$skew > $::env(CTS_SKEW_TARGET_PS)} {
+        puts [format "Skew at %s is %.1f ps, over the %s ps target" $corner $skew $::env(CTS_SKEW_TARGET_PS)]
+    }
+}
+report_cts -out_file $report_dir/cts_builder.txt
+report_corner_slack tree $report
+
+# Repair setup at the slow corner, then hold at both corners with a margin
+repair_design
+repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS_PERCENT) -max_utilization $::env(PLACE_MAX_UTILIZATION)
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization $::env(PLACE_MAX_UTILIZATION)
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+# Legalize
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+    stage_failed "illegal placement: $message"
+}
+estimate_parasitics -placement
+
+# Report
+report_corner_slack cts $report
+puts $report "hold_buffers $hold_buffers"
+puts "hold_buffers $hold_buffers"
+close $report
+
+save_checkpoint $::env(CTS_DB)
