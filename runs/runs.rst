@@ -2,11 +2,11 @@
 Run record
 ==========
 
-Every run below was made with the project's own flow (``make place``) at four threads, at the SS corner
-with 5% OCV, 10% derate on the macros and 35 ps setup uncertainty, ideal clocks, scan flops swapped in and
-clock gates in place. Slack figures rest on typical-only SRAM views derated by 10%, so they are
-estimates. Hold, overflow after global routing and DRC are not measured yet, because no run has reached
-clock tree synthesis or routing.
+Every placement run below was made with the project's own flow (``make place``) at four threads, at the SS
+corner with 5% OCV, 10% derate on the macros and 35 ps setup uncertainty, ideal clocks, scan flops swapped in
+and clock gates in place. The ``cts`` runs time the built tree with propagated clocks at SS and FF, and
+``cts-7`` ran at eight threads. Slack figures rest on typical-only SRAM views derated by 10%, so they are
+estimates. DRC is not measured yet, because no run has been routed in detail.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,28 @@ clock tree synthesis or routing.
      - 7,081.1
      - 49,374
      - 5.00%
+   * - ``cts-7``
+     - 24
+     - clock tree and repair
+     - -227.3
+     - -832.6
+     - +9.6 (SS), +1.4 (FF)
+     - not run
+     - not run
+     - not counted
+     - 59,300
+     - 5.27%
+   * - ``cts-8``
+     - 24
+     - clock tree (repair stopped)
+     - -324.9
+     - -19,130.5
+     - -155.4 (SS), -126.6 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap

@@ -10,36 +10,46 @@ built for 1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C).
 
 ![Placed base outline](runs/place_base.png)
 
-The picture is the placed base outline of run `place-6` (macro band along the south edge, logic strip
-above it, in-flight queue macro by the west pins).
+The picture is the placed base outline of run `place-8`: the macro band along the south edge with the
+wide centre channel, the logic strip above it, and the in-flight queue macro by the west pins.
 
 ## Targets and results
 
-The bench, CI and floorplan figures come from commit `4ddf997` of this repository. The placement figures
-come from run `place-6` on the committed RTL. Run `place-5`, on the RTL of commit `fcc20e1` (before the
-hint and retire tie order was added to the update path), placed at +2.5 ps, so the placed slack is not
-robust yet. Timing figures rest on typical-only SRAM
-views derated by 10%, so they are estimates.
+The function, CI and placement figures come from the committed RTL (commit `58950b5`, the last one to
+change the RTL) and run `place-8`. The clock-tree figures come from run `cts-7`, whose netlist lacks only
+the training walk's use-counter fix and a rewrite for Icarus with the same logic. Timing figures rest on
+typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 | bench on RTL, `signoff run --only bench` |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 | bench on RTL, every run |
-| Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 (9% under, at the top of the allowed range); 44,110 on the committed RTL | `synth-2`, `place-6` |
-| Starting utilization, base outline | 50% | 50.00% (core 229.0 x 114.75 um) | `place-6` floorplan |
-| Starting utilization, short outline | about 55% | 54.26% (computed from the base netlist) | `place-6` floorplan |
-| Placed worst setup slack at SS | no worse than -62 ps | -353.3 ps, return-stack push (missed); +2.5 ps in `place-5` | `place-6` |
-| SLVT share of cells | at most 35% | 9.51% (placement report, no own check yet) | `place-6` |
-| Mutants caught (all / control) | 85% / 70% | 83% (25 of 30) / 85% (17 of 20) | `signoff run --only mutants`, CI |
-| Clock skew, IR drop, idle power, hold, DRC, LVS | see `signoff/bpu.limits.toml` | not measured yet | no routed database |
+| Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 at the first synthesis (9% under, at the top of the allowed range); 47,339 on the committed RTL | `synth-2`, `place-8` |
+| Starting utilization, base outline | 50% | 50.01% (core 235.602 x 114.75 um, die 239.922 x 119.07 um) | `place-8` floorplan, `make check-utilization` |
+| Starting utilization, short outline | about 55% | 54.14% | `place-8` floorplan |
+| Placed worst setup slack at SS | no worse than -62 ps | +3.3 ps, TNS 0 | `place-8` |
+| Global-route overflow after placement | 0 | 1,404 (25% derating, three rip-up rounds) | `place-8`, `make congestion` |
+| SLVT share of cells | at most 35% | 5.00% | `place-8`, `make check-slvt` |
+| Pins on their sides, equal in both outlines | as the plan | 440 pins pass | `place-8`, `make check-pins` |
+| Scan chains shift end to end | every chain | 8 chains (7 x 1,011 on `clk`, 86 on `reg_clk`) | `place-8` netlist, `make check-scan` |
+| Control outputs known after each reset | no X | pass | `make four-state` (Icarus), CI |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `signoff run --only mutants`, CI |
+| Coverage of lines and branches | 90% | 98.8% of lines, 98.3% of branches, no exclusion | `signoff run --only coverage`, CI |
+| Clock skew at every corner | at most 80 ps | 198.0 ps at SS, 122.3 at FF, 150.1 at TT (missed, both ends at SRAM clock pins) | `cts-7`, `make check-skew` |
+| Setup slack after the clock tree and repair at SS | 0 | -227.3 ps at the `clk_predict` root gate's enable (missed) | `cts-7` |
+| Idle against full-load standard-cell power | at most 15% | 16.4% (1.270 of 7.736 mW at TT, placement parasitics; missed) | `cts-7`, `make check-idle-power` |
+| Hold, IR drop, DRC, LVS, routed timing, whole sign-off | see `signoff/bpu.limits.toml` | not measured, because routing had not finished | no routed database |
 
 ## State
 
-The block is not signed off. `make ci` passes from a clean checkout in about 9 minutes, with the mutant
-shortfall listed as open. The RTL, the testbench, the reference model, the constraints and the flow
-through detailed placement with scan chains stitched are in place. The flow stops at placement, so no
-clock tree, routing, GDS or whole sign-off run exists yet. Every open item, with its figure, is listed
-in `signoff/pending`.
+The block is not signed off, and the RTL is not frozen. `make ci` passes from a clean checkout in
+CIMINUTES minutes. The RTL, the testbench, the reference model, the constraints and the flow through
+detailed placement meet their placement targets. The clock tree, routing, finishing and hand-off stages
+are written (`make cts route finish views`), and `make signoff` builds both outlines from a clean tree and
+runs the sign-off command and the project's own checks. The first pass through the clock tree showed the
+root clock gates' enable paths too slow for the tree's insertion delay, which calls for one more RTL change
+before the freeze (see `runs/backend.rst`). Every open item, with its figure, is listed in
+`signoff/pending`.
 
 ## Using the repository
 
@@ -49,9 +59,13 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off function checks (lock, design, bench, mutants), the flow through global placement with its own checks, `signoff run --early` on that database |
+| `make ci` | The test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state reset run, the flow through global placement with its own checks, `signoff run --early` on that database |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, global and detailed placement, scan stitching |
+| `make cts route finish views` | Clock tree with timing repair, routing, fill, extraction, GDS, and the hand-off views (abstract LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make signoff` | Both outlines from a clean tree to GDS, `signoff run` on each, and the project's own checks |
+| `make project-checks`, `make project-checks-fault` | The project's own measurements (scan shift, SLVT share, utilization, pins, skew, idle power), and each of them failing on a bad input |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
+| `make congestion` | Global route of the placed block and a usage map of the horizontal and vertical tracks |
 | `python3 model/test_model.py` | Self-test of the reference model |
 | `python3 model/gen_cases.py` | Regenerates the directed cases in `tests/cases` |
 | `sh tests/macros/run.sh`, `sh tests/regs/run.sh` | Macro model and register-port tests |
