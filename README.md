@@ -42,14 +42,15 @@ typical-only SRAM views derated by 10%, so they are estimates.
 
 ## State
 
-The block is not signed off, and the RTL is not frozen. `make ci` passes from a clean checkout in
-CIMINUTES minutes. The RTL, the testbench, the reference model, the constraints and the flow through
-detailed placement meet their placement targets. The clock tree, routing, finishing and hand-off stages
-are written (`make cts route finish views`), and `make signoff` builds both outlines from a clean tree and
-runs the sign-off command and the project's own checks. The first pass through the clock tree showed the
-root clock gates' enable paths too slow for the tree's insertion delay, which calls for one more RTL change
-before the freeze (see `runs/backend.rst`). Every open item, with its figure, is listed in
-`signoff/pending`.
+The block is not signed off, and the RTL is not frozen. `make ci` passes from a clean checkout in about
+8 minutes (measured on commit `e8b74ca`). The placed design meets the placement targets: slack, congestion
+low enough to route globally, utilization, pins, SLVT share and scan chains. The clock tree, routing,
+finishing and hand-off stages are written (`make cts route finish views`), and `make signoff` builds both
+outlines from a clean tree, runs the sign-off command on each and then the project's own checks. Neither
+has run to the end yet. No database has been routed in detail, so there is no GDS and no whole sign-off
+run. The first clock-tree pass showed the root clock gates' enable paths too slow for the tree's insertion
+delay, which calls for one more RTL change before the freeze (see `runs/backend.rst`). Every open item,
+with its figure, is listed in `signoff/pending`.
 
 ## Using the repository
 
