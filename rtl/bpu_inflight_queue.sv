@@ -476,7 +476,8 @@ module bpu_inflight_queue
   assign ids_plenty = ids_in_use <= 7'(InflightEntries - ReserveIds);
 
   // root gate enable terms
-  assign predict_busy = redirect_valid || advance || patch_valid || checkpoint_pending || free;
+  // The predict gate's enable takes the free of either retire outcome, so it never waits for the retire pins.
+  assign predict_busy = redirect_valid || advance || patch_valid || checkpoint_pending || free_arriving;
   assign update_busy = be_retire_valid || redirect_valid || queue_count != 3'd0 || sweep_start;
 
 endmodule
