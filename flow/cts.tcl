@@ -345,6 +345,8 @@ foreach corner [sta::scenes] {
 }
 report_cts -out_file $report_dir/cts_builder.txt
 report_corner_slack tree $report
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -digits 1 \
+    > $report_dir/cts_tree_endpoints.txt
 
 # Repair setup at the slow corner, then hold at both corners with a margin
 repair_design
@@ -363,6 +365,8 @@ estimate_parasitics -placement
 
 # Report
 report_corner_slack cts $report
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -digits 1 \
+    > $report_dir/cts_endpoints.txt
 puts $report "hold_buffers $hold_buffers"
 puts "hold_buffers $hold_buffers"
 close $report

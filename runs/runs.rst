@@ -5,7 +5,8 @@ Run record
 Every placement run below was made with the project's own flow (``make place``) at four threads, at the SS
 corner with 5% OCV, 10% derate on the macros and 35 ps setup uncertainty, ideal clocks, scan flops swapped in
 and clock gates in place. The ``cts`` runs time the built tree with propagated clocks at SS and FF, and
-``cts-7`` ran at eight threads. Slack figures rest on typical-only SRAM views derated by 10%, so they are
+``cts-7`` ran at eight threads and ``cts-9`` at six. The ``cts-7`` overflow of 3,565 is that of its
+global route (twenty rip-up rounds) in ``make route``. Slack figures rest on typical-only SRAM views derated by 10%, so they are
 estimates. DRC is not measured yet, because no run has been routed in detail.
 
 .. list-table::
@@ -132,13 +133,24 @@ estimates. DRC is not measured yet, because no run has been routed in detail.
      - 7,081.1
      - 49,374
      - 5.00%
+   * - ``place-9``
+     - 24
+     - detailed placement
+     - +4.0
+     - 0
+     - not run
+     - 2,071
+     - not run
+     - 7,122.0
+     - 49,419
+     - 5.23%
    * - ``cts-7``
      - 24
-     - clock tree and repair
+     - clock tree and repair, global route
      - -227.3
      - -832.6
      - +9.6 (SS), +1.4 (FF)
-     - not run
+     - 3,565
      - not run
      - not counted
      - 59,300
@@ -154,6 +166,17 @@ estimates. DRC is not measured yet, because no run has been routed in detail.
      - not counted
      - not counted
      - not counted
+   * - ``cts-9``
+     - 24
+     - clock tree (before repair)
+     - -367.6
+     - -20,553.0
+     - -161.4 (SS), -120.7 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -161,6 +184,7 @@ cells. The records of the runs that decided something are in this folder. ``plac
 ``fcc20e1``. ``place-6`` repeats it on the committed RTL, which adds the hint and retire tie order in the
 update path, and misses by 353 ps on the return-stack push (see the placement record). ``place-7`` and
 ``place-8`` use the floorplan of the congestion record. ``place-7`` ran on the restructured RTL before the
-walk's use-counter fix and the Icarus rewrite (see the restructure record), and ``place-8`` on the committed
-RTL. Overflow is the total of a global route with the platform's 25% derating and three rip-up rounds
+walk's use-counter fix and the Icarus rewrite (see the restructure record), ``place-8`` on the RTL of commit
+``58950b5``, and ``place-9`` on the committed RTL, which also takes the predict gate's free term from both
+retire outcomes. Overflow is the total of a global route with the platform's 25% derating and three rip-up rounds
 (``make congestion``; ten rounds for ``place-6``).

@@ -10,33 +10,34 @@ built for 1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C).
 
 ![Placed base outline](runs/place_base.png)
 
-The picture is the placed base outline of run `place-8`: the macro band along the south edge with the
+The picture is the placed base outline of run `place-9`: the macro band along the south edge with the
 wide centre channel, the logic strip above it, and the in-flight queue macro by the west pins.
 
 ## Targets and results
 
-The function, CI and placement figures come from the committed RTL (commit `58950b5`, the last one to
-change the RTL) and run `place-8`. The clock-tree figures come from run `cts-7`, whose netlist lacks only
-the training walk's use-counter fix and a rewrite for Icarus with the same logic. Timing figures rest on
+The function, CI and placement figures come from the committed RTL (commit `f2f1613`, the last one to
+change the RTL) and run `place-9`. The clock-tree figures come from run `cts-7`, whose RTL lacks the
+training walk's use-counter fix, a rewrite for Icarus with the same logic, and the predict gate's change of
+`f2f1613`. Timing figures rest on
 typical-only SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 | bench on RTL, `signoff run --only bench` |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 | bench on RTL, every run |
-| Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 at the first synthesis (9% under, at the top of the allowed range); 47,339 on the committed RTL | `synth-2`, `place-8` |
-| Starting utilization, base outline | 50% | 50.01% (core 235.602 x 114.75 um, die 239.922 x 119.07 um) | `place-8` floorplan, `make check-utilization` |
-| Starting utilization, short outline | about 55% | 54.14% | `place-8` floorplan |
-| Placed worst setup slack at SS | no worse than -62 ps | +3.3 ps, TNS 0 | `place-8` |
-| Global-route overflow after placement | 0 | 1,404 (25% derating, three rip-up rounds) | `place-8`, `make congestion` |
-| SLVT share of cells | at most 35% | 5.00% | `place-8`, `make check-slvt` |
-| Pins on their sides, equal in both outlines | as the plan | 440 pins pass | `place-8`, `make check-pins` |
-| Scan chains shift end to end | every chain | 8 chains (7 x 1,011 on `clk`, 86 on `reg_clk`) | `place-8` netlist, `make check-scan` |
+| Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 at the first synthesis (9% under, at the top of the allowed range); 47,554 on the committed RTL | `synth-2`, `place-9` |
+| Starting utilization, base outline | 50% | 50.00% (core 236.628 x 114.75 um, die 240.948 x 119.07 um) | `place-9` floorplan, `make check-utilization` |
+| Starting utilization, short outline | about 55% | 54.11% | `place-9` floorplan |
+| Placed worst setup slack at SS | no worse than -62 ps | +4.0 ps, TNS 0 | `place-9` |
+| Global-route overflow after placement | 0 | 2,071 (25% derating, three rip-up rounds; 1,404 in `place-8`) | `place-9`, `make congestion` |
+| SLVT share of cells | at most 35% | 5.23% | `place-9`, `make check-slvt` |
+| Pins on their sides, equal in both outlines | as the plan | 440 pins pass | `place-9`, `make check-pins` |
+| Scan chains shift end to end | every chain | 8 chains (7 x 1,011 on `clk`, 86 on `reg_clk`) | `place-9` netlist, `make check-scan` |
 | Control outputs known after each reset | no X | pass | `make four-state` (Icarus), CI |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `signoff run --only mutants`, CI |
 | Coverage of lines and branches | 90% | 98.8% of lines, 98.3% of branches, no exclusion | `signoff run --only coverage`, CI |
 | Clock skew at every corner | at most 80 ps | 198.0 ps at SS, 122.3 at FF, 150.1 at TT (missed, both ends at SRAM clock pins) | `cts-7`, `make check-skew` |
-| Setup slack after the clock tree and repair at SS | 0 | -227.3 ps at the `clk_predict` root gate's enable (missed) | `cts-7` |
+| Setup slack after the clock tree and repair at SS | 0 | -227.3 ps at the `clk_predict` root gate's enable (missed); both root gates at more than -360 ps after the tree of `cts-9`, before repair | `cts-7`, `cts-9` |
 | Idle against full-load standard-cell power | at most 15% | 16.4% (1.270 of 7.736 mW at TT, placement parasitics; missed) | `cts-7`, `make check-idle-power` |
 | Hold, IR drop, DRC, LVS, routed timing, whole sign-off | see `signoff/bpu.limits.toml` | not measured, because routing had not finished | no routed database |
 
