@@ -44,7 +44,7 @@ typical-only SRAM views derated by 10%, so they are estimates.
 ## State
 
 The block is not signed off, and the RTL is not frozen. `make ci` passes from a clean checkout in about
-8 minutes (measured on commit `e8b74ca`). The placed design meets the placement targets: slack, congestion
+8 minutes (measured on commit `f82d3e3`). The placed design meets the placement targets: slack, congestion
 low enough to route globally, utilization, pins, SLVT share and scan chains. The clock tree, routing,
 finishing and hand-off stages are written (`make cts route finish views`), and `make signoff` builds both
 outlines from a clean tree, runs the sign-off command on each and then the project's own checks. Neither
