@@ -44,8 +44,8 @@ typical-only SRAM views derated by 10%, so they are estimates.
 ## State
 
 The block is not signed off, and the RTL is not frozen. `make ci` passes from a clean checkout in about
-8 minutes (measured on commit `f82d3e3`). The placed design meets the placement targets: slack, congestion
-low enough to route globally, utilization, pins, SLVT share and scan chains. The clock tree, routing,
+8 minutes (measured on commit `f82d3e3`). The placed design meets the slack, utilization, pin, SLVT and scan
+targets, and its global-route overflow fell from 274,467 (`place-6`) to 2,071 (`place-9`), not yet zero. The clock tree, routing,
 finishing and hand-off stages are written (`make cts route finish views`), and `make signoff` builds both
 outlines from a clean tree, runs the sign-off command on each and then the project's own checks. Neither
 has run to the end yet. No database has been routed in detail, so there is no GDS and no whole sign-off
