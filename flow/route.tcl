@@ -33,6 +33,16 @@ set route_options [list -congestion_iterations $::env(ROUTE_CONGESTION_ITERATION
 if {$allow_violations} {
     lappend route_options -allow_congestion
 }
+
+# Take the clock nets' non-default rules off in a trial
+# Under overflow the router drops them one net at a time (GRT-0273) and repeats its rip-up passes after each.
+if {$allow_violations} {
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
 if {[catch {global_route {*}$route_options} message]} {
     stage_failed "global routing left overflow ($message), see $congestion_report"
 }
@@ -89,8 +99,8 @@ if {$antenna_nets} {
 # Route in detail
 set drc_report $report_dir/route_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $::env(ROUTE_END_ITERATION) \
+detailed_route -output_drc $drc_report \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -drc_report_iter_step 10 -verbose 1
 
 # Count the router's markers

@@ -60,8 +60,8 @@ if {[catch {global_route -end_incremental -congestion_report_file $report_dir/ro
 }
 set drc_report $report_dir/route_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $drc_report \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 set markers [drt::detailed_route_num_drvs]
 puts $report "router_violations_after_repair $markers"
 if {$markers} {
