@@ -704,9 +704,23 @@ module bpu
 
   // root gate enables
   // Each enable covers every state change of its branch at the coming edge, so gating never changes behaviour.
-  assign predict_enable = fetch_busy || queue_predict_busy || hint_register_write || register_train
+  // The root gates are clocked a tree's depth ahead of the registers, so each enable is an OR of registered
+  // flags and valid pins, and the late terms (advance, patch, training, dropped retire, macro read) are covered
+  // by wider registered terms instead of being repeated. The assertions below hold the cover.
+  assign predict_enable = fetch_busy || queue_predict_busy || hint_register_write
                        || flush_target_registers || flush_history || flush_tables;
   assign update_enable = engine_update_busy || queue_update_busy;
-  assign table_enable = fetch_read || fetch_live || engine_table_busy;
+  assign table_enable = fetch_busy || engine_table_busy;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(advance || patch_valid || register_train) || predict_enable)
+        else $error("predict branch change outside its enable");
+      assert (!(retire_dropped || train_valid) || update_enable)
+        else $error("update branch change outside its enable");
+      assert (!(fetch_read || fetch_live) || table_enable)
+        else $error("macro read outside the table enable");
+    end
+  end
 
 endmodule

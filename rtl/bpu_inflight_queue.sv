@@ -476,8 +476,16 @@ module bpu_inflight_queue
   assign ids_plenty = ids_in_use <= 7'(InflightEntries - ReserveIds);
 
   // root gate enable terms
-  // The predict gate's enable takes the free of either retire outcome, so it never waits for the retire pins.
-  assign predict_busy = redirect_valid || advance || patch_valid || checkpoint_pending || free_arriving;
+  // A free needs a queued head, so the registered count stands for it and the enable never waits for the retire
+  // pins. Advance and patch are covered by the fetch side's enable term.
+  assign predict_busy = redirect_valid || checkpoint_pending || queue_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!free_arriving || predict_busy)
+        else $error("free of the queue head outside the predict enable");
+    end
+  end
   assign update_busy = be_retire_valid || redirect_valid || queue_count != 3'd0 || sweep_start;
 
 endmodule

@@ -335,7 +335,8 @@ module bpu_next_address
   end
 
   // root gate enable term
-  assign fetch_busy = start_pending || redirect_valid || fetch_live || fetch_read || sweep_start || f2_first
+  // Every load needs allowed with a valid block or search, a redirect or the start, so fetch_read is left out.
+  assign fetch_busy = start_pending || redirect_valid || fetch_live || sweep_start || f2_first
                    || (allowed && (fetch_valid || f2_valid || tries_active));
 
 endmodule

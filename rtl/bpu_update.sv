@@ -800,8 +800,10 @@ module bpu_update
   assign buffer_room = next_pending != 3'(WriteBufferDepth);
 
   // root gate enable terms
+  // A dropped retire needs a retire at the pins and a training head needs a queued entry, and the queue's own
+  // term covers both, so neither is repeated here.
   assign update_busy = sweep_busy || flush_tables || job_valid || grant_active || buffer_valid != '0
-                    || drop_backlog != 3'd0 || retire_dropped || train_valid || hint_pending;
+                    || drop_backlog != 3'd0 || hint_pending;
   assign table_busy = sweep_busy || grant_active || (job_valid && job_phase == PhaseLookup);
 
 endmodule
