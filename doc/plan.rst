@@ -768,8 +768,8 @@ uncertainty, before OCV.
    * - ``ic_req_ready`` in
      - 450 ps
      - 765 ps
-     - Request-buffer pop and the prediction root-gate enable, which must arrive one gate insertion
-       delay early. The root gates sit at the top of the centre channel, below the north pins.
+     - Request-buffer pop. The root gates take the request buffer's registered full flag instead of the
+       pin, so no pin path ends at a root gate.
    * - ``dec_*``
      - 500 ps
      - 715 ps
@@ -995,24 +995,33 @@ Each enable is the OR of the terms listed and is forced on while the core reset 
      - Branch
      - Enable terms
    * - ``clk_predict``
-     - FA, F2, target registers, return stack, history, indirect tries, request-buffer data, epoch
-     - ``ic_req_ready``, request buffer not full, ``be_redirect_valid``, redirect captured,
-       ``dec_hint_valid``, hint held, training starting, flush pulse
+     - FA, F2, target registers, return stack, history, indirect tries, request-buffer data, identifier
+       pointers, epoch, checkpoints
+     - fetch allowed (request buffer not full, no table grant, not waiting) with a valid block, an F2 block
+       or a search, start pending, redirect captured, read at the previous edge, first F2 cycle, checkpoint
+       pending, retire queue not empty, hint held and not yet written, flush pulse, sweep start
    * - ``clk_update``
-     - in-flight queue control, retire queue, update path, write buffer, hint job
-     - the ``clk_predict`` terms, ``be_retire_valid``, retire queue not empty, job running, write buffer
-       not empty, sweep running
+     - head checkpoint, update path, write buffer, hint job
+     - redirect captured, retire queue not empty, sweep start or running, flush pulse, job running, grant,
+       write buffer not empty, dropped retires pending, hint prefill pending
    * - ``clk_table``
      - the 14 prediction macros and their copy registers
-     - macro access at the coming edge (F0 load, grant, sweep), read at the previous edge, write buffer not
-       empty
+     - the fetch terms of ``clk_predict``, grant, sweep running, lookup job
+
+A root gate is clocked from the trunk, a whole branch's insertion delay ahead of the registers that form
+its enable, so every term is a registered flag with at most a few gates behind it. Terms that settle late in
+the cycle are covered by a wider registered term instead of being repeated: the fetch-address load by the
+allowed-fetch terms, a checkpoint patch by the search term, a free of the queue head, a training start and
+a dropped retire by the retire queue's count. Assertions in the RTL check in every bench run that each late
+term falls inside its gate's enable. The wider terms cost clock edges only while the pipeline is busy.
 
 The macros and the registers that capture their read data share ``clk_table``, so a copy register never
-misses the edge its read data needs. The capture registers of the ``be_*`` inputs, the gate enables, the
-synchronizers, the request-buffer control and the in-flight queue macro run on the ungated trunk, because
-the macro's read is enabled by ``be_redirect_valid`` straight from the pin. With fetch stalled, no hints
-and the pipeline drained, every root gate is off, which is what the idle figure (standard-cell power at
-most 15% of full load) relies on.
+misses the edge its read data needs. The capture registers of the ``be_*`` inputs (the redirect capture and
+the retire queue), the gate enables, the synchronizers, the request-buffer control and the in-flight queue
+macro run on the ungated trunk, behind fine gates where synthesis finds an enabled group. The retire queue
+is there so that no root gate waits for ``be_retire_valid``, and the macro because its read is enabled by
+``be_redirect_valid`` straight from the pin. With fetch stalled, no hints and the pipeline drained, every
+root gate is off, which is what the idle figure (standard-cell power at most 15% of full load) relies on.
 
 Synthesis adds fine gates for enabled register groups. A step after synthesis ties the test enable of
 every gate, root and fine, to ``scan_en``, and the enable of every fine gate includes the synchronous reset

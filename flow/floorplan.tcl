@@ -160,6 +160,8 @@ set free_base [expr {$core_width * $core_height - $macro_area}]
 set free_short [expr {$core_width * ($core_height - $strip) - $macro_area}]
 set utilization_base [expr {100.0 * $cell_area / $free_base}]
 set utilization_short [expr {100.0 * $cell_area / $free_short}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin - ($outline eq "short" ? $strip : 0)}]
 set report [open $::env(REPORT_DIR)/floorplan.txt w]
 puts $report "# Written by flow/floorplan.tcl"
 foreach line [list \
@@ -171,6 +173,9 @@ foreach line [list \
     [format "row_groups %d" $groups] \
     [format "strip_um %.3f" $strip] \
     [format "die_aspect %.3f" $aspect] \
+    [format "die_width_um %.3f" $die_width] \
+    [format "die_height_um %.3f" $die_height] \
+    [format "die_area_um2 %.1f" [expr {$die_width * $die_height}]] \
     [format "centre_channel_um %.3f" $channel] \
     [format "outer_channel_um %.3f" $channel_outer] \
     [format "utilization_base_pct %.2f" $utilization_base] \

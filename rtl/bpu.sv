@@ -705,8 +705,8 @@ module bpu
   // root gate enables
   // Each enable covers every state change of its branch at the coming edge, so gating never changes behaviour.
   // The root gates are clocked a tree's depth ahead of the registers, so each enable is an OR of registered
-  // flags and valid pins, and the late terms (advance, patch, training, dropped retire, macro read) are covered
-  // by wider registered terms instead of being repeated. The assertions below hold the cover.
+  // flags, and the late terms (advance, patch, training, dropped retire, macro read) are covered by wider
+  // registered terms instead of being repeated. The assertions below hold the cover.
   assign predict_enable = fetch_busy || queue_predict_busy || hint_register_write
                        || flush_target_registers || flush_history || flush_tables;
   assign update_enable = engine_update_busy || queue_update_busy;

@@ -373,7 +373,9 @@ module bpu_inflight_queue
   end
 
   // write the arrival into the tail slot
-  always_ff @(posedge clk_update) begin
+  // The retire queue captures the retire pins on the free clock, with fine gates from synthesis, so the update
+  // root gate's enable needs no pin term.
+  always_ff @(posedge clk) begin
     for (int k = 0; k < RetireQueueDepth; k++) begin
       if (be_retire_valid && tail_slot == 2'(k) && (kept_count != 3'(RetireQueueDepth) || leave)) begin
         queue_id[k] <= be_retire_id;
@@ -386,7 +388,7 @@ module bpu_inflight_queue
     end
   end
 
-  always_ff @(posedge clk_update) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= '0;
       queue_head <= '0;
@@ -486,6 +488,7 @@ module bpu_inflight_queue
         else $error("free of the queue head outside the predict enable");
     end
   end
-  assign update_busy = be_retire_valid || redirect_valid || queue_count != 3'd0 || sweep_start;
+
+  assign update_busy = redirect_valid || queue_count != 3'd0 || sweep_start;
 
 endmodule
