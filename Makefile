@@ -54,14 +54,15 @@ ROUTE_LAYER_ADJUSTMENT ?= 0.25
 ROUTE_LAYER_ADJUSTMENTS ?=
 ROUTE_CONGESTION_ITERATIONS ?= 50
 ROUTE_END_ITERATION ?= 64
-# Set to 0 to skip the timing repairs after global and after detailed routing
+# Set to 0 to skip the timing repairs after global and after detailed routing, or only the second
 ROUTE_REPAIR ?= 1
+ROUTE_REPAIR_ROUTED ?= $(ROUTE_REPAIR)
 # Set to 1 for a trial that keeps global-route overflow and router markers
 ROUTE_ALLOW_VIOLATIONS ?= 0
 export CLOCK_GATE_MIN_FLOPS ABC_DELAY_PS ABC_LOAD_FF BIMODAL_PATTERN UPPER_PATTERN PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
 	PLACE_MAX_UTILIZATION REPAIR_TNS_PERCENT CTS_REPAIR_TNS_PERCENT ROUTE_REPAIR_TNS_PERCENT HOLD_MARGIN_PS \
 	CTS_SKEW_TARGET_PS ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_END_ITERATION \
-	ROUTE_REPAIR ROUTE_ALLOW_VIOLATIONS
+	ROUTE_REPAIR ROUTE_REPAIR_ROUTED ROUTE_ALLOW_VIOLATIONS
 
 # Checkpoints
 export SYNTH_DIR := $(BUILD)/synth
@@ -176,12 +177,13 @@ $(CTS_DB): $(STAMPS)/cts.hash
 $(STAMPS)/route.hash: $(CTS_DB) FORCE
 	$(call stamp,$(CORNER_SCRIPTS) flow/route.tcl flow/route_repair.tcl $(SDC_FILES) $(CTS_DB),$(HOLD_MARGIN_PS) \
 	    $(ROUTE_REPAIR_TNS_PERCENT) $(PLACE_MAX_UTILIZATION) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_LAYER_ADJUSTMENTS) \
-	    $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_END_ITERATION) $(ROUTE_REPAIR) $(ROUTE_ALLOW_VIOLATIONS))
+	    $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_END_ITERATION) $(ROUTE_REPAIR) $(ROUTE_REPAIR_ROUTED) \
+	    $(ROUTE_ALLOW_VIOLATIONS))
 
 $(ROUTE_DB): $(STAMPS)/route.hash
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > $(LOGS)/route.out 2>&1 \
 	    || { tail -3 $(LOGS)/route.out; exit 1; }
-	@if [ "$(ROUTE_REPAIR)" = 1 ] && grep -q "^routed_misses 1" $(REPORTS)/route.txt; then \
+	@if [ "$(ROUTE_REPAIR_ROUTED)" = 1 ] && grep -q "^routed_misses 1" $(REPORTS)/route.txt; then \
 	    echo "Repairing the routed block"; \
 	    $(OPENROAD) -log $(LOGS)/route_repair.log flow/route_repair.tcl > $(LOGS)/route_repair.out 2>&1 \
 	        || { tail -3 $(LOGS)/route_repair.out; exit 1; }; \

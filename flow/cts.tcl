@@ -16,26 +16,135 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_corner_slack placed $report
 
-# Move the root gates next to the clock pin
-# Every gated branch then starts where the free branch does, so the builder can balance them against each other.
 set root_gate_pattern u_clock_control.*
-set clock_port [$block findBTerm clk]
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set root_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set root_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 2 * $row_height}]
-set root_gates {}
-foreach iterm [[$clock_port getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match $root_gate_pattern [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend root_gates $inst
+
+# Split the widest leaf gates
+# A leaf gate whose registers are spread over much of the core gets a tree far deeper than the others, and every
+# other branch would then be delayed to meet it. Such a gate is copied, and each copy drives the registers of one
+# region.
+proc split_loads {loads limit} {
+    set xs [lsort -real [lmap load $loads {lindex $load 0}]]
+    set ys [lsort -real [lmap load $loads {lindex $load 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$width + $height <= $limit || [llength $loads] < 16} {
+        return [list $loads]
+    }
+    set sorted [lsort -real -index [expr {$width > $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set gate_span_limit 150.0
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match $root_gate_pattern [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm GCLK]
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    }
+    set groups [split_loads $loads $gate_span_limit]
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
+        foreach input {CLK ENA SE} {
+            [$copy findITerm $input] connect [[$inst findITerm $input] getNet]
+        }
+        set net [odb::dbNet_create $block [[$output getNet] getName]_copy$index]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load [lindex $groups $index] {
+            lassign $load x y iterm
+            $iterm disconnect
+            $iterm connect $net
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength [lindex $groups $index]]
+        $copy setLocation [ord::microns_to_dbu [expr {$sum_x / $count}]] [ord::microns_to_dbu [expr {$sum_y / $count}]]
+        $copy setPlacementStatus PLACED
+        incr copies
     }
 }
-set offset [expr {-1.0 * [llength $root_gates]}]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
-    place_inst -name [$inst getName] -location [list [expr {$root_x + $offset}] $root_y]
-    puts "Root gate [$inst getName] moved to the clock pin"
-    set offset [expr {$offset + 2.0}]
+puts "Copied wide leaf gates $copies times"
+
+# Find the root gates and the free-running clock loads
+set clock_port [$block findBTerm clk]
+set root_gates {}
+set free_loads {}
+foreach iterm [[$clock_port getNet] getITerms] {
+    if {[string match $root_gate_pattern [[$iterm getInst] getName]]} {
+        lappend root_gates [$iterm getInst]
+    } else {
+        lappend free_loads $iterm
+    }
 }
+
+# Move every leaf gate to the middle of its loads
+# The builder does this only for gates that it reaches through other gates, and the pin buffer below hides them.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match $root_gate_pattern [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm GCLK]
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    place_inst -name [$inst getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Drive the free-running loads from a buffer of their own
+# The builder then treats the free branch like a fourth root gate and balances it against the other three.
+set free_net [odb::dbNet_create $block clk_free]
+$free_net setSigType CLOCK
+set free_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_free]
+foreach iterm $free_loads {
+    $iterm disconnect
+    $iterm connect $free_net
+}
+[$free_buffer findITerm A] connect [$clock_port getNet]
+[$free_buffer findITerm Y] connect $free_net
+puts "Moved [llength $free_loads] free-running clock loads to clkbuf_free"
+
+# Gather the root gates in the middle of the core
+# One buffer at the clock pin drives the trunk up to them, so every gated branch and the free branch start at the
+# same time. They stay FIRM until the tree is built, because the builder moves every gate that is not fixed.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set centre_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set centre_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set trunk_loads [concat $root_gates [list $free_buffer]]
+set offset [expr {-1.5 * [llength $trunk_loads]}]
+foreach inst $trunk_loads {
+    place_inst -name [$inst getName] -location [list [expr {$centre_x + $offset}] $centre_y]
+    $inst setPlacementStatus FIRM
+    set offset [expr {$offset + 3.0}]
+}
+set trunk_net [odb::dbNet_create $block clk_trunk]
+$trunk_net setSigType CLOCK
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_pin]
+foreach iterm [[$clock_port getNet] getITerms] {
+    $iterm disconnect
+    $iterm connect $trunk_net
+}
+[$pin_buffer findITerm A] connect [$clock_port getNet]
+[$pin_buffer findITerm Y] connect $trunk_net
+place_inst -name clkbuf_pin -location [list $centre_x [expr {[ord::dbu_to_microns [$core yMin]] + 2 * $row_height}]]
+$pin_buffer setPlacementStatus FIRM
 detailed_placement
 
 # Take the SRAM clock pins off their nets
@@ -61,6 +170,9 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets \
     -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+foreach inst [concat $trunk_loads [list $pin_buffer]] {
+    $inst setPlacementStatus PLACED
+}
 
 # Trace clock trees
 proc tree_buffer {inst} {
@@ -142,7 +254,8 @@ proc insert_stage_before {iterm name x y} {
 
 # Hang the SRAM clocks on branches of their own
 # The macros of one clock net are taken four at a time from west to east. Each gets a buffer at its clock pin,
-# fed by a stage at the group's centre from the net it had, and the balancing below gives the stage its delay.
+# fed by a stage at the group's centre, and the balancing below gives the stage its delay. The stages hang on one
+# buffer beside the net's driver, which keeps their wires off the gate that heads the register tree.
 set by_net [dict create]
 foreach entry $macro_clocks {
     lassign $entry iterm net_name
@@ -151,7 +264,19 @@ foreach entry $macro_clocks {
 }
 set branch_count 0
 set macro_pins {}
+set trunk_count 0
 dict for {net_name pins} $by_net {
+    set net [$block findNet $net_name]
+    lassign [[net_driver $net] getAvgXY] found x y
+    set trunk [odb::dbNet_create $block clknet_macro_trunk_$trunk_count]
+    $trunk setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_trunk_$trunk_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $trunk
+    set net_name [$trunk getName]
+    incr trunk_count
     set pins [lsort -real -index 0 $pins]
     for {set first 0} {$first < [llength $pins]} {incr first 4} {
         set group [lrange $pins $first [expr {$first + 3}]]
@@ -173,9 +298,8 @@ dict for {net_name pins} $by_net {
             lassign $pin x y iterm
             set macro [[$iterm getInst] getBBox]
             set side [expr {2 * $x < [$macro xMin] + [$macro xMax] ? -3000 : 3000}]
-            $iterm disconnect
             $iterm connect $feeder
-            set leaf [insert_stage $feeder macro_${branch_count}_$index [expr {$x + $side}] $y]
+            insert_stage_before $iterm macro_${branch_count}_$index [expr {$x + $side}] $y
             lappend macro_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             incr index
         }
@@ -268,18 +392,22 @@ proc branch_means {heads} {
 }
 
 # Balance the branches
-# Each early branch gets buffers at its head until its mean arrival is within half a stage of the target, which
-# is the arrival that nine tenths of the registers reach.
+# Each early branch gets buffers at its head until its mean arrival is within half a stage of the target. The
+# target is the latest register arrival less half the skew limit, so the slowest branches set it, but never below
+# the mean register arrival.
 sta::worst_slack_cmd max
 set arrivals {}
-foreach pin $register_pins {
+foreach pin $sinks {
     set arrival [clock_arrival $pin slow]
     if {$arrival ne ""} {
         lappend arrivals $arrival
     }
 }
 set arrivals [lsort -real $arrivals]
-set target [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "Built tree: mean %.1f ps, earliest %.1f ps, latest %.1f ps" $mean [lindex $arrivals 0] \
+    [lindex $arrivals end]]
+set target [expr {max($mean, [lindex $arrivals end] - $::env(CTS_SKEW_TARGET_PS) / 2.0)}]
 puts [format "Balancing clk branches to %.1f ps" $target]
 set stage_delay 20.0
 set balance_buffers 0
@@ -347,6 +475,17 @@ report_cts -out_file $report_dir/cts_builder.txt
 report_corner_slack tree $report
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -digits 1 \
     > $report_dir/cts_tree_endpoints.txt
+report_checks -to [get_pins u_clock_control*/ENA] -path_delay max -format end -digits 1
+report_checks -to [get_pins u_clock_control*/ENA] -path_delay max -digits 1
+
+# Stop here for a quick trial of the tree
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+    puts "Tree only: setup and hold repair skipped"
+    puts $report "# Tree only: setup and hold repair skipped"
+    close $report
+    save_checkpoint $::env(CTS_DB)
+    exit
+}
 
 # Repair setup at the slow corner, then hold at both corners with a margin
 repair_design

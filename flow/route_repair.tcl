@@ -55,7 +55,12 @@ puts "Rerouting [dict size $touched] nets"
 puts $report "repaired_nets [dict size $touched]"
 
 # Route the stripped nets again
-if {[catch {global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt} message]} {
+set allow_violations $::env(ROUTE_ALLOW_VIOLATIONS)
+set incremental_options [list -end_incremental -congestion_report_file $report_dir/route_congestion.rpt]
+if {$allow_violations} {
+    lappend incremental_options -allow_congestion
+}
+if {[catch {global_route {*}$incremental_options} message]} {
     stage_failed "global routing after the repair left overflow ($message)"
 }
 set drc_report $report_dir/route_drc.rpt
@@ -64,7 +69,7 @@ detailed_route -output_drc $drc_report \
     -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 set markers [drt::detailed_route_num_drvs]
 puts $report "router_violations_after_repair $markers"
-if {$markers} {
+if {$markers && !$allow_violations} {
     close $report
     save_checkpoint [file rootname $::env(ROUTE_DB)]_violations.odb
     file delete $::env(ROUTE_DB)
