@@ -212,8 +212,11 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        pins are balanced against FA, target registers carry index fields, and per-macro read logic sits in
        the channels.
      - Placed and post-tree timing at SS on both paths within 5% of the period (flow runs through
-       placement and clock tree), SLVT-share script and skew script.
-     - open
+       placement and clock tree), SLVT-share script and skew script. Run ``place-11`` placed at +4.8 ps
+       and ``cts-11`` reached -16.4 ps after the tree and repair, the worst of every path, with SLVT at
+       4.96% of the cells after the tree (``make check-slvt``) and skew at 77.5 ps (SS, placement
+       parasitics, ``make check-skew``).
+     - closed
    * - S1
      - The plan said both that a redirect naming an identifier not in use was ignored and that it
        restarted fetch, so the requests after it were undefined, for example right after a reset.

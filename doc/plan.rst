@@ -16,6 +16,27 @@ derives the main sizes and margins.
 Every timing figure in this document rests on typical-only macro views derated by 10%, so every such
 figure is an estimate.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``b7c4685``, the RTL of runs ``place-11``, ``cts-11`` and ``route-11``. From
+there on an RTL change needs a reason from a report, a review finding or a failing test, and names it. The
+floorplan script gives the base outline of that RTL (run ``place-11``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base outline
+   * - core
+     - 235.602 x 114.750 um
+   * - die (width x height)
+     - 239.922 x 119.070 um
+   * - die area
+     - 28,567.5 um2
+   * - starting utilization
+     - 50.01% (54.14% in the short outline)
+
 Parameters
 ==========
 
@@ -973,9 +994,11 @@ Clocking
      - Register-port front end.
 
 The two clocks are asynchronous. Uncertainty is 35 ps for setup and 10 ps for hold in both modes, with 5%
-OCV on cells and nets. ``clk`` enters at the centre of the south edge, and a balanced trunk runs up channel
-3 to the root gates at the top of the band. Every gated branch and every macro clock pin meets one
-insertion target, which the first clock-tree run sets. The macro clock pins are sinks of the register tree
+OCV on cells and nets. ``clk`` enters at the centre of the south edge, and one buffer at the pin drives a
+trunk up channel 3 to the three root gates and the free branch's buffer, which sit together at the core's
+mid-height. Every branch then starts at the same time. Every gated branch and every macro clock pin meets
+one insertion target, the latest register arrival less half the skew limit (``cts-11``: 426.6 ps mean at
+SS). The macro clock pins are sinks of the register tree
 and are balanced against FA, because a stock tree that clocked them 50 ps early cost the loop 55 ps. Core
 skew is at most 80 ps over all ``clk`` registers and macro clock pins at every corner, counted as the
 spread of arrival without the OCV derates that the timing checks add. The loop budget keeps 40 ps of it

@@ -177,6 +177,50 @@ estimates. DRC is not measured yet, because no run has been routed in detail.
      - not counted
      - not counted
      - not counted
+   * - ``place-10``
+     - 24
+     - detailed placement
+     - -10.8
+     - -10.8
+     - not run
+     - not run
+     - not run
+     - 7,109.6
+     - 49,163
+     - 5.02%
+   * - ``cts-10``
+     - 24
+     - clock tree (stopped after the tree)
+     - -308.9
+     - -23,679.3
+     - -152.7 (SS), -125.0 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - not counted
+   * - ``place-11``
+     - 24
+     - detailed placement
+     - +4.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,997.1
+     - 48,185
+     - 5.27%
+   * - ``cts-11``
+     - 24
+     - clock tree and repair
+     - -16.4
+     - -88.3
+     - +8.1 (SS), +6.5 (FF)
+     - 0 (in ``route-11``)
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -187,4 +231,8 @@ update path, and misses by 353 ps on the return-stack push (see the placement re
 walk's use-counter fix and the Icarus rewrite (see the restructure record), ``place-8`` on the RTL of commit
 ``58950b5``, and ``place-9`` on the committed RTL, which also takes the predict gate's free term from both
 retire outcomes. Overflow is the total of a global route with the platform's 25% derating and three rip-up rounds
-(``make congestion``; ten rounds for ``place-6``).
+(``make congestion``; ten rounds for ``place-6``). ``place-10`` ran on commit ``ea55eb4`` and ``place-11``
+on ``b7c4685``, the frozen RTL (see the enables record). ``cts-10`` used the previous tree script and was
+stopped after its tree, and ``cts-11`` the trunk-and-free-branch tree of the clock-tree record. The
+``cts-11`` overflow is that of the global route in ``route-11``, with 15% derating on M4, 10% on M6, 25% on
+the other signal layers and thirty rip-up rounds.

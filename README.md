@@ -15,42 +15,41 @@ wide centre channel, the logic strip above it, and the in-flight queue macro by 
 
 ## Targets and results
 
-The function, CI and placement figures come from the committed RTL (commit `f2f1613`, the last one to
-change the RTL) and run `place-9`. The clock-tree figures come from run `cts-7`, whose RTL lacks the
-training walk's use-counter fix, a rewrite for Icarus with the same logic, and the predict gate's change of
-`f2f1613`. Timing figures rest on
-typical-only SRAM views derated by 10%, so they are estimates.
+The RTL is frozen at commit `b7c4685`. The function and CI figures come from that RTL, and the layout
+figures from runs `place-11`, `cts-11` and `route-11` built from it. Timing figures rest on typical-only
+SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 | bench on RTL, `signoff run --only bench` |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 | bench on RTL, every run |
-| Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 at the first synthesis (9% under, at the top of the allowed range); 47,554 on the committed RTL | `synth-2`, `place-9` |
-| Starting utilization, base outline | 50% | 50.00% (core 236.628 x 114.75 um, die 240.948 x 119.07 um) | `place-9` floorplan, `make check-utilization` |
-| Starting utilization, short outline | about 55% | 54.11% | `place-9` floorplan |
-| Placed worst setup slack at SS | no worse than -62 ps | +4.0 ps, TNS 0 | `place-9` |
-| Global-route overflow after placement | 0 | 2,071 (25% derating, three rip-up rounds; 1,404 in `place-8`) | `place-9`, `make congestion` |
-| SLVT share of cells | at most 35% | 5.23% | `place-9`, `make check-slvt` |
-| Pins on their sides, equal in both outlines | as the plan | 440 pins pass | `place-9`, `make check-pins` |
-| Scan chains shift end to end | every chain | 8 chains (7 x 1,011 on `clk`, 86 on `reg_clk`) | `place-9` netlist, `make check-scan` |
+| Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 at the first synthesis (9% under, at the top of the allowed range); 47,081 on the frozen RTL, 48,185 placed | `synth-2`, `place-11` |
+| Starting utilization, base outline | 50% | 50.01% (core 235.602 x 114.750 um, die 239.922 x 119.070 um, 28,567.5 um2) | `place-11` floorplan, `make check-utilization` |
+| Starting utilization, short outline | about 55% | 54.14% | `place-11` floorplan |
+| Placed worst setup slack at SS | no worse than -62 ps | +4.8 ps, TNS 0 | `place-11` |
+| SLVT share of cells | at most 35% | 5.27% | `place-11` |
+| Scan chains shift end to end | every chain | 8 chains (7 x 1,011 on `clk`, 86 on `reg_clk`) | `place-11` netlist, `make check-scan` |
 | Control outputs known after each reset | no X | pass | `make four-state` (Icarus), CI |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `signoff run --only mutants`, CI |
 | Coverage of lines and branches | 90% | 98.8% of lines, 98.3% of branches, no exclusion | `signoff run --only coverage`, CI |
-| Clock skew at every corner | at most 80 ps | 198.0 ps at SS, 122.3 at FF, 150.1 at TT (missed, both ends at SRAM clock pins) | `cts-7`, `make check-skew` |
-| Setup slack after the clock tree and repair at SS | 0 | -227.3 ps at the `clk_predict` root gate's enable (missed); both root gates at more than -360 ps after the tree of `cts-9`, before repair | `cts-7`, `cts-9` |
-| Idle against full-load standard-cell power | at most 15% | 16.4% (1.270 of 7.736 mW at TT, placement parasitics; missed) | `cts-7`, `make check-idle-power` |
-| Hold, IR drop, DRC, LVS, routed timing, whole sign-off | see `signoff/bpu.limits.toml` | not measured, because routing had not finished | no routed database |
+| Clock skew at every corner | at most 80 ps | 77.5 ps at SS, 57.4 at FF, 61.9 at TT (placement parasitics) | `cts-11`, `make check-skew` |
+| Setup slack after the clock tree and repair at SS | 0 | -16.4 ps, TNS -88.3 ps (missed) | `cts-11` |
+| Idle against full-load standard-cell power | at most 15% | 16.9% (1.229 of 7.293 mW at TT, placement parasitics; missed) | `cts-11`, `make check-idle-power` |
+| Global-route overflow | 0 | 0 | `route-11` |
+| Pins on their sides, equal in both outlines | as the plan | 440 pins pass | `place-9`, `make check-pins` |
+| Hold, IR drop, DRC, LVS, routed timing, whole sign-off | see `signoff/bpu.limits.toml` | not measured, because the detailed route of `route-11` had not finished at this landing | `route-11` |
 
 ## State
 
-The block is not signed off, and the RTL is not frozen. `make ci` passes from a clean checkout in about
-8 minutes (measured on commit `f82d3e3`). The placed design meets the slack, utilization, pin, SLVT and scan
-targets, and its global-route overflow fell from 274,467 (`place-6`) to 2,071 (`place-9`), not yet zero. The clock tree, routing,
-finishing and hand-off stages are written (`make cts route finish views`), and `make signoff` builds both
-outlines from a clean tree, runs the sign-off command on each and then the project's own checks. Neither
-has run to the end yet. No database has been routed in detail, so there is no GDS and no whole sign-off
-run. The first clock-tree pass showed the root clock gates' enable paths too slow for the tree's insertion
-delay, which calls for one more RTL change before the freeze (see `runs/backend.rst`). Every open item,
+The block is not signed off. The RTL is frozen at commit `b7c4685` (see `doc/plan.rst`), after two
+changes that the first clock-tree pass called for: every root-gate enable is now an OR of registered flags,
+and the retire queue captures the retire pins on the ungated trunk (`runs/enables.rst`). The clock tree was
+rebuilt from a trunk to the root gates and a free-branch buffer, which took insertion delay from 532 to 427
+ps and skew from 199 to 78 ps (`runs/clock_tree.rst`). `make ci` passes from a clean checkout in about 8
+minutes (measured on commit `6cec1f5`).
+
+Run `route-11` routed `cts-11` globally without overflow and was in detailed routing at this landing, so
+there is no GDS and no whole sign-off run yet. Idle power misses the 15% limit at 16.9%. Every open item,
 with its figure, is listed in `signoff/pending`.
 
 ## Using the repository
