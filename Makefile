@@ -119,7 +119,7 @@ define stamp
 endef
 
 $(BUILD)/stamps/synth.hash: FORCE
-	$(call stamp,flow/synth.tcl $(RTL_FILES),$(TOP) $(RTL_FILES) $(CLOCK_GATE_MIN_FLOPS) $(ABC_DELAY_PS) $(ABC_LOAD_FF))
+	$(call stamp,flow/synth.tcl flow/sync_reset_map.v $(RTL_FILES),$(TOP) $(RTL_FILES) $(CLOCK_GATE_MIN_FLOPS) $(ABC_DELAY_PS) $(ABC_LOAD_FF))
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.hash
 	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null

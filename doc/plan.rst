@@ -19,23 +19,29 @@ figure is an estimate.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``b7c4685``, the RTL of runs ``place-11``, ``cts-11`` and ``route-11``. From
-there on an RTL change needs a reason from a report, a review finding or a failing test, and names it. The
-floorplan script gives the base outline of that RTL (run ``place-11``):
+The RTL is frozen at commit ``b7c4685``, the RTL of runs ``place-11`` to ``place-12``, ``cts-11`` to
+``cts-12`` and ``route-11``. From there on an RTL change needs a reason from a report, a review finding or a
+failing test, and names it. The floorplan script sizes the core from the synthesized cell area, so the
+outline follows the synthesis script too. The base outline of the frozen RTL:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base outline
+     - Current synthesis (``place-12``)
+     - Synthesis of ``route-11`` (``place-11``)
    * - core
+     - 234.792 x 114.750 um
      - 235.602 x 114.750 um
    * - die (width x height)
+     - 239.112 x 119.070 um
      - 239.922 x 119.070 um
    * - die area
+     - 28,471.1 um2
      - 28,567.5 um2
-   * - starting utilization
-     - 50.01% (54.14% in the short outline)
+   * - starting utilization, base and short
+     - 50.00% and 54.15%
+     - 50.01% and 54.14%
 
 Parameters
 ==========

@@ -16,8 +16,6 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_corner_slack placed $report
 
-set root_gate_pattern u_clock_control.*
-
 # Split the widest leaf gates
 # A leaf gate whose registers are spread over much of the core gets a tree far deeper than the others, and every
 # other branch would then be delayed to meet it. Such a gate is copied, and each copy drives the registers of one
@@ -36,6 +34,7 @@ proc split_loads {loads limit} {
         [split_loads [lrange $sorted $half end] $limit]]
 }
 
+set root_gate_pattern u_clock_control.*
 set gate_span_limit 150.0
 set copies 0
 foreach inst [$block getInsts] {
@@ -73,7 +72,7 @@ foreach inst [$block getInsts] {
         incr copies
     }
 }
-puts "Copied wide leaf gates $copies times"
+puts "Added $copies copies of wide leaf gates"
 
 # Find the root gates and the free-running clock loads
 set clock_port [$block findBTerm clk]
@@ -165,8 +164,11 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength $macro_clocks] macro clock pins"
 
 # Build the tree
+# The builder leaves the trunk alone, because two levels of its own there cost 60 ps on the way to four loads
+# that sit side by side. It stops with CTS-0118 on the SLVT inverter that it picks as a dummy load, so it places
+# none.
 set clock_buffer BUFx12_ASAP7_75t_L
-# The builder stops with CTS-0118 on the SLVT inverter that it picks as a dummy load, so it places none.
+cts::set_skip_clock_nets $trunk_net
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets \
     -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -313,9 +315,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# Head every clk branch with the gate, port or macro stage that starts it
+# Head every clk branch with the leaf gate or macro stage that starts it
 # A branch behind a leaf gate is delayed ahead of the gate, so that the gate's clock moves with its registers and
-# the enable keeps its slack. Any other branch is delayed at its topmost net that feeds no other branch.
+# the enable keeps its slack. A macro branch is delayed at its topmost net that feeds no other branch. Registers
+# that hang straight on a root gate or on the free branch are balanced one leaf net at a time, because the
+# builder's trees for them spread further than the skew limit. A register on a net that also feeds buffers or
+# gates is a branch of its own.
 set register_pins {}
 foreach pin [get_pins [all_registers -clock_pins -clock clk]] {
     if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -341,8 +346,16 @@ foreach pin $sinks {
         }
         set net [clock_input $inst]
     }
-    if {$head eq ""} {
-        set head [lindex $walk end]
+    set driver [expr {$head eq "" ? "NULL" : [net_driver [$block findNet $head]]}]
+    if {$driver eq "NULL" || [string match $root_gate_pattern [[$driver getInst] getName]]} {
+        set shared 0
+        foreach iterm [[$block findNet [lindex $walk 0]] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && ([tree_buffer $load] || [string match ICG* [[$load getMaster] getName]])} {
+                set shared 1
+            }
+        }
+        set head [expr {$shared ? [get_full_name $pin] : [lindex $walk 0]}]
     }
     dict lappend heads $head $pin
     foreach name $walk {
@@ -360,8 +373,11 @@ dict for {head pins} $heads {
             break
         }
     }
-    set driver [net_driver [$block findNet $head]]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
+    set net [$block findNet $head]
+    set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+    if {$net eq "NULL"} {
+        dict set insertion $head [sta::sta_to_db_pin [lindex $pins 0]]
+    } elseif {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
             && ![string match $root_gate_pattern [[$driver getInst] getName]]} {
         dict set insertion $head [[$driver getInst] findITerm CLK]
     } else {
@@ -475,15 +491,16 @@ report_cts -out_file $report_dir/cts_builder.txt
 report_corner_slack tree $report
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -digits 1 \
     > $report_dir/cts_tree_endpoints.txt
-report_checks -to [get_pins u_clock_control*/ENA] -path_delay max -format end -digits 1
-report_checks -to [get_pins u_clock_control*/ENA] -path_delay max -digits 1
+report_checks -to [get_pins u_clock_control*/ENA] -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+    -digits 1 > $report_dir/cts_root_gates.txt
 
 # Stop here for a quick trial of the tree
+# The database goes beside the stage's own, so that routing never starts from a tree without repair.
 if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
     puts "Tree only: setup and hold repair skipped"
     puts $report "# Tree only: setup and hold repair skipped"
     close $report
-    save_checkpoint $::env(CTS_DB)
+    save_checkpoint [file rootname $::env(CTS_DB)]_tree.odb
     exit
 }
 

@@ -47,6 +47,14 @@ opt -purge
 # Name registers after the signals they hold
 yosys rename -wire -suffix _reg {t:$_*FF*_}
 
+# Give flops with a synchronous reset or an active-low enable a plain enable
+# The clock gating pass takes only flops with an active-high enable and no reset, so every register with a
+# synchronous reset would stay on the free clock. The reset joins the enable, as the plan asks of fine gates.
+techmap -map [file join [file dirname [info script]] sync_reset_map.v]
+techmap
+opt_merge
+opt_clean
+
 # Gate enabled register groups
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 

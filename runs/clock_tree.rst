@@ -76,3 +76,28 @@ routed tree can still break it. Hold repair still adds 7,200 buffers for 4,481 e
 hold with the 10 ps margin. The worst of them before repair was the in-flight queue macro's write data
 (``wdata_in[24]``, -72.7 ps at FF). How the buffers divide between scan paths and functional paths was not
 counted.
+
+Second step (cts-12)
+====================
+
+Two more changes followed ``cts-11``. The builder is told to leave the trunk alone, since two levels of its
+own there cost 60 ps on the way to four loads that sit side by side. Registers that hang straight on a root
+gate or on the free branch are balanced one leaf net at a time, since the builder's trees for them spread
+55 to 82 ps, close to the whole skew limit. Skipping the trunk uses ``cts::set_skip_clock_nets``, a command
+that the tree builder does not document, so a new tool version can change it.
+
+Run ``cts-12`` took ``place-12`` (the frozen RTL through the synthesis of the idle-power record) through
+``make cts`` at four threads in 36 minutes:
+
+.. code-block:: text
+
+   cts_latency_ps_slow 404.1
+   cts_skew_ps_slow 62.6
+   cts_setup_wns_ps_slow -2.2
+   cts_hold_wns_ps_slow 0.5
+   cts_hold_wns_ps_fast 2.3
+   hold_buffers 7633
+   check_skew: PASS, worst skew 69.8 ps at SS, limit 80 ps
+
+On the ``place-9`` database the same script gave 380.2 ps of insertion delay and 57.1 ps of skew after the
+tree. ``cts-12`` has not been routed.

@@ -221,6 +221,28 @@ estimates. DRC is not measured yet, because no run has been routed in detail.
      - not counted
      - not counted
      - not counted
+   * - ``place-12``
+     - 24
+     - detailed placement
+     - +1.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,993.0
+     - 48,115
+     - 5.39%
+   * - ``cts-12``
+     - 24
+     - clock tree and repair
+     - -2.2
+     - -2.2
+     - +0.5 (SS), +2.3 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -235,4 +257,5 @@ retire outcomes. Overflow is the total of a global route with the platform's 25%
 on ``b7c4685``, the frozen RTL (see the enables record). ``cts-10`` used the previous tree script and was
 stopped after its tree, and ``cts-11`` the trunk-and-free-branch tree of the clock-tree record. The
 ``cts-11`` overflow is that of the global route in ``route-11``, with 15% derating on M4, 10% on M6, 25% on
-the other signal layers and thirty rip-up rounds.
+the other signal layers and thirty rip-up rounds. ``place-12`` and ``cts-12`` took the frozen RTL through
+the synthesis of the idle-power record and the tree script of its second step, in a separate build folder.

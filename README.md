@@ -15,8 +15,9 @@ wide centre channel, the logic strip above it, and the in-flight queue macro by 
 
 ## Targets and results
 
-The RTL is frozen at commit `b7c4685`. The function and CI figures come from that RTL, and the layout
-figures from runs `place-11`, `cts-11` and `route-11` built from it. Timing figures rest on typical-only
+The RTL is frozen at commit `b7c4685`. The function and CI figures come from that RTL. The layout figures
+come from runs `place-12` and `cts-12`, made with the committed flow, and from `place-11`, `cts-11` and
+`route-11`, made with the flow of commit `6cec1f5`, before the synthesis change of `runs/idle_power.rst`. Timing figures rest on typical-only
 SRAM views derated by 10%, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -24,17 +25,17 @@ SRAM views derated by 10%, so they are estimates.
 | Lost fetch cycles in `test=workload` | 0 | 0 | bench on RTL, `signoff run --only bench` |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 | bench on RTL, every run |
 | Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 at the first synthesis (9% under, at the top of the allowed range); 47,081 on the frozen RTL, 48,185 placed | `synth-2`, `place-11` |
-| Starting utilization, base outline | 50% | 50.01% (core 235.602 x 114.750 um, die 239.922 x 119.070 um, 28,567.5 um2) | `place-11` floorplan, `make check-utilization` |
-| Starting utilization, short outline | about 55% | 54.14% | `place-11` floorplan |
-| Placed worst setup slack at SS | no worse than -62 ps | +4.8 ps, TNS 0 | `place-11` |
+| Starting utilization, base outline | 50% | 50.00% (core 234.792 x 114.750 um, die 239.112 x 119.070 um, 28,471.1 um2); 50.01% in `place-11` | `place-12` floorplan, `make check-utilization` on `place-11` |
+| Starting utilization, short outline | about 55% | 54.15%; 54.14% in `place-11` | `place-12`, `place-11` floorplans |
+| Placed worst setup slack at SS | no worse than -62 ps | +1.7 ps, TNS 0; +4.8 ps in `place-11` | `place-12`, `place-11` |
 | SLVT share of cells | at most 35% | 5.27% | `place-11` |
 | Scan chains shift end to end | every chain | 8 chains (7 x 1,011 on `clk`, 86 on `reg_clk`) | `place-11` netlist, `make check-scan` |
 | Control outputs known after each reset | no X | pass | `make four-state` (Icarus), CI |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `signoff run --only mutants`, CI |
 | Coverage of lines and branches | 90% | 98.8% of lines, 98.3% of branches, no exclusion | `signoff run --only coverage`, CI |
-| Clock skew at every corner | at most 80 ps | 77.5 ps at SS, 57.4 at FF, 61.9 at TT (placement parasitics) | `cts-11`, `make check-skew` |
-| Setup slack after the clock tree and repair at SS | 0 | -16.4 ps, TNS -88.3 ps (missed) | `cts-11` |
-| Idle against full-load standard-cell power | at most 15% | 16.9% (1.229 of 7.293 mW at TT, placement parasitics; missed) | `cts-11`, `make check-idle-power` |
+| Clock skew at every corner | at most 80 ps | 69.8 ps at SS, 64.6 at FF, 62.9 at TT; 77.5, 57.4 and 61.9 in `cts-11` (placement parasitics) | `cts-12`, `cts-11`, `make check-skew` |
+| Setup slack after the clock tree and repair at SS | 0 | -2.2 ps, TNS -2.2 ps; -16.4 ps in `cts-11` (missed) | `cts-12`, `cts-11` |
+| Idle against full-load standard-cell power | at most 15% | 10.5% (0.733 of 6.972 mW at TT, placement parasitics); 16.9% in `cts-11` (missed) | `cts-12`, `cts-11`, `make check-idle-power` |
 | Global-route overflow | 0 | 0 | `route-11` |
 | Pins on their sides, equal in both outlines | as the plan | 440 pins pass | `place-9`, `make check-pins` |
 | Hold, IR drop, DRC, LVS, routed timing, whole sign-off | see `signoff/bpu.limits.toml` | not measured, because the detailed route of `route-11` had not finished at this landing | `route-11` |
@@ -49,8 +50,10 @@ ps and skew from 199 to 78 ps (`runs/clock_tree.rst`). `make ci` passes from a c
 minutes (measured on commit `6cec1f5`).
 
 Run `route-11` routed `cts-11` globally without overflow and was in detailed routing at this landing, so
-there is no GDS and no whole sign-off run yet. Idle power misses the 15% limit at 16.9%. Every open item,
-with its figure, is listed in `signoff/pending`.
+there is no GDS and no whole sign-off run yet. Its flow leaves flops with a synchronous reset without a
+fine gate, so idle power misses the 15% limit at 16.9% (`cts-11`). The committed synthesis folds the reset
+into the enable, and `cts-12` reads 10.5%, but `cts-12` has not been routed. Every open item, with its
+figure, is listed in `signoff/pending`.
 
 ## Using the repository
 
