@@ -7,7 +7,8 @@ corner with 5% OCV, 10% derate on the macros and 35 ps setup uncertainty, ideal 
 and clock gates in place. The ``cts`` runs time the built tree with propagated clocks at SS and FF, and
 ``cts-7`` ran at eight threads and ``cts-9`` at six. The ``cts-7`` overflow of 3,565 is that of its
 global route (twenty rip-up rounds) in ``make route``. Slack figures rest on typical-only SRAM views derated by 10%, so they are
-estimates. DRC is not measured yet, because no run has been routed in detail.
+estimates. DRC is not measured yet, because no detailed route has finished. The DRC column of ``route-11`` gives
+the router's own markers.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +241,17 @@ estimates. DRC is not measured yet, because no run has been routed in detail.
      - +0.5 (SS), +2.3 (FF)
      - not run
      - not run
+     - not counted
+     - not counted
+     - not counted
+   * - ``route-11``
+     - 24
+     - detailed route, stopped in its second iteration
+     - -157.3 (global routes, after repair)
+     - -16,701.6
+     - -72.1 (SS), -80.9 (FF)
+     - 0
+     - 51,273 markers after the first iteration
      - not counted
      - not counted
      - not counted

@@ -38,7 +38,9 @@ SRAM views derated by 10%, so they are estimates.
 | Idle against full-load standard-cell power | at most 15% | 10.5% (0.733 of 6.972 mW at TT, placement parasitics); 16.9% in `cts-11` (missed) | `cts-12`, `cts-11`, `make check-idle-power` |
 | Global-route overflow | 0 | 0 | `route-11` |
 | Pins on their sides, equal in both outlines | as the plan | 440 pins pass | `place-9`, `make check-pins` |
-| Hold, IR drop, DRC, LVS, routed timing, whole sign-off | see `signoff/bpu.limits.toml` | not measured, because the detailed route of `route-11` had not finished at this landing | `route-11` |
+| Timing on the global routes, after their repair | 0 | setup -157.3 ps at SS, hold -80.9 ps at FF (missed) | `route-11` |
+| Detailed-route markers | 0 | 51,273 after the first of eight iterations, mostly on M2; the run was stopped in its second | `route-11` |
+| Hold, IR drop, DRC, LVS, routed timing, whole sign-off | see `signoff/bpu.limits.toml` | not measured, because no detailed route has finished | none |
 
 ## State
 
@@ -46,10 +48,11 @@ The block is not signed off. The RTL is frozen at commit `b7c4685` (see `doc/pla
 changes that the first clock-tree pass called for: every root-gate enable is now an OR of registered flags,
 and the retire queue captures the retire pins on the ungated trunk (`runs/enables.rst`). The clock tree was
 rebuilt from a trunk to the root gates and a free-branch buffer, which took insertion delay from 532 to 427
-ps and skew from 199 to 78 ps (`runs/clock_tree.rst`). `make ci` passes from a clean checkout in about 8
-minutes (measured on commit `6cec1f5`).
+ps and skew from 199 to 78 ps (`runs/clock_tree.rst`). `make ci` passes from a clean checkout with an empty home folder
+(8 minutes on commit `6cec1f5`, 11 minutes 24 seconds on commit `747b6b9` beside a detailed route).
 
-Run `route-11` routed `cts-11` globally without overflow and was in detailed routing at this landing, so
+Run `route-11` routed `cts-11` globally without overflow, but its first detailed-route iteration took 73
+minutes and left 51,273 markers, and the run was stopped in its second iteration (`runs/route.rst`). So
 there is no GDS and no whole sign-off run yet. Its flow leaves flops with a synchronous reset without a
 fine gate, so idle power misses the 15% limit at 16.9% (`cts-11`). The committed synthesis folds the reset
 into the enable, and `cts-12` reads 10.5%, but `cts-12` has not been routed. Every open item, with its
