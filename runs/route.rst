@@ -57,9 +57,33 @@ The global routes lose about 200 ps of setup and 80 ps of hold against the estim
 and repaired on. The worst setup path before the repair ended at the predict gate's enable and the worst
 hold paths at SRAM data inputs (``wd_in``, ``wdata_in``). The hold repair on the global routes ran for
 about an hour on one thread. Its own last line read -16.4 ps, but after the incremental global route the
-hold was worse than before. The cause of both gaps was not traced in this run. The first suspects are the
-clock wires, which the estimate puts on M5 while the router uses M4 to M7, and the long branches from the
-SRAM stages to the macro clock pins.
+hold was worse than before.
+
+A separate session on the ``cts-11`` database timed the clock arrivals on the placement estimate and again
+on a global route with the same settings (five rip-up rounds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival (ps)
+     - placement estimate
+     - global routes
+   * - registers, SS: mean, earliest, latest
+     - 424.1, 385.8, 456.8
+     - 438.3, 396.7, 476.0
+   * - SRAM clock pins, SS: mean, earliest, latest
+     - 426.2, 413.9, 452.9
+     - 453.0, 425.0, 513.3
+   * - SRAM clock pins, FF: latest
+     - 282.1
+     - 333.4
+
+The SRAM clock pins come up to 60 ps later on routed wires, while the registers move by about 15 ps, so
+skew over registers and SRAM pins grows from 71 to 117 ps at SS and the SRAM data inputs miss hold. The
+worst hold path there ends at ``u_target_buffer.g_way[1].u_low.u_macro``, whose pin buffer
+``clkbuf_macro_1_3`` adds 90.5 ps behind its group stage. The long wires from the group stages to the pin
+buffers are estimated far too fast as M5, so the SRAM branches must be balanced on routed clock wires (a
+global route of the clock nets before the balancing), or their pin buffers driven over shorter wires.
 
 Detailed route
 ==============
