@@ -59,8 +59,8 @@ hold paths at SRAM data inputs (``wd_in``, ``wdata_in``). The hold repair on the
 about an hour on one thread. Its own last line read -16.4 ps, but after the incremental global route the
 hold was worse than before.
 
-A separate session on the ``cts-11`` database timed the clock arrivals on the placement estimate and again
-on a global route with the same settings (five rip-up rounds):
+``scripts/clock_arrivals.tcl`` on the ``cts-11`` database times the clock arrivals on the placement
+estimate and again on a global route with the same settings (five rip-up rounds):
 
 .. list-table::
    :header-rows: 1

@@ -73,6 +73,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make project-checks`, `make project-checks-fault` | The project's own measurements (scan shift, SLVT share, utilization, pins, skew, idle power), and each of them failing on a bad input |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make congestion` | Global route of the placed block and a usage map of the horizontal and vertical tracks |
+| `CHECK_DB=build/flow/cts.odb openroad -exit scripts/clock_arrivals.tcl` | Register and SRAM clock arrivals on the placement estimate and on global routes |
 | `python3 model/test_model.py` | Self-test of the reference model |
 | `python3 model/gen_cases.py` | Regenerates the directed cases in `tests/cases` |
 | `sh tests/macros/run.sh`, `sh tests/regs/run.sh` | Macro model and register-port tests |
