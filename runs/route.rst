@@ -100,8 +100,9 @@ the own checks beside it for part of that time, and left 51,273 markers, most of
    Short                0   4902    280   2035     65   1523     72    504     25    347      9    119
    eolKeepOut           0  12597      0   3464      0   3663      0    640      0    104      0     36
 
-The run was still in its second iteration when these records were written, and it ends with the
-session, so ``route-11`` leaves no routed database, GDS or sign-off run. A router that needs more than an
+The second iteration reached 20% in 30 minutes, and the run was stopped there, 3 h 38 min after it
+started (26.2 GB peak), so that the session could land. ``route-11`` leaves no routed database, GDS or
+sign-off run. A router that needs more than an
 hour for one pass over a block without global-route overflow points at local pin density in the logic
 strip rather than at track supply. The next routing run starts from ``cts-12`` and has to bring the M2
 markers of the first iteration down before it is worth eight iterations.

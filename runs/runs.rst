@@ -246,7 +246,7 @@ the router's own markers.
      - not counted
    * - ``route-11``
      - 24
-     - detailed route, stopped in its second iteration
+     - detailed route, stopped at 20% of its second iteration
      - -157.3 (global routes, after repair)
      - -16,701.6
      - -72.1 (SS), -80.9 (FF)
