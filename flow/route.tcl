@@ -97,7 +97,11 @@ set setup_floor [expr {-0.05 * 1250.0}]
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $report [format "global_route_gate setup %.1f hold %.1f" $worst_setup $worst_hold]
-if {($worst_setup < $setup_floor || $worst_hold < 0) && !$allow_violations} {
+set timing_gate [expr {!$allow_violations && $::env(ROUTE_TIMING_GATE)}]
+if {!$timing_gate} {
+    puts $report "global_route_gate off"
+}
+if {($worst_setup < $setup_floor || $worst_hold < 0) && $timing_gate} {
     close $report
     stage_failed [format "global-route timing is not near closure (setup %.1f ps, hold %.1f ps)" $worst_setup \
         $worst_hold]

@@ -277,6 +277,39 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - 7,815.2
      - 56,879 standard cells
      - 4.96%
+   * - ``place-15``
+     - 24
+     - detailed placement
+     - -20.7
+     - not counted
+     - -18.8 (FF)
+     - not run
+     - not run
+     - 7,239.1
+     - 50,199
+     - 5.44%
+   * - ``cts-15``
+     - 24
+     - clock tree and repair
+     - -336.5
+     - not counted
+     - -2.8 (FF)
+     - not run
+     - not run
+     - not counted
+     - 54,968 (50,199 and 4,769 hold cells), balance buffers not counted
+     - not counted
+   * - ``route-15``
+     - 24
+     - global route, one detailed iteration (trial), fill, GDS, whole sign-off run
+     - -337.4
+     - not counted
+     - -117.1 (SS), -121.9 (FF)
+     - 0
+     - 34,001 markers after the first iteration; deck findings open (M4.AUX.3 447 and more), 997 LVS shorts
+     - 8,083.1
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -296,4 +329,6 @@ the synthesis of the idle-power record and the tree script of its second step, i
 ``route-12a`` and ``route-12`` route ``cts-12`` with the flow of commit ``3ccde23`` and the settings of the
 routing record (M2 and M3 derated hardest, no repair after global or detailed routing); ``route-12`` ran at
 fourteen threads, and its slack, hold and DRC figures are those of its whole sign-off run. Its cell count
-is that of ``make check-slvt`` on the final database (standard cells without taps, fill and macros).
+is that of ``make check-slvt`` on the final database (standard cells without taps, fill and macros). ``place-15``, ``cts-15`` and ``route-15`` ran at twelve threads on commit ``1b06f07`` (``route-15``: the flow
+of commit ``e0c70de`` with ``ROUTE_ALLOW_VIOLATIONS=1 ROUTE_REPAIR=0 ROUTE_END_ITERATION=0``); their figures are
+those of the closure record, and ``route-15``'s slack, hold and cell area those of its whole sign-off run.
