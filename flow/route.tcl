@@ -70,18 +70,19 @@ set_global_route_rc
 estimate_parasitics -global_routing
 report_corner_slack global_route $report
 
-# Repair from the global routes
+# Repair from the global routes, then route the whole block globally again
+# Nets that repair changes are timed from Steiner estimates and the rest from their global routes. In route-16a
+# the incremental global router, which repair drove net by net, took half an hour over the repairs and then
+# stopped on an edge usage of 65535 (GRT-0229) once legalization had moved cells; a fresh global route of the
+# repaired block takes about nine minutes.
 if {$::env(ROUTE_REPAIR)} {
-    global_route -start_incremental
+    est::set_parasitics_src placement
     repair_design
     repair_timing -setup -repair_tns $::env(ROUTE_REPAIR_TNS_PERCENT) -max_utilization $::env(PLACE_MAX_UTILIZATION)
     repair_hold $::env(HOLD_MARGIN_PS) $::env(PLACE_MAX_UTILIZATION)
     legalize
-    set incremental_options [list -end_incremental -congestion_report_file $congestion_report]
-    if {$allow_violations} {
-        lappend incremental_options -allow_congestion
-    }
-    if {[catch {global_route {*}$incremental_options} message]} {
+    grt::clear_route_guides
+    if {[catch {global_route {*}$route_options} message]} {
         stage_failed "global routing after repair left overflow ($message), see $congestion_report"
     }
     report_overflow $congestion_report repaired $report
