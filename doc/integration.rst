@@ -163,23 +163,25 @@ synchronized reset inactive during shift.
 Power
 =====
 
-The block's supply pins are its M9 straps, six for each rail, 1.6 um wide at a 40 um pitch and running
-from y 2.151 um to 116.919 um in the base outline. VDD straps start at x 14.56 um and VSS straps at
-x 11.36 um, so each VSS strap lies 3.2 um west of its VDD strap. M8 carries the block's own horizontal
-straps at the same pitch under them, and M7 the block's mesh. You hook the chip's bumps and straps to these
-M9 pins only. No signal of the block uses M8 or M9.
+The block's supply pins are its M9 straps: 2.0 um wide, one pair every 8 um across the die, VDD and VSS
+4 um apart, running the height of the core (grid of commit ``fed72f3``). M8 carries straps of the same
+width and pitch across them. VDD straps lie at x 15.36 um plus multiples of 40 um (and every 8 um between),
+VSS straps 4 um from them, so that a VDD strap lies under each VDD bump and a VSS strap under each VSS
+bump of the plan's bump grid. You hook the chip's bumps and straps to these M9 pins only. No signal of the
+block uses M8 or M9.
 
-The block's IR analysis feeds each rail at the chip's bumps, three points on the M9 strap under each
-16 um pad. VDD points are at x 15.36 um plus multiples of 40 um, y 14, 20, 26, 54, 60, 66, 94, 100 and
-106 um. VSS points are at x 12.16 um plus multiples of 40 um, y 6, 34, 40, 46, 74, 80 and 86 um. The
-Dickite-BPU specification places each VSS bump 20 um from a VDD bump in x and y, which no VSS strap lies
-under, so grid and bump plan are still to be brought into line. If your bumps land elsewhere, the drop
-figures below do not apply.
+The block's IR analysis feeds each rail at the chip's bumps, three points 6 um apart on the M9 strap under
+each 16 um pad. VDD points are at x 15.36 um plus multiples of 40 um, y 14, 20, 26, 54, 60, 66, 94, 100 and
+106 um. VSS points are at x 35.36 um plus multiples of 40 um, y 6, 34, 40, 46, 74, 80 and 86 um: the
+Dickite-BPU specification places each VSS bump 20 um from a VDD bump in x and y, and the pads whose centre
+lies outside the die give no point. If your bumps land elsewhere, the drop figures below do not apply.
 
 The analysis runs from the bumps through the block's own M8 and M9, so the whole 3% static drop allowed per
 rail (18.9 mV at 0.63 V) belongs to the block and none of it is left for the chip. In the whole sign-off run
-of ``route-12`` the block used 7.19% on VDD and 8.36% on VSS (58.5 mV), worst at the in-flight queue macro
-by the west edge, for 74.6 mW of which 67.0 mW is the SRAM macros' Liberty power. This is open.
+of ``route-15`` the block used 1.34% on VDD (9.36 mV, worst at 61.40, 52.11 um) and 1.86% on VSS
+(12.99 mV, worst at the in-flight queue macro by the west edge, 8.50, 71.81 um). The SRAM macros' power
+in the analysis is their Liberty power plus the milliwatts that the plan gives each macro. The earlier
+grid, which ended on M7 with straps 3.2 um apart, used 7.19% and 8.36% in ``route-12``.
 
 Keep-outs
 =========
@@ -313,8 +315,9 @@ What was run
      - ``route-12``
      - Setup -268.5 ps at SS, hold -71.4 ps at FF, -46.9 ps at TT and -36.3 ps at SS, open.
    * - IR drop, base outline
-     - ``route-12``
-     - 7.19% VDD and 8.36% VSS against 3%, open.
+     - ``route-15``
+     - 1.34% VDD and 1.86% VSS against 3%, passed (``ir`` check of the whole sign-off run); 7.19% and 8.36%
+       on the earlier grid in ``route-12``.
    * - views, base outline
      - ``route-12`` database
      - Written, linked and placed at SS, TT and FF. The SS model came within 8.8 ps of the block without

@@ -197,3 +197,94 @@ The static drop is 12.99 mV (1.86%) on VSS at the in-flight queue macro (8.50, 7
 synthesis change. The routed setup (-337.4 ps) equals the estimate after the tree (-336.5 ps), where
 ``route-12`` lost 266 ps between the two, so the wire figures of C5 hold for setup; hold does not
 (-2.8 to -121.9 ps), because of the clock stages that routing lengthens.
+
+Closure of the base outline, step 2
+===================================
+
+``place-16`` and ``cts-16``
+---------------------------
+
+Commit ``77db62a`` (the legalization that puts every cell back before it tries again), twelve threads, from an
+empty build folder. Placement repeated ``place-15`` in every figure (-20.7 ps at SS, 50,199 cells, 7,239.1
+um2, 51.46%, SLVT 5.44%), and so did the tree (insertion delay 461.7 ps at SS and 290.0 ps at FF, skew 68.5
+and 71.7 ps, 474 balance buffers, 4,769 cells from hold repair).
+
+.. list-table:: After the clock-tree stage's repair and legalization
+   :header-rows: 1
+
+   * - Figure
+     - ``cts-15``
+     - ``cts-16``
+   * - Setup WNS at SS (placement parasitics)
+     - -336.5 ps
+     - -72.3 ps (TNS -489.6 ps)
+   * - Hold WNS at FF
+     - -2.8 ps
+     - -5.2 ps (TNS -5.2 ps)
+   * - Legalization
+     - padded try failed, the unpadded one started from the failed try's moves
+     - padded try and the try without padding on the hold cells failed (DPL-0036), the unpadded try from the
+       restored places passed
+
+The restore is what the 264 ps came from: setup after the stage now equals the figure that
+``repair_timing`` left (-73.1 ps in ``cts-15``). Both padded tries still fail, so no cell of ``cts-16`` is
+padded; the 122 cells that found no padded site lie at the SRAM pin edges with the hold cells.
+
+Clock stages on global routes
+-----------------------------
+
+``scripts/clock_stages.tcl`` (new) takes every clock net of ``cts-16``, times the stage from its driver's
+output to its latest load on the placement estimate, routes the block globally as the routing stage does (five
+rip-up rounds) and times it again. Of 1,585 clock nets, the mean stage grows by 0.2 ps at FF and only five
+grow by 10 ps or more; the worst are all long nets of the predict branch:
+
+.. code-block:: text
+
+   # net loads driver_xy_um bbox_um hpwl_um stage_ff_placed stage_ff_gr stage_ss_placed stage_ss_gr
+   clknet_1_1__leaf_clk_predict 14 61.6,52.2 61.6,50.1-118.1,111.4 117.8 49.6 102.6 50.2 102.3
+   clknet_2_2_0__43814_ 9 61.6,53.9 61.6,24.7-100.3,62.5 76.5 24.4 47.4 24.8 48.5
+   clknet_2_1__leaf__43805_ 8 15.5,66.8 5.2,56.6-16.9,91.7 46.8 6.7 22.1 7.0 22.4
+   clknet_1_1__leaf__43818_ 9 134.1,88.7 100.3,54.4-170.7,104.9 120.9 13.8 28.6 14.3 29.8
+   delaynet_0_clk 3 98.0,52.2 60.8,42.0-103.9,63.3 64.4 10.2 22.8 10.5 23.4
+
+``scripts/clock_arrivals.tcl`` on the same database gives the worst hold path at FF on global routes
+(-109.2 ps, against -5.2 ps on the placement estimate), a scan shift pair inside the return stack: the
+capturing clock passes ``clkbuf_1_1__f_clk_predict`` to ``clkbuf_leaf_22_clk_predict``, 139.0 ps in one
+stage at FF, and two stages later ``clkbuf_balance_256`` (43.8 ps), while the launching clock takes a
+branch of the same gate with no long net. So the hold loss on global routes is not spread over the tree:
+it sits on one level-one net of the predict gate's tree, 118 um of half-perimeter with 14 loads, driven by
+one BUFx12 across the SRAM band, whose wire delay the placement estimate puts at half its global-route
+figure, with its driver at one corner of its loads' box beside the root gates.
+
+Tree trial ``cts-17t``
+----------------------
+
+The tree stage now moves every tree buffer whose output net spans more than 60 um to the middle between its
+input's driver and the centre of its loads (``flow/cts.tcl``), so that one long clock wire becomes two of
+about half the length. ``cts-17t`` ran that stage on ``place-16`` with ``CTS_TREE_ONLY=1`` (tree and balance,
+no repair) at two threads; 56 buffers moved. The same two scripts then read it (a first try of the change also
+moved data buffers, since it did not ask for a clock net; it was stopped and is not counted).
+
+.. list-table:: Register clock arrivals, placement estimate and global routes (SS / FF, ps)
+   :header-rows: 1
+
+   * - Figure
+     - ``cts-16``
+     - ``cts-17t``
+   * - Skew over registers and SRAM pins, placement estimate (the stage's own report)
+     - 68.5 / 71.7
+     - 64.3 / 59.5
+   * - Register arrivals on global routes, earliest to latest
+     - 399.9-565.8 / 243.2-381.0
+     - 420.1-499.9 / 252.6-308.8
+   * - Spread of register arrivals on global routes
+     - 165.9 / 137.8
+     - 79.8 / 56.2
+   * - Worst stage growth from estimate to global routes, FF
+     - 53.0 (``clknet_1_1__leaf_clk_predict``)
+     - 30.2 (``clknet_1_1__leaf__43818_``)
+
+The register arrivals on global routes now spread half as far. The worst hold path on global routes of the
+tree-only database reads -70.2 ps at FF before any hold repair, against -70.4 ps for ``cts-16``'s tree on the
+placement estimate; the tree no longer adds hold misses of its own between placement and global routing. The
+change has not yet been taken through repair and routing.

@@ -16,72 +16,55 @@ in-flight queue macro by the west pins. The placed outline of run `place-9` is i
 
 ## Targets and results
 
-The RTL is frozen at commit `b7c4685`. The function and CI figures come from that RTL. The layout figures
-come from runs `place-12`, `cts-12` and `route-12`, made with the committed flow (`route-12` with the
-settings of `runs/route.rst`), and from `place-11`, `cts-11` and `route-11`, made with the flow of commit
-`6cec1f5`, before the synthesis change of `runs/idle_power.rst`. The sign-off figures come from the whole
-`signoff run` of `route-12` (`runs/signoff.csv`, `runs/paths/`). Timing figures rest on typical-only
-SRAM views derated by 10%, so they are estimates.
+Release 1.0 has not been cut: neither outline is signed off (see State). The RTL is frozen at commit
+`b7c4685`; the function and CI figures come from that RTL. Each layout figure names its run, and the run
+table (`runs/runs.rst`) and the closure record (`runs/closure.rst`) give each run's commit and settings.
+Timing figures rest on typical-only SRAM views derated by 10%, so they are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base outline | Short outline |
 |---|---|---|---|
-| Lost fetch cycles in `test=workload` | 0 | 0 | bench on RTL, `signoff run --only bench` |
-| Redirect latency, west pins to north pins | at most 4 cycles | 3 | bench on RTL, every run |
-| Cells at first synthesis (`TargetEntries` 24) | about 50,000 | 45,578 at the first synthesis (9% under, at the top of the allowed range); 47,081 on the frozen RTL, 48,185 placed | `synth-2`, `place-11` |
-| Starting utilization, base outline | 50% | 50.00% (core 234.792 x 114.750 um, die 239.112 x 119.070 um, 28,471.1 um2); 50.01% in `place-11` | `place-12` floorplan, `make check-utilization` on `place-11` |
-| Starting utilization, short outline | about 55% | 54.15%; 54.14% in `place-11` | `place-12`, `place-11` floorplans |
-| Placed worst setup slack at SS | no worse than -62 ps | +1.7 ps, TNS 0; +4.8 ps in `place-11` | `place-12`, `place-11` |
-| SLVT share of cells | at most 35% | 4.96% of 56,879 standard cells; 5.27% in `place-11` | `route-12` final database, `make check-slvt`; `place-11` |
-| Scan chains shift end to end | every chain | 8 chains (7 x 1,011 on `clk`, 86 on `reg_clk`) on the routed netlist | `route-12` netlist, `make check-scan` |
-| Control outputs known after each reset | no X | pass | `make four-state` (Icarus), CI |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | `signoff run --only mutants`, CI |
-| Coverage of lines and branches | 90% | 98.8% of lines, 98.3% of branches, no exclusion | `signoff run --only coverage`, CI |
-| Clock skew at every corner | at most 80 ps | 158.0 ps at SS, 124.0 at FF, 137.1 at TT on the routed block (missed: SRAM clock pins late); 69.8 ps at SS in `cts-12` on placement parasitics | `route-12`, `cts-12`, `make check-skew` |
-| Setup slack after the clock tree and repair at SS | 0 | -2.2 ps, TNS -2.2 ps (placement parasitics) | `cts-12` |
-| Idle against full-load standard-cell power | at most 15% | 10.4% (0.757 of 7.294 mW at TT, routed parasitics); 10.5% in `cts-12` on placement parasitics | `route-12`, `cts-12`, `make check-idle-power` |
-| Global-route overflow | 0 | 0 | `route-12` |
-| Pins on their sides, equal in both outlines | as the plan | 440 pins pass | `route-12` final database, `make check-pins` |
-| Detailed-route markers | 0 | 8,346 after two iterations (missed); 30,458 after the first | `route-12` |
-| Routed setup slack at SS, func | 0 | -268.5 ps, TNS -49.38 ns, 561 of 15,816 endpoints (missed; no repair after routing) | `route-12` sign-off |
-| Routed hold slack at FF, func | 0 | -71.4 ps, TNS -30.18 ns, 1,098 endpoints, mostly SRAM inputs (missed) | `route-12` sign-off |
-| DRC, LVS | clean | DRC: 572 findings over 14 rules, mostly at the SRAM pins east of the centre channel; router's checker: 4,279 markers; LVS: 328 shorts (missed) | `route-12` sign-off |
-| Static IR drop | at most 3% | 1.86% on VSS (12.99 mV at the in-flight queue macro), 1.34% on VDD (met) with the M8/M9 mesh of commit `fed72f3`; 8.36% on the earlier grid in `route-12` | `route-15` sign-off (`runs/ir_route15.png`) |
-| Proof against the RTL (`rtl`) | pass | passes on the final netlist of `route-15` (synthesis keeps the RTL's state encoding); 1,106 registers differed in `route-12` | `route-15` sign-off |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 20 checks pass; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical | `route-12` sign-off |
+| Lost fetch cycles in `test=workload` | 0 | 0 (bench on RTL, CI) | same netlist |
+| Redirect latency, west pins to north pins | at most 4 cycles | 3 (bench on RTL, CI) | same netlist |
+| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 46,864 (synthesis of commit `531ad18` onwards, `place-16`); 50,199 placed | same netlist; 50,371 placed (`place-16s`) |
+| Starting utilization | 50% base, about 55% short | 50.47% of the frozen core (die 239.112 x 119.070 um, 28,471.1 um2), `place-16` | 54.65% (die 239.112 x 114.480 um, 27,373.5 um2), `place-16s` |
+| Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (`route-15` sign-off, `goals` passes) | 27,373.5 um2 (floorplan; no sign-off run) |
+| Placed worst setup slack at SS | no worse than -62 ps | -20.7 ps (`place-16`) | -22.3 ps (`place-16s`) |
+| Setup slack after the clock tree and repair, SS | 0 | -72.3 ps, placement parasitics (`cts-16`, missed) | -199.4 ps (`cts-16s`, missed: the widened legalization moved cells up to 35 um) |
+| SLVT share of cells | at most 35% | 5.44% (`place-16`) | 5.46% (`place-16s`) |
+| Clock skew at every corner | at most 80 ps | 68.5 ps SS, 71.7 ps FF on placement parasitics (`cts-16`); routed: 158.0 ps SS in `route-12` by `make check-skew` (missed) | 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`); not routed |
+| Global-route overflow | 0 | 0 (`route-16`) | not run |
+| Global-route timing before detailed routing | setup within 62.5 ps, hold met | setup -114.4 ps SS, hold -35.8 ps FF after repair (`route-16`, missed; routed in detail as a trial) | not run |
+| Detailed-route markers | 0 | see State (`route-16` running at the time of this text); 8,346 after two iterations in `route-12` | not run |
+| Routed setup / hold slack | 0 / 0 | -337.4 ps SS / -121.9 ps FF (`route-15` sign-off, trial with no repair; missed) | not run |
+| DRC, LVS | clean | open: deck findings (M4.AUX.3 447 and more), 997 LVS shorts (`route-15` sign-off) | not run |
+| Static IR drop per rail | at most 3% | 1.86% VSS, 1.34% VDD (`route-15` sign-off, met) | not run |
+| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | pass (`route-15` sign-off) | not run |
+| Idle against full-load standard-cell power | at most 15% | 10.4% (`route-12`, `make check-idle-power`) | not run |
+| Pins on their sides, short equal to base | as the plan | 440 pins pass (`route-12`, `make check-pins`) | passes on the floorplan against `route-12`; not run on a routed short outline |
+| Scan chains shift end to end | every chain | 8 chains on the routed netlist of `route-12` (`make check-scan`) | not run |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (`signoff run --only mutants`, CI) | same RTL |
+| Coverage of lines and branches | 90% | 98.8% / 98.3%, no exclusion (CI) | same RTL |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`route-15`): 20 checks pass; fail: record; open: routing, drc, lvs, slack, clocks, electrical | no sign-off run |
 
 ## State
 
-Latest run, `route-15` (commit `1b06f07` with the stated trial settings, `runs/closure.rst`): a trial
-route of `cts-15` with one detailed iteration and no repair after routing. Its whole `signoff run` reads
-SIGNOFF FAIL, not signed off: 20 checks pass, among them `rtl` (the proof against the RTL, now closed),
-`ir` (1.86% static drop against 3%), `equiv`, `gatesim`, `power`, `grid` and `goals` (die 28,471.1 um2);
-`record` fails because the figures differ from `route-12`'s record; routing (34,001 router markers),
-drc, lvs (997 shorts), slack (setup -337.4 ps at SS, hold -121.9 ps at FF), clocks and electrical stay
-open, each in `signoff/pending`. The short outline is placed but not routed. The text below is the
-state at `route-12`.
+Nothing is signed off. The base outline's best whole `signoff run` is that of `route-15` (a trial with one
+detailed-route iteration and no repair after routing): the proof against the RTL, static drop, equivalence,
+gate simulation, power, grid and goals pass, and routing, DRC, LVS, slack, clocks and electrical stay open,
+each in `signoff/pending` with its figure and cause. The short outline has reached its clock-tree stage
+(`cts-16s`) and has no route, sign-off run or views.
 
-The block is not signed off. The RTL is frozen at commit `b7c4685` (see `doc/plan.rst`), after two
-changes that the first clock-tree pass called for: every root-gate enable is now an OR of registered flags,
-and the retire queue captures the retire pins on the ungated trunk (`runs/enables.rst`). The clock tree was
-rebuilt from a trunk to the root gates and a free-branch buffer, which took insertion delay from 532 to 427
-ps and skew from 199 to 78 ps (`runs/clock_tree.rst`). `make ci` passes from a clean checkout with an empty home folder
-(8 minutes on commit `6cec1f5`, 11 minutes 24 seconds on commit `747b6b9` beside a detailed route, 7 minutes
-53 seconds on commit `f4074c8`).
-
-Run `route-12` took `cts-12`, the committed flow, to a routed GDS (`runs/route.rst`): no global-route
-overflow with the pin-access layers M2 and M3 derated hardest, and 8,346 router markers after two
-detailed-route iterations (51,273 after the first iteration of `route-11`). Its whole `signoff run`, in
-both modes at every corner, reads SIGNOFF OPEN: not signed off, with every failing item listed. Gate simulation, equivalence with the synthesized netlist,
-structure, crossings, placement, macros, grid, power, constraints and exceptions pass; coverage, mutants
-and the bench pass as in CI. The misses, each in `signoff/pending` with its figure, are routed timing
-(setup -268.5 ps at SS, hold -71.4 ps at FF, no repair after routing), the router's and the deck's
-markers with the LVS shorts that they make, clock slew and skew (158.0 ps at SS by `make check-skew`,
-because the SRAM clock pins arrive late on routed wires), slew on 318 pins, static drop (8.36% against 3%)
-and the proof against the RTL (1,106 registers differ, while gate simulation passes; not traced). The
-worst paths of each mode and corner are in `runs/paths/`. The project's own checks on the routed block
-pass for scan shift, SLVT share, utilization, pins and idle power (10.4%), and fail for skew. `make signoff`
-has not been run end to end: the short outline has no routed block yet, and the route of the base outline
-needs the settings of `runs/route.rst` to keep its markers.
+The closure record (`runs/closure.rst`) follows the base outline's fixes class by class. What stands:
+the wire estimates now follow the extraction (placement to routed setup within 1 ps in `route-15`); the
+proof against the RTL passes since synthesis keeps the RTL's state encoding; the M8/M9 mesh under the bumps
+holds the static drop under 2%; the legalization that moved cells out of their clusters is fixed (setup
+after the tree -72.3 ps in `cts-16`, against -336.5 ps in `cts-15`); repair from global routes and a fresh
+global route of the repaired block take the global-route timing from -290.0 ps and -158.5 ps (setup at SS,
+hold at FF) to -114.4 ps and -35.8 ps (`route-16`). What is open: the router's markers (about 35,000 after
+the first iteration, two attempts at their cause so far), the clock tree on routed wires (one long clock net
+of the predict branch doubles its delay on global routes; the tree trial `cts-17t` halves the spread of
+register arrivals on global routes and has not been routed), hold at the SRAM inputs, and the short outline's
+legalization, which moved cells up to 35 um and cost 97 ps of setup.
 
 ## Using the repository
 
