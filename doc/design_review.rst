@@ -4,7 +4,7 @@ Dickite-BPU design review
 
 The plan was reviewed before design work, against the requirements alone, for faults in ordinary
 operation, in limits, errors and mode changes, and in budgets. Findings R1 to R22 come from that review.
-A second review of the fixed plan found S1 and S2. Rows L1 to L3 record changes to the clock
+A second review of the fixed plan found S1 and S2. Rows L1 to L4 record changes to the clock
 structure, the placement and the power grid that the routed runs called for. Every fix below is in the specification and the
 interface. A row stays open until the test or run that covers it lands and passes. A closed row's bench
 case passes in every run of the testbench on the committed RTL; an open row still lacks part of its
@@ -272,3 +272,16 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        8 um, VDD and VSS straps under their bumps, M7 over the SRAMs, the register file's own grid) the
        drop is 1.86% on VSS and 1.34% on VDD against 3% (``runs/ir_route15.png``).
      - closed
+   * - L4
+     - The tree builder drove a level-one net of the predict branch (14 loads, 118 um of half-perimeter)
+       from one buffer beside the root gates, at a corner of its loads' box. On global routes that stage
+       took 139 ps at FF against 50 ps on the estimate, the register clock arrivals spread over 166 ps at
+       SS, and a shift pair inside the return stack missed hold by 109 ps.
+     - serious
+     - Every tree buffer whose output net spans more than 60 um moves to the middle between its input's
+       driver and the centre of its loads, before the branches are balanced.
+     - ``scripts/clock_stages.tcl`` and ``scripts/clock_arrivals.tcl`` on the tree against global routes:
+       in the tree trial ``cts-17t`` the register arrivals on global routes spread over 79.8 ps at SS and
+       56.2 ps at FF (165.9 and 137.8 ps in ``cts-16``). Routed skew and the ``clocks`` check are not run
+       on this tree yet.
+     - open
