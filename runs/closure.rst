@@ -288,3 +288,67 @@ The register arrivals on global routes now spread half as far. The worst hold pa
 tree-only database reads -70.2 ps at FF before any hold repair, against -70.4 ps for ``cts-16``'s tree on the
 placement estimate; the tree no longer adds hold misses of its own between placement and global routing. The
 change has not yet been taken through repair and routing.
+
+``cts-17``
+----------
+
+The same change taken through the tree stage's repair (three threads): setup -93.8 ps at SS (TNS -757.1 ps)
+and hold -5.3 ps at FF after repair and legalization, with 4,600 cells from hold repair (4,769 in
+``cts-16``) and 557 balance buffers (474). Both padded legalizations failed again, and the unpadded one
+passed.
+
+``route-16a`` and ``route-16``: global route and repair
+-------------------------------------------------------
+
+Both route ``cts-16`` at twelve threads with ``ROUTE_TIMING_GATE=0``, so that the detailed route runs as a
+trial whatever the global-route timing; the gate's figures are still reported. The first global route took
+8 min 54 s, 948,470 um of wire (998,121 um in ``route-15``), no overflow, and read -290.0 ps of setup at SS
+(TNS -13.35 ns) and -158.5 ps of hold at FF (TNS -40.47 ns) on the global routes.
+
+``route-16a`` repaired with the incremental global router, as the stage then did: design-rule repair
+inserted 102 buffers; setup repair took the worst path from -214.4 to -38.9 ps (8 endpoints left); hold
+repair took 2,029 endpoints from -178.8 ps to -64.5 ps (TNS -0.34 ns, area +1.0%); the padded legalizations
+failed and the unpadded one passed; the incremental global route then stopped with GRT-0229 (an edge usage of
+65535), 34 minutes after the first route. No database was written.
+
+``route-16`` (commit ``3033031``) times the nets that repair changes from Steiner estimates and routes the
+repaired block globally again from scratch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First global route
+     - After repair and the second global route
+   * - Setup WNS at SS / TNS
+     - -290.0 ps / -13.35 ns
+     - -114.4 ps / -4.54 ns
+   * - Hold WNS at FF / SS, TNS
+     - -158.5 / -162.5 ps, -40.47 ns
+     - -35.8 / -11.0 ps, -0.41 ns
+   * - Wire, overflow, time
+     - 948,470 um, 0, 8 min 54 s
+     - 955,811 um, 0, 9 min 14 s
+
+Repair itself read -74.9 ps of setup (8 endpoints) and -63.7 ps of hold at its end; the second global route
+then gave the figures above. The gate of the stage (setup within 62.5 ps, hold met) is still missed, so a
+sign-off build would have stopped here.
+
+``route-16``: detailed route
+----------------------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 35811.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0    623      0    636      0    139      0    118      0
+   EOL                  0      0   1471      0    313      0    544      0     89      0     37      0      3
+   Metal Spacing      376      0    807      0   1596      0   1000      0    488      0    113      0     47
+   Recheck              8      0   3976      0   3027      0   1537      0    659      0    179      0     28
+   Short                0      1   1951     73    597     37   1224     91    476     22    358      9    110
+   eolKeepOut           0      0   8517      0   1124      0   2802      0    481      0    114      0      9
+   [INFO DRT-0267] cpu time = 03:14:06, elapsed time = 00:16:58, memory = 23077.04 (MB), peak = 25805.64 (MB)
+
+The first iteration took 17 minutes (41 in ``route-15``, 50 in ``route-12``) and left 35,811 markers; the
+second left 9,622 after 26 minutes at 28.8 GB of peak memory (``route-12``: 8,346 after its second).

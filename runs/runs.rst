@@ -310,6 +310,72 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - 8,083.1
      - not counted
      - not counted
+   * - ``place-16``
+     - 24
+     - detailed placement
+     - -20.7
+     - -20.7
+     - -18.8 (FF)
+     - not run
+     - not run
+     - 7,239.1
+     - 50,199
+     - 5.44%
+   * - ``cts-16``
+     - 24
+     - clock tree and repair
+     - -72.3
+     - -489.6
+     - -5.2 (FF), +3.9 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,769 cells from hold repair)
+     - not counted
+   * - ``route-16a``
+     - 24
+     - global route and repair, stopped by GRT-0229 in the incremental global route
+     - -290.0 (global routes, before repair)
+     - -13,354.0
+     - -162.5 (SS), -158.5 (FF), global routes
+     - 0 (first global route)
+     - not run
+     - not counted
+     - not counted
+     - not counted
+   * - ``place-16s`` (short)
+     - 24
+     - detailed placement
+     - -22.3
+     - -25.1
+     - -19.5 (FF)
+     - not run
+     - not run
+     - 7,268.2
+     - 50,371
+     - 5.46%
+   * - ``cts-16s`` (short)
+     - 24
+     - clock tree and repair
+     - -199.4
+     - -3,141.3
+     - -12.1 (FF), +10.3 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (3,953 cells from hold repair)
+     - not counted
+   * - ``cts-17``
+     - 24
+     - clock tree (long tree nets moved) and repair
+     - -93.8
+     - -757.1
+     - -5.3 (FF), +9.9 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,600 cells from hold repair)
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -331,4 +397,10 @@ routing record (M2 and M3 derated hardest, no repair after global or detailed ro
 fourteen threads, and its slack, hold and DRC figures are those of its whole sign-off run. Its cell count
 is that of ``make check-slvt`` on the final database (standard cells without taps, fill and macros). ``place-15``, ``cts-15`` and ``route-15`` ran at twelve threads on commit ``1b06f07`` (``route-15``: the flow
 of commit ``e0c70de`` with ``ROUTE_ALLOW_VIOLATIONS=1 ROUTE_REPAIR=0 ROUTE_END_ITERATION=0``); their figures are
-those of the closure record, and ``route-15``'s slack, hold and cell area those of its whole sign-off run.
+those of the closure record, and ``route-15``'s slack, hold and cell area those of its whole sign-off run. ``place-16``,
+``cts-16``, ``route-16a`` and ``route-16`` ran at twelve threads from an empty build folder (``place-16`` and
+``cts-16`` on commit ``77db62a``, ``route-16a`` on ``c4d829f`` and ``route-16`` on ``3033031``, both routes with
+``ROUTE_TIMING_GATE=0``). ``place-16s`` and ``cts-16s`` are the short outline (``OUTLINE=short``) at three
+threads, with the widened last legalization of ``flow/settings.tcl``; ``cts-17`` and the tree trial
+``cts-17t`` add the move of long-net tree buffers of ``flow/cts.tcl`` to ``cts-16``'s inputs (three and two
+threads). Their records are in the closure record.
