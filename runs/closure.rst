@@ -309,7 +309,7 @@ trial whatever the global-route timing; the gate's figures are still reported. T
 inserted 102 buffers; setup repair took the worst path from -214.4 to -38.9 ps (8 endpoints left); hold
 repair took 2,029 endpoints from -178.8 ps to -64.5 ps (TNS -0.34 ns, area +1.0%); the padded legalizations
 failed and the unpadded one passed; the incremental global route then stopped with GRT-0229 (an edge usage of
-65535), 34 minutes after the first route. No database was written.
+65535), about half an hour after the first route. No database was written.
 
 ``route-16`` (commit ``3033031``) times the nets that repair changes from Steiner estimates and routes the
 repaired block globally again from scratch:
