@@ -352,3 +352,41 @@ sign-off build would have stopped here.
 
 The first iteration took 17 minutes (41 in ``route-15``, 50 in ``route-12``) and left 35,811 markers; the
 second left 9,622 after 26 minutes at 28.8 GB of peak memory (``route-12``: 8,346 after its second).
+
+Short outline: ``place-16s`` and ``cts-16s``
+--------------------------------------------
+
+The short outline (``OUTLINE=short``: the base core less one row of each 25-row group, die 239.112 x 114.480
+um, 27,373.5 um2, 54.65% by the plan's count) placed the same scan netlist with its chains stitched in the
+base's order at three threads: -22.3 ps at SS (TNS -25.1 ps), 50,371 cells, 7,268.2 um2, 55.95% of the core,
+SLVT 5.46%.
+
+A first clock-tree run stopped in its last legalization (DPL-0036): after hold repair three cells of the
+return-stack register array found no site within the legalizer's default reach of 500 sites and 100 rows,
+even without padding. ``legalize`` in ``flow/settings.tcl`` now tries once more with a reach of 2,000 sites and
+300 rows, which bounds each cell's move, so cells that find a site nearby stay near. ``cts-16s`` ran with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Notes
+   * - tree built and balanced
+     - -202.9
+     - -66.8
+     - insertion delay 475.8 ps at SS, 298.2 ps at FF; skew 73.9 and 56.7 ps; 519 balance buffers
+   * - repair, before legalization
+     - -102.8
+     - -13.2
+     - repair_timing's own figures; 3,953 cells from hold repair
+   * - ``cts-16s``, after legalization
+     - -199.4
+     - -12.1
+     - padded, hold-unpadded and unpadded tries failed (290, 216 and 3 cells); the wide try passed with moves
+       of up to 35.4 um
+
+The wide try saved the stage but cost 97 ps of setup: the return-stack corner of the strip, a fifth fuller in
+the short outline, has no room for its repair cells. The short outline is not routed; its placement needs room
+there before the clock stage (a lower target density, or the return stack's registers spread before repair).
