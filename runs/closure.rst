@@ -387,6 +387,6 @@ even without padding. ``legalize`` in ``flow/settings.tcl`` now tries once more 
      - padded, hold-unpadded and unpadded tries failed (290, 216 and 3 cells); the wide try passed with moves
        of up to 35.4 um
 
-The wide try saved the stage but cost 97 ps of setup: the return-stack corner of the strip, a fifth fuller in
-the short outline, has no room for its repair cells. The short outline is not routed; its placement needs room
+The wide try saved the stage but cost 97 ps of setup: the return-stack corner of the strip, which the short outline packs about 9% tighter (55.95% against 51.46%),
+has no room for its repair cells. The short outline is not routed; its placement needs room
 there before the clock stage (a lower target density, or the return stack's registers spread before repair).
