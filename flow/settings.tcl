@@ -85,7 +85,16 @@ proc legalize {} {
     puts "Legalization failed again ($message), legalizing without any padding"
     restore_places $saved
     set_placement_padding -global -left 0 -right 0
-    detailed_placement
+    if {![catch {detailed_placement} message]} {
+        return
+    }
+    # Last try: a wider search for the few cells that found no site within the default reach
+    # In the short outline's clock-tree stage three cells of the return-stack register array found no free site
+    # within 500 sites and 100 rows of where repair had left them. The reach bounds each cell's move, so the cells
+    # that found a site nearby stay where they land.
+    puts "Legalization failed without padding ($message), widening the search to 2,000 sites and 300 rows"
+    restore_places $saved
+    detailed_placement -max_displacement {2000 300}
 }
 
 proc restore_places {saved} {
