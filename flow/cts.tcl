@@ -202,50 +202,6 @@ proc clock_input {inst} {
     return NULL
 }
 
-# Move the buffers of long tree nets towards their loads
-# On the global routes of cts-16 the builder's level-one net of the predict branch, 14 loads over 118 um of
-# half-perimeter driven from beside the root gates, took 139 ps at FF against 50 ps on the estimate and set the
-# worst hold path (runs/closure.rst). A tree buffer whose output net spans more than 60 um moves to the middle
-# between its input's driver and the centre of its loads, so that one long wire becomes two of about half the
-# length, whose delay falls with the square of the length.
-set long_net_um 60.0
-set moved_buffers 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![tree_buffer $inst] || $name in {clkbuf_pin clkbuf_free} || [$inst getPlacementStatus] ne "PLACED"} {
-        continue
-    }
-    set output [$inst findITerm Y]
-    set input_net [clock_input $inst]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
-            || $input_net eq "NULL" || [net_driver $input_net] eq "NULL"} {
-        continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [[$output getNet] getITerms] {
-        if {$iterm eq $output} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend xs [ord::dbu_to_microns $x]
-        lappend ys [ord::dbu_to_microns $y]
-    }
-    if {[llength $xs] < 2} continue
-    lassign [$output getAvgXY] found out_x out_y
-    set out_x [ord::dbu_to_microns $out_x]
-    set out_y [ord::dbu_to_microns $out_y]
-    set span [expr {max($out_x, [tcl::mathfunc::max {*}$xs]) - min($out_x, [tcl::mathfunc::min {*}$xs]) \
-        + max($out_y, [tcl::mathfunc::max {*}$ys]) - min($out_y, [tcl::mathfunc::min {*}$ys])}]
-    if {$span <= $long_net_um} continue
-    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [[net_driver $input_net] getAvgXY] found driver_x driver_y
-    place_inst -name $name -location [list [expr {([ord::dbu_to_microns $driver_x] + $centre_x) / 2}] \
-        [expr {([ord::dbu_to_microns $driver_y] + $centre_y) / 2}]]
-    incr moved_buffers
-}
-puts "Moved $moved_buffers tree buffers of nets over $long_net_um um towards their loads"
-puts $report "long_net_buffers_moved $moved_buffers"
-
 # Clock arrival of a pin at a corner, once timing is up to date
 proc clock_arrival {pin corner} {
     set vertex [lindex [$pin vertices] 0]
