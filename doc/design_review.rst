@@ -278,10 +278,11 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        took 139 ps at FF against 50 ps on the estimate, the register clock arrivals spread over 166 ps at
        SS, and a shift pair inside the return stack missed hold by 109 ps.
      - serious
-     - Every tree buffer whose output net spans more than 60 um moves to the middle between its input's
-       driver and the centre of its loads, before the branches are balanced.
+     - Candidate, not yet in the flow: every tree buffer whose output net spans more than 60 um moves to the
+       middle between its input's driver and the centre of its loads, before the branches are balanced.
      - ``scripts/clock_stages.tcl`` and ``scripts/clock_arrivals.tcl`` on the tree against global routes:
        in the tree trial ``cts-17t`` the register arrivals on global routes spread over 79.8 ps at SS and
-       56.2 ps at FF (165.9 and 137.8 ps in ``cts-16``). Routed skew and the ``clocks`` check are not run
-       on this tree yet.
+       56.2 ps at FF (165.9 and 137.8 ps in ``cts-16``), but setup on global routes after repair fell from
+       -114.4 to -208.7 ps (``route-17g``), so the candidate is not taken. Routed skew and the ``clocks``
+       check are not run on it.
      - open

@@ -259,9 +259,9 @@ figure, with its driver at one corner of its loads' box beside the root gates.
 Tree trial ``cts-17t``
 ----------------------
 
-The tree stage now moves every tree buffer whose output net spans more than 60 um to the middle between its
-input's driver and the centre of its loads (``flow/cts.tcl``), so that one long clock wire becomes two of
-about half the length. ``cts-17t`` ran that stage on ``place-16`` with ``CTS_TREE_ONLY=1`` (tree and balance,
+A trial of the tree stage (branch commit ``5393fa2``, not in the committed flow; see ``route-17g`` below) moves
+every tree buffer whose output net spans more than 60 um to the middle between its input's driver and the
+centre of its loads, so that one long clock wire becomes two of about half the length. ``cts-17t`` ran that stage on ``place-16`` with ``CTS_TREE_ONLY=1`` (tree and balance,
 no repair) at two threads; 56 buffers moved. The same two scripts then read it (a first try of the change also
 moved data buffers, since it did not ask for a clock net; it was stopped and is not counted).
 
@@ -390,3 +390,37 @@ even without padding. ``legalize`` in ``flow/settings.tcl`` now tries once more 
 The wide try saved the stage but cost 97 ps of setup: the return-stack corner of the strip, which the short outline packs about 9% tighter (55.95% against 51.46%),
 has no room for its repair cells. The short outline is not routed; its placement needs room
 there before the clock stage (a lower target density, or the return stack's registers spread before repair).
+
+``route-17g``: the moved tree on global routes
+----------------------------------------------
+
+``route-17g`` took ``cts-17`` through the routing stage's global route and repair with ``ROUTE_GLOBAL_ONLY=1``
+at three threads, against ``route-16`` on ``cts-16``:
+
+.. list-table:: Global-route timing (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - Figure
+     - ``route-16`` (tree of ``cts-16``)
+     - ``route-17g`` (long tree nets moved)
+   * - First global route: setup WNS / TNS
+     - -290.0 ps / -13.35 ns
+     - -340.8 ps / -5.46 ns
+   * - First global route: hold WNS / TNS
+     - -158.5 ps / -40.47 ns
+     - -57.4 ps / -1.88 ns
+   * - Repair's own figures at its end (setup / hold)
+     - -74.9 / -63.7 ps
+     - -79.3 / +3.8 ps
+   * - After the second global route: setup WNS / TNS
+     - -114.4 ps / -4.54 ns
+     - -208.7 ps / -9.56 ns
+   * - After the second global route: hold WNS / TNS
+     - -35.8 ps / -0.41 ns
+     - -27.3 ps / -0.81 ns
+
+The moved tree removed most of the hold misses that global routes had added (hold TNS from -40.47 to -1.88 ns
+before repair), but the worst setup path on the global routes after repair is 94 ps worse, and the gap
+between repair's estimate and the second global route grew from 40 to 129 ps. The worst paths of
+``route-17g`` were not read in this session, so the cause is not known. The change is therefore not in the
+committed flow; review row L4 stays open with it as the candidate fix.

@@ -376,6 +376,17 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted (4,600 cells from hold repair)
      - not counted
+   * - ``route-17g``
+     - 24
+     - global route, repair, second global route (trial, no detailed route)
+     - -208.7 (global routes, after repair)
+     - -9,564.9
+     - -17.2 (SS), -27.3 (FF), global routes
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -401,6 +412,6 @@ those of the closure record, and ``route-15``'s slack, hold and cell area those 
 ``cts-16``, ``route-16a`` and ``route-16`` ran at twelve threads from an empty build folder (``place-16`` and
 ``cts-16`` on commit ``77db62a``, ``route-16a`` on ``c4d829f`` and ``route-16`` on ``3033031``, both routes with
 ``ROUTE_TIMING_GATE=0``). ``place-16s`` and ``cts-16s`` are the short outline (``OUTLINE=short``) at three
-threads, with the widened last legalization of ``flow/settings.tcl``; ``cts-17`` and the tree trial
-``cts-17t`` add the move of long-net tree buffers of ``flow/cts.tcl`` to ``cts-16``'s inputs (three and two
-threads). Their records are in the closure record.
+threads, with the widened last legalization of ``flow/settings.tcl``; ``cts-17``, the tree trial
+``cts-17t`` and ``route-17g`` add the move of long-net tree buffers of branch commit ``5393fa2``, which is not in
+the committed flow, to ``cts-16``'s inputs (three, two and three threads). Their records are in the closure record.

@@ -62,8 +62,9 @@ after the tree -72.3 ps in `cts-16`, against -336.5 ps in `cts-15`); repair from
 global route of the repaired block take the global-route timing from -290.0 ps and -158.5 ps (setup at SS,
 hold at FF) to -114.4 ps and -35.8 ps (`route-16`). What is open: the router's markers (about 35,000 after
 the first iteration, two attempts at their cause so far), the clock tree on routed wires (one long clock net
-of the predict branch doubles its delay on global routes; the tree trial `cts-17t` halves the spread of
-register arrivals on global routes and has not been routed), hold at the SRAM inputs, and the short outline's
+of the predict branch doubles its delay on global routes; a trial tree that moves the buffers of long clock nets,
+`cts-17t`, halves the spread of register arrivals on global routes but left setup after repair on global routes
+94 ps worse in `route-17g`, so it is not in the flow), hold at the SRAM inputs, and the short outline's
 legalization, which moved cells up to 35 um and cost 97 ps of setup.
 
 ## Using the repository
