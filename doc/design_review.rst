@@ -4,7 +4,7 @@ Dickite-BPU design review
 
 The plan was reviewed before design work, against the requirements alone, for faults in ordinary
 operation, in limits, errors and mode changes, and in budgets. Findings R1 to R22 come from that review.
-A second review of the fixed plan found S1 and S2. Rows L1 to L4 record changes to the clock
+A second review of the fixed plan found S1 and S2. Rows L1 to L5 record changes to the clock
 structure, the placement and the power grid that the routed runs called for. Every fix below is in the specification and the
 interface. A row stays open until the test or run that covers it lands and passes. A closed row's bench
 case passes in every run of the testbench on the committed RTL; an open row still lacks part of its
@@ -285,4 +285,15 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        56.2 ps at FF (165.9 and 137.8 ps in ``cts-16``), but setup on global routes after repair fell from
        -114.4 to -208.7 ps (``route-17g``), so the candidate is not taken. Routed skew and the ``clocks``
        check are not run on it.
+     - open
+   * - L5
+     - The two macros of each stack abutted, and the upper macro's lowest M4 pin (``rd_out[0]``, 48 nm above
+       its edge) could be reached only by a wire that breaks the M4 spacing to the lower macro's obstruction.
+       In ``route-16`` these five pins, one in each stack, were the last router markers: 5 of 9 after
+       eleven iterations and all 5 left from the twentieth on.
+     - serious
+     - The macros of a stack stand one 0.432 um grid step apart, in a band of 84.432 um; the side pins keep
+       their places.
+     - ``make check-floorplan`` (band of 84.432 um) on the new floorplan, and the router's markers of the
+       next detailed route, which has not run.
      - open

@@ -869,8 +869,11 @@ planned ones above.
 Macro band
 ----------
 
-The macros take half the core, so they form a band 84 um tall along the south edge, and the logic lives in
-the strip above them (about 28 um) and in the channels between them. Every macro pin is on one side (west
+The macros take half the core, so they form a band 84.432 um tall along the south edge, and the logic lives
+in the strip above them (about 28 um) and in the channels between them. The two macros of a stack stand one
+0.432 um grid step apart: abutted, the upper macro's lowest M4 pin, 48 nm above its edge, could be reached only
+by a wire that breaks the M4 spacing to the lower macro's obstruction, and those five pins were the router's
+last markers in ``route-16``. The side pins keep the places that they took on the band of 84 um. Every macro pin is on one side (west
 in R0), so the columns stand in R0 or MY and face each other in pairs across five channels. The four outer
 channels are 8.64 um wide. They hold the macro pins, the hold buffers of the macro inputs and the logic
 that reads their macros, and the pin nets leave them on M5 over the columns as well as along the channel.
@@ -934,7 +937,7 @@ equal channels ran out of horizontal tracks in the strip's middle (see the conge
 Each channel holds the logic that reads its macros (tag compare for each way, counter select for each
 direction macro, copy registers and write-data drivers), and only compact results go up to the strip. The
 address, clock and enable pins of the upper macro of each stack are at the top of the band, and those of
-the lower macro 42 um down, in the channel. Signals cross the macros on M5 to M7, and M6 is the only
+the lower macro 42.432 um down, in the channel. Signals cross the macros on M5 to M7, and M6 is the only
 horizontal layer there.
 
 The strip holds the resteer loop near its centre, above channel 3 and the target-buffer ways and under the

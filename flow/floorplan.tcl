@@ -94,7 +94,14 @@ set columns [list \
 set end_margin 2.0
 set channel_least 8.0
 set halo 1.0
-set band_height 84.0
+# Stacked macros stand one grid step apart. Abutted, the upper macro's lowest M4 pin (rd_out[0], 48 nm above its
+# edge) could be reached only by a wire that breaks the M4 spacing to the lower macro's obstruction, which left
+# five of the nine router markers of route-16 after eleven iterations, one in each stack.
+set stack_gap 0.432
+# The band holds two 42 um macros a step apart. The side pins keep the places that they took at RTL freeze on the
+# band of 84 um.
+set band_height [expr {84.0 + $stack_gap}]
+set pin_band_height 84.0
 
 proc column_width {column} {
     return [um [[[lindex $column 0 0] getMaster] getWidth]]
@@ -219,9 +226,9 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
     set column [lindex $columns $i]
     lassign $column macros orientation align
     set y $core_y0
-    set stack_height 0.0
+    set stack_height [expr {-$stack_gap}]
     foreach inst $macros {
-        set stack_height [expr {$stack_height + [um [[$inst getMaster] getHeight]]}]
+        set stack_height [expr {$stack_height + [um [[$inst getMaster] getHeight]] + $stack_gap}]
     }
     if {$align eq "top"} {
         set y [expr {floor(($core_y0 + $band_height - $stack_height) / 0.432) * 0.432}]
@@ -229,7 +236,7 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
     foreach inst $macros {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+        set y [expr {$y + [um [[$inst getMaster] getHeight]] + $stack_gap}]
     }
     set x [expr {$x + [column_width $column]}]
     if {$i + 1 < [llength $columns] && [faces $column [lindex $columns [expr {$i + 1}]]]} {
@@ -312,10 +319,10 @@ set west [concat [port_names be_redirect_*] [port_names be_retire_*]]
 if {[llength $west] != [llength [port_names be_*]]} {
     stage_failed "be_ ports other than redirect and retire"
 }
-spread_pins [lreverse $west] $pin_layer_horizontal west [expr {$core_y0 + $band_height / 4.0}] $side_top 0.048 0.012
+spread_pins [lreverse $west] $pin_layer_horizontal west [expr {$core_y0 + $pin_band_height / 4.0}] $side_top 0.048 0.012
 
 # Decode, east
-spread_pins [lreverse [port_names dec_*]] $pin_layer_horizontal east [expr {$core_y0 + $band_height / 2.0}] $side_top 0.048 0.012
+spread_pins [lreverse [port_names dec_*]] $pin_layer_horizontal east [expr {$core_y0 + $pin_band_height / 2.0}] $side_top 0.048 0.012
 
 # Clock, reset and scan by chain, south end of the centre channel under the clock trunk
 set scan_names {}

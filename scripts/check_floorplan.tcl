@@ -37,7 +37,8 @@ set placed_outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base
 set placed [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
 
 # Planned figures
-set band_height 84.0
+# Two 42 um macros one 0.432 um grid step apart (the plan's macro band)
+set band_height 84.432
 set halo 1.0
 set channel_least 5.5
 set utilization_target 50.0
