@@ -350,8 +350,40 @@ sign-off build would have stopped here.
    eolKeepOut           0      0   8517      0   1124      0   2802      0    481      0    114      0      9
    [INFO DRT-0267] cpu time = 03:14:06, elapsed time = 00:16:58, memory = 23077.04 (MB), peak = 25805.64 (MB)
 
-The first iteration took 17 minutes (41 in ``route-15``, 50 in ``route-12``) and left 35,811 markers; the
-second left 9,622 after 26 minutes at 28.8 GB of peak memory (``route-12``: 8,346 after its second).
+The first iteration took 17 minutes (41 in ``route-15``, 50 in ``route-12``) and left 35,811 markers. The
+markers then fell as below (iteration, the router's markers at its end, elapsed time at twelve threads;
+peak memory 29.0 GB):
+
+.. code-block:: text
+
+   iteration   0      1      2     3     4     5    6    7    8    9   10   11   12   13 to 30
+   markers  35,811  9,622  8,641  985   296   128   60   59   48   15    9    9    5   5 or 6
+   minutes     17     26     26    21     8     7    7   16   11    9    2    1    8   under 1.1 each
+
+From the twelfth iteration on, the router's reports (``route_drc.rpt-20.rpt``, ``route_drc.rpt-30.rpt``)
+list the same markers, all M4 spacing between a wire and a macro's obstruction:
+
+.. code-block:: text
+
+   inst:u_target_buffer.g_way[0].u_high.u_macro net:u_target_buffer.g_way[0].u_low.rdata[0]  (133.488, 44.160)-(133.512, 44.208) M4
+   inst:u_target_buffer.g_way[1].u_high.u_macro net:u_target_buffer.g_way[1].u_low.rdata[0]  (166.904, 44.160)-(166.928, 44.208) M4
+   inst:u_target_buffer.g_way[2].u_high.u_macro net:u_target_buffer.g_way[2].u_low.rdata[0]  (175.392, 44.160)-(175.416, 44.208) M4
+   inst:u_target_buffer.g_way[3].u_high.u_macro net:u_target_buffer.g_way[3].u_low.rdata[0]  (208.808, 44.160)-(208.832, 44.208) M4
+   inst:u_direction.u_bimodal_high.u_macro net:u_direction.u_bimodal_low.rdata[0]            (217.296, 44.160)-(217.320, 44.208) M4
+   inst:u_direction.u_bimodal_high.u_macro net:net11542                                        (217.225, 41.520)-(217.296, 41.544) M4
+
+Each of the first five lies at the seam of a stack (y 44.160 um), where the lower macro (``hi``) ends and the
+upper one (``lo``) begins: the upper macro's lowest M4 pin, ``rd_out[0]`` at 48 nm above its edge, is reached
+by a wire that runs within the M4 spacing of the lower macro's obstruction, and no route to it exists while
+the two macros abut. The sixth lies at the bimodal stack's pin edge, 2.6 um below the seam, and was not traced
+further. So the markers converge but cannot reach zero on this floorplan: the two macros of each stack now
+stand one 0.432 um grid step apart (``flow/floorplan.tcl``, band of 84.432 um, side pins unchanged; ``make
+ci-flow`` on the new floorplan passed, and its pin table equals ``route-16``'s in all 442 lines). That
+floorplan has not been placed or routed.
+
+``route-16`` ran on towards the router's last iteration (64) with these markers, which stops the stage
+without a routed database; it was stopped at the end of the session (see the run table). No routed timing,
+extraction, ECO stage or sign-off run exists for it.
 
 Short outline: ``place-16s`` and ``cts-16s``
 --------------------------------------------
