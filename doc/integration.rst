@@ -38,16 +38,16 @@ and keeps everything else that you see from outside.
      - as built
      - same layer, x, size and order, on the lowered edge
    * - implementation
-     - routed (``route-12``)
-     - floorplan only, not placed or routed
+     - routed (``route-12``); ``route-16`` routed in detail to 5 or 6 markers
+     - placed and through the clock-tree stage (``cts-16s``), not routed
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
 the other changes of timing repair may differ from that netlist, and the pins keep their edges and order.
 The ``[frozen]`` table of ``signoff/short.toml`` holds both against the base's final DEF (kinds ``logic``
 and ``pin_order``). ``make check-pins`` compares the pins of both outlines' databases and fails when the
 short outline's database is missing. On the short outline's floorplan against the routed base it passed for
-all 440 signal pins. Nothing inside the short outline
-(macro band, channels, grid) has been placed or routed yet.
+all 440 signal pins. The short outline has been placed and taken through its clock-tree stage (``cts-16s``)
+but not routed.
 
 Pins
 ====
@@ -311,6 +311,11 @@ What was run
    * - base outline, routed
      - ``route-12``
      - Routed with 4,279 markers of the router's checker, 572 DRC findings and 328 LVS shorts, all open.
+   * - base outline, detailed route of the current flow
+     - ``route-16``
+     - Trial past the global-route timing gate (setup -114.4 ps at SS, hold -35.8 ps at FF on global routes);
+       the router's markers fell to 5 or 6 at macro edges and no routed database was written. The floorplan
+       now stands the macros of each stack a grid step apart (band of 84.432 um, pins unchanged).
    * - timing, base outline
      - ``route-12``
      - Setup -268.5 ps at SS, hold -71.4 ps at FF, -46.9 ps at TT and -36.3 ps at SS, open.
@@ -326,5 +331,6 @@ What was run
      - short floorplan against ``route-12``
      - ``make check-pins`` passed on the floorplan. Not yet run on a routed short outline.
    * - short outline
-     - none
-     - Floorplan only. Not placed, routed or signed off, and no views written.
+     - ``place-16s``, ``cts-16s``
+     - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that
+       moved cells up to 35 um). Not routed or signed off, and no views written.
