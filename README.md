@@ -55,7 +55,7 @@ each in `signoff/pending` with its figure and cause. The short outline has reach
 (`cts-16s`) and has no route, sign-off run or views.
 
 The closure record (`runs/closure.rst`) follows the base outline's fixes class by class. What stands:
-the wire estimates now follow the extraction (placement to routed setup within 1 ps in `route-15`); the
+the wire estimates now follow the extraction (setup after the tree and routed setup within 1 ps in `route-15`); the
 proof against the RTL passes since synthesis keeps the RTL's state encoding; the M8/M9 mesh under the bumps
 holds the static drop under 2%; the legalization that moved cells out of their clusters is fixed (setup
 after the tree -72.3 ps in `cts-16`, against -336.5 ps in `cts-15`); repair from global routes and a fresh
