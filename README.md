@@ -68,6 +68,9 @@ of the predict branch doubles its delay on global routes; a trial tree that move
 94 ps worse in `route-17g`, so it is not in the flow), hold at the SRAM inputs, and the short outline's
 legalization, which moved cells up to 35 um and cost 97 ps of setup.
 
+`make ci`, the test command, passes from a clean clone with an empty home folder (5 min 54 s on commit
+`9159b16`).
+
 ## Using the repository
 
 You need the installed tools `signoff` (the project's sign-off command), `yosys` (with `read_slang`),
