@@ -123,7 +123,7 @@ shift pair, -130.1 ps) captures 159 ps later than it launches. Of that, 143.4 ps
 ``clknet_1_1__leaf_clk_predict`` (14 loads over 56 by 61 um, driven from x 61.0, y 52.1 um) reaches
 ``clkbuf_leaf_22_clk_predict`` at x 97.7 um across the SRAM band. The route of that net was not traced
 wire by wire; a detour around the macros' obstructions is the likely cause and is not yet shown. The tree is still balanced on estimates, not on routed clock
-wires; this is the next fix for C4 and C7.
+wires; this is the next fix for the clock skew and hold.
 
 ``route-15``: first detailed iteration
 ======================================
@@ -170,7 +170,7 @@ from abutting cells; the densest bins still lie east of the centre channel (x 11
 110 to 120 um, y 50 to 90 um, the markers spread over every layer from M2 to M5 (M2 end-of-line 390,
 M4 end-of-line 247, M5 spacing 199, M4 spacing 169, M3 spacing 157, V4 cut spacing 153) and touch signal
 nets mostly (4,372 of 5,487 net ends), clock nets 879 and the supply nets 236. This is the first of the
-attempts that C3 asks for, and it failed; the next needs the markers traced to the cell pins and vias
+attempts at the router's markers, and it failed; the next needs the markers traced to the cell pins and vias
 that they sit on.
 
 Whole sign-off run of ``route-15``
@@ -192,10 +192,10 @@ on ``route.odb``; ``signoff run signoff/bpu.toml -j 12`` then took 22 minutes:
    slack, clocks, electrical
 
 The static drop is 12.99 mV (1.86%) on VSS at the in-flight queue macro (8.50, 71.81 um) and 9.36 mV
-(1.34%) on VDD at (61.40, 52.11 um), so C8 is met on this grid; the map is ``runs/ir_route15.png``
-(``scripts/ir_map.py``). The proof against the RTL passes on the final netlist, so C2 is closed by the
+(1.34%) on VDD at (61.40, 52.11 um), so the static-drop limit is met on this grid; the map is ``runs/ir_route15.png``
+(``scripts/ir_map.py``). The proof against the RTL passes on the final netlist, so the proof's miss is closed by the
 synthesis change. The routed setup (-337.4 ps) equals the estimate after the tree (-336.5 ps), where
-``route-12`` lost 266 ps between the two, so the wire figures of C5 hold for setup; hold does not
+``route-12`` lost 266 ps between the two, so the wire figures hold for setup; hold does not
 (-2.8 to -121.9 ps), because of the clock stages that routing lengthens.
 
 Closure of the base outline, step 2
