@@ -456,3 +456,10 @@ before repair), but the worst setup path on the global routes after repair is 94
 between repair's estimate and the second global route grew from 40 to 129 ps. The worst paths of
 ``route-17g`` were not read in this session, so the cause is not known. The change is therefore not in the
 committed flow; review row L4 stays open with it as the candidate fix.
+
+``place-18``: the stacks a grid step apart
+------------------------------------------
+
+Commit ``b1b1ceb`` at eight threads in a separate build folder: setup +2.6 ps at SS (TNS 0), 50,467 cells,
+7,275.4 um2, 51.72% of the core, SLVT 5.99%, against -20.7 ps and 50,199 cells in ``place-16``. The side pins
+and the floorplan report are unchanged. Its clock-tree stage and route have not been run.

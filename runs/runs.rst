@@ -398,6 +398,17 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted
      - not counted
+   * - ``place-18``
+     - 24
+     - detailed placement (macro stacks a grid step apart)
+     - +2.6
+     - 0
+     - not counted
+     - not run
+     - not run
+     - 7,275.4
+     - 50,467
+     - 5.99%
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -425,4 +436,5 @@ those of the closure record, and ``route-15``'s slack, hold and cell area those 
 ``ROUTE_TIMING_GATE=0``). ``place-16s`` and ``cts-16s`` are the short outline (``OUTLINE=short``) at three
 threads, with the widened last legalization of ``flow/settings.tcl``; ``cts-17``, the tree trial
 ``cts-17t`` and ``route-17g`` add the move of long-net tree buffers of branch commit ``5393fa2``, which is not in
-the committed flow, to ``cts-16``'s inputs (three, two and three threads). Their records are in the closure record.
+the committed flow, to ``cts-16``'s inputs (three, two and three threads). Their records are in the closure record. ``place-18`` ran the floorplan with the
+macro stacks a grid step apart (commit ``b1b1ceb``) at eight threads in a separate build folder.
