@@ -290,7 +290,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - The two macros of each stack abutted, and the upper macro's lowest M4 pin (``rd_out[0]``, 48 nm above
        its edge) could be reached only by a wire that breaks the M4 spacing to the lower macro's obstruction.
        In ``route-16`` these five pins, one in each stack, were the last router markers: 5 of 9 after
-       eleven iterations and all 5 left from the twentieth on.
+       eleven iterations and the only 5 left after all 64.
      - serious
      - The macros of a stack stand one 0.432 um grid step apart, in a band of 84.432 um; the side pins keep
        their places.

@@ -38,7 +38,7 @@ and keeps everything else that you see from outside.
      - as built
      - same layer, x, size and order, on the lowered edge
    * - implementation
-     - routed (``route-12``); ``route-16`` routed in detail to 5 or 6 markers
+     - routed (``route-12``); ``route-16`` routed in detail to 5 markers
      - placed and through the clock-tree stage (``cts-16s``), not routed
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
@@ -314,7 +314,8 @@ What was run
    * - base outline, detailed route of the current flow
      - ``route-16``
      - Trial past the global-route timing gate (setup -114.4 ps at SS, hold -35.8 ps at FF on global routes);
-       the router's markers fell to 5 or 6 at macro edges and no routed database was written. The floorplan
+       the router's markers fell to 5 after 64 iterations, all at the macro stack seams, and no routed database
+       was written. The floorplan
        now stands the macros of each stack a grid step apart (band of 84.432 um, pins unchanged).
    * - timing, base outline
      - ``route-12``

@@ -381,9 +381,10 @@ stand one 0.432 um grid step apart (``flow/floorplan.tcl``, band of 84.432 um, s
 ci-flow`` on the new floorplan passed, and its pin table equals ``route-16``'s in all 442 lines). That
 floorplan has not been placed or routed.
 
-``route-16`` ran on towards the router's last iteration (64) with these markers, which stops the stage
-without a routed database; it was stopped at the end of the session (see the run table). No routed timing,
-extraction, ECO stage or sign-off run exists for it.
+``route-16`` ran to the router's last iteration (64), 3 h 7 min of detailed routing in all (22 h 47 min of
+processor time), and ended with exactly the five markers at the stack seams; the sixth had cleared. The stage
+then stopped as it must with markers left, and wrote ``route_violations.odb`` but no routed database, so the
+ECO stage, the finish stage and a sign-off run did not run on it.
 
 Short outline: ``place-16s`` and ``cts-16s``
 --------------------------------------------

@@ -345,12 +345,12 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
    * - ``route-16``
      - 24
-     - global route, repair, second global route, detailed route (trial past the gate) to its 30th iteration and on; no routed database
+     - global route, repair, second global route, detailed route (trial past the gate), 64 iterations; no routed database
      - -114.4 (global routes, after repair)
      - -4,542.7
      - -11.0 (SS), -35.8 (FF), global routes
      - 0
-     - 5 or 6 router markers from the twelfth iteration on; 35,811 after the first
+     - 5 router markers after 64 iterations, all at the macro stack seams; 35,811 after the first
      - not counted
      - not counted
      - not counted

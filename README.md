@@ -34,7 +34,7 @@ Timing figures rest on typical-only SRAM views derated by 10%, so they are estim
 | Clock skew at every corner | at most 80 ps | 68.5 ps SS, 71.7 ps FF on placement parasitics (`cts-16`); routed: 158.0 ps SS in `route-12` by `make check-skew` (missed) | 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`); not routed |
 | Global-route overflow | 0 | 0 (`route-16`) | not run |
 | Global-route timing before detailed routing | setup within 62.5 ps, hold met | setup -114.4 ps SS, hold -35.8 ps FF after repair (`route-16`, missed; routed in detail as a trial) | not run |
-| Detailed-route markers | 0 | 5 or 6 from the twelfth iteration on (`route-16`, trial; missed: five at the seams of the macro stacks, now a grid step apart in the floorplan, not yet routed); 35,811 after the first iteration | not run |
+| Detailed-route markers | 0 | 5 after the router's 64 iterations (`route-16`, trial; missed: five at the seams of the macro stacks, now a grid step apart in the floorplan, not yet routed); 35,811 after the first iteration | not run |
 | Routed setup / hold slack | 0 / 0 | -337.4 ps SS / -121.9 ps FF (`route-15` sign-off, trial with no repair; missed) | not run |
 | DRC, LVS | clean | open: deck findings (M4.AUX.3 447 and more), 997 LVS shorts (`route-15` sign-off) | not run |
 | Static IR drop per rail | at most 3% | 1.86% VSS, 1.34% VDD (`route-15` sign-off, met) | not run |
@@ -61,7 +61,7 @@ holds the static drop under 2%; the legalization that moved cells out of their c
 after the tree -72.3 ps in `cts-16`, against -336.5 ps in `cts-15`); repair from global routes and a fresh
 global route of the repaired block take the global-route timing from -290.0 ps and -158.5 ps (setup at SS,
 hold at FF) to -114.4 ps and -35.8 ps (`route-16`). What is open: the router's markers (`route-16` converged from 35,811 to 5
-or 6, all at macro edges, five of them at the seams of the macro stacks, which the floorplan now opens by one
+after 64 iterations, all at the seams of the macro stacks, which the floorplan now opens by one
 grid step; not yet routed), the clock tree on routed wires (one long clock net
 of the predict branch doubles its delay on global routes; a trial tree that moves the buffers of long clock nets,
 `cts-17t`, halves the spread of register arrivals on global routes but left setup after repair on global routes
