@@ -464,3 +464,33 @@ committed flow; review row L4 stays open with it as the candidate fix.
 Commit ``b1b1ceb`` at eight threads in a separate build folder: setup +2.6 ps at SS (TNS 0), 50,467 cells,
 7,275.4 um2, 51.72% of the core, SLVT 5.99%, against -20.7 ps and 50,199 cells in ``place-16``. The side pins
 and the floorplan report are unchanged. Its clock-tree stage and route have not been run.
+
+``route-16``: timing of the routed block with its five markers
+--------------------------------------------------------------
+
+Outside the flow, the database that the stage wrote (``route_violations.odb``) was extracted with the flow's
+own extraction (OpenRCX, the platform's rules) and timed with the functional constraints, scan enable free, at
+SS and FF. This is not a sign-off figure; no sign-off run exists for ``route-16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-12`` (sign-off)
+     - ``route-15`` (sign-off)
+     - ``route-16`` (flow extraction)
+   * - Setup WNS at SS, TNS, failing endpoints
+     - -268.5 ps, -49.38 ns, 561
+     - -337.4 ps
+     - -72.3 ps, -2.44 ns, 95
+   * - Hold WNS at FF / SS, TNS, failing endpoints
+     - -71.4 / -36.3 ps, -30.18 ns, 1,098
+     - -121.9 / -117.1 ps
+     - -34.5 / -29.0 ps, -0.92 ns, 142
+
+The worst setup path runs from ``fetch_address[39]_reg`` to ``u_inflight_queue.checkpoint_data[23]_reg``.
+The worst hold path at FF enters at the input ``dec_hint_addr[2]`` and ends at ``hint_address[2]_reg``, whose
+clock passes a balance buffer of 57.0 ps at FF (``clkbuf_balance_31``). So repair on global routes and a
+fresh global route brought the routed block within 72.3 ps of setup and 34.5 ps of hold, the gate's setup
+figure on global routes (-114.4 ps) reading 42 ps worse than the routed one. The ECO stage, which repairs
+what is left on the routed database, has not run on a routed database yet.

@@ -35,7 +35,7 @@ Timing figures rest on typical-only SRAM views derated by 10%, so they are estim
 | Global-route overflow | 0 | 0 (`route-16`) | not run |
 | Global-route timing before detailed routing | setup within 62.5 ps, hold met | setup -114.4 ps SS, hold -35.8 ps FF after repair (`route-16`, missed; routed in detail as a trial) | not run |
 | Detailed-route markers | 0 | 5 after the router's 64 iterations (`route-16`, trial; missed: five at the seams of the macro stacks, now a grid step apart in the floorplan, not yet routed); 35,811 after the first iteration | not run |
-| Routed setup / hold slack | 0 / 0 | -337.4 ps SS / -121.9 ps FF (`route-15` sign-off, trial with no repair; missed) | not run |
+| Routed setup / hold slack | 0 / 0 | -72.3 ps SS / -34.5 ps FF on the flow's own extraction of `route-16`'s routed block with its five markers (missed; no sign-off run); -337.4 ps / -121.9 ps in the `route-15` sign-off | not run |
 | DRC, LVS | clean | open: deck findings (M4.AUX.3 447 and more), 997 LVS shorts (`route-15` sign-off) | not run |
 | Static IR drop per rail | at most 3% | 1.86% VSS, 1.34% VDD (`route-15` sign-off, met) | not run |
 | Proof against the RTL (`rtl`), equivalence, gate simulation | pass | pass (`route-15` sign-off) | not run |
