@@ -346,9 +346,9 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
    * - ``route-16``
      - 24
      - global route, repair, second global route, detailed route (trial past the gate), 64 iterations; no routed database
-     - -114.4 (global routes, after repair)
-     - -4,542.7
-     - -11.0 (SS), -35.8 (FF), global routes
+     - -72.3 (routed, flow extraction); -114.4 on global routes after repair
+     - -2,443.9
+     - -29.0 (SS), -34.5 (FF), routed, flow extraction
      - 0
      - 5 router markers after 64 iterations, all at the macro stack seams; 35,811 after the first
      - not counted
