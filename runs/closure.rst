@@ -463,7 +463,8 @@ committed flow; review row L4 stays open with it as the candidate fix.
 
 Commit ``b1b1ceb`` at eight threads in a separate build folder: setup +2.6 ps at SS (TNS 0), 50,467 cells,
 7,275.4 um2, 51.72% of the core, SLVT 5.99%, against -20.7 ps and 50,199 cells in ``place-16``. The side pins
-and the floorplan report are unchanged. Its clock-tree stage and route have not been run.
+and the floorplan report are unchanged. Its clock-tree stage was started at eight threads and stopped unfinished
+at the end of the session; it has no tree or route figures.
 
 ``route-16``: timing of the routed block with its five markers
 --------------------------------------------------------------
@@ -494,3 +495,13 @@ clock passes a balance buffer of 57.0 ps at FF (``clkbuf_balance_31``). So repai
 fresh global route brought the routed block within 72.3 ps of setup and 34.5 ps of hold, the gate's setup
 figure on global routes (-114.4 ps) reading 42 ps worse than the routed one. The ECO stage, which repairs
 what is left on the routed database, has not run on a routed database yet.
+
+Short outline: global route
+---------------------------
+
+``route-16s`` started the routing stage on ``cts-16s`` with ``ROUTE_GLOBAL_ONLY=1`` at three threads. After
+72 minutes its first global route had not ended: under overflow the router dropped the clock nets'
+non-default rules one net at a time (GRT-0273) and ran its rounds of extra rip-up iterations after each,
+as ``route-11`` had on the base outline. It was stopped unfinished at the end of the session, with no
+overflow or timing figure. The short outline's placement is about 9% denser than the base's; its route
+waits on the room that its clock stage also lacked.
