@@ -3567,6 +3567,41 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // Fill the stack with a call that calls its own block, then resolve the last call into its return bundle.
+  // The resolved exit restores the pointer after that call's push, so the top is read back from its entry.
+  task automatic call_chain(int block, int depth);
+    restart(code(block, 0));
+    fetch(depth);
+    for (int k = 0; k < depth; k++)
+      expect_request(k, code(block, 0), 1'b1, 0, $sformatf("self-call %0d of %0d", k + 1, depth));
+    for (int k = 0; k < depth - 1; k++) retire(log_id[k]);
+    redirect(log_id[depth - 1], code(block, 3), 1'b1, 0, 1'b1, ClassCall);
+  endtask
+
+  // returns that unwind a deep stack, restored onto entry 31 and across pointer bit 3
+  task automatic case_stack_unwind();
+    begin_subcase("return stack unwound from a restored top at depths 9 and 31");
+    fresh_start();
+    hint(code(90, 0), code(90, 0), ClassCall);
+    hint(code(90, 3), '0, ClassReturn);
+
+    // nine pushes from a cleared stack, then every return back to the empty entry 0
+    call_chain(90, 9);
+    fetch(11);
+    for (int k = 0; k < 10; k++)
+      expect_request(k, code(90, 3), k < 9, 3, $sformatf("return %0d of 9 from a restored depth", k + 1));
+    expect_request(10, code(91, 0), 1'b0, 0, "the empty stack predicts no return");
+    retire_all();
+
+    // 31 pushes, so the restore reads entry 31
+    call_chain(90, 31);
+    fetch(12);
+    for (int k = 0; k < 12; k++)
+      expect_request(k, code(90, 3), 1'b1, 3, $sformatf("return %0d from a top restored onto entry 31", k + 1));
+    retire_all();
+    end_subcase();
+  endtask
+
   // redirect fields for the current cycle, without waiting
   task automatic redirect_now(int id, logic [47:0] address);
     be_redirect_valid = 1'b1;
@@ -4076,6 +4111,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 40);
+    case_stack_unwind();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4097,7 +4138,7 @@ module bpu_tb;
     directed_step(23);
     directed_step(24);
     directed_step(25);
-    for (int step = 26; step < 40; step++) directed_step(step);
+    for (int step = 26; step < 41; step++) directed_step(step);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
