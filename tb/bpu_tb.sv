@@ -3317,6 +3317,45 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // call into a return block and back to the call's bundle 1, with no bubble after the return
+  task automatic return_check(logic [47:0] call, logic [47:0] target, int entry);
+    string what = $sformatf("return held in entry %0d", entry);
+    restart(call);
+    fetch(3);
+    expect_request(0, call, 1'b1, 0, what);
+    expect_request(1, target, 1'b1, 0, what);
+    expect_request(2, {call[47:5], 5'b10000}, 1'b0, 0, what);
+    if (log_cycle.size() == 3 && log_cycle[2] != log_cycle[1] + 1) fail($sformatf("%s: bubble after the return", what));
+  endtask
+
+  // a return in every target register, voting with the top that its call pushed
+  task automatic case_return_entries();
+    logic [47:0] call = code(960, 0);
+    begin_subcase("a return in every target register with a valid stack top");
+    fresh_start();
+    write_register(RegControl, 32'h09);
+
+    // return in entry 0, the call in entry 1, returns in the rest
+    hint(code(970, 0), '0, ClassReturn);
+    hint(call, code(970, 0), ClassCall);
+    for (int k = 2; k < target_entries; k++) hint(code(970 + 2 * k, 0), '0, ClassReturn);
+    write_register(RegResteers, 32'h0);
+    for (int k = 0; k < target_entries; k++) begin
+      if (k == 1) continue;
+      if (k > 0) hint(call, code(970 + 2 * k, 0), ClassCall);
+      return_check(call, code(970 + 2 * k, 0), k);
+    end
+
+    // The rotation has wrapped to entry 0, so after a flush the call takes entry 0 and the return entry 1.
+    write_register(RegFlush, 32'h1);
+    hint(call, code(972, 0), ClassCall);
+    hint(code(972, 0), '0, ClassReturn);
+    return_check(call, code(972, 0), 1);
+    expect_register(RegResteers, 32'd0, "a return voting from the stack top needs no resteer");
+    write_register(RegControl, 32'h1F);
+    end_subcase();
+  endtask
+
   // target-buffer choices: first taken slot, the target register's target, hint and retire order
   task automatic case_table_choice();
     begin_subcase("target-buffer slot order, target source and hint-retire order");
@@ -4117,6 +4156,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 41);
+    case_return_entries();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4138,7 +4183,7 @@ module bpu_tb;
     directed_step(23);
     directed_step(24);
     directed_step(25);
-    for (int step = 26; step < 41; step++) directed_step(step);
+    for (int step = 26; step < 42; step++) directed_step(step);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
