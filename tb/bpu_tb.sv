@@ -3857,6 +3857,54 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // Redirects hold three trainings in the write buffer. The jump's row is the fourth, so a write cycle drains the
+  // older rows and leaves it, and the second branch of its set then goes to way 1 beside it.
+  task automatic case_set_neighbours();
+    begin_subcase("second branch of a set beside a held row of way 0");
+    fresh_start();
+    write_register(RegDropped, 32'h0);
+    for (int delay = 0; delay < 8; delay++) begin
+      int dynamic_block = 'h40 + 4 * delay;
+      int jump_block = 'h41 + 4 * delay;
+      int neighbour_block = jump_block + 'h100;
+      int ids [3];
+      int named;
+
+      // a dynamic branch taken into the jump's block, the jump taken into the neighbour's block
+      restart(code(dynamic_block, 0));
+      fetch(1);
+      ids[0] = log_id[0];
+      redirect(ids[0], code(jump_block, 0), 1'b1, 1, 1'b1, ClassDynamic);
+      fetch(1);
+      ids[1] = log_id[0];
+      redirect(ids[1], code(neighbour_block, 0), 1'b1, 2, 1'b1, ClassJump);
+      fetch(2);
+      ids[2] = log_id[0];
+      named = log_id[1];
+      set_ready(1'b1);
+      retire(ids[0], 1'b1, code(dynamic_block, 1), 1'b1, code(jump_block, 0), ClassDynamic);
+      retire(ids[1], 1'b1, code(jump_block, 2), 1'b1, code(neighbour_block, 0), ClassJump);
+      retire(ids[2], 1'b1, code(neighbour_block, 4), 1'b1, code('h90 + 4 * delay, 0), ClassJump);
+
+      // Step three redirects across the trainings, because the interface does not fix when each one reads.
+      // At delay 0 they fall 2, 5 and 9 cycles after the first read, which leaves a grant for each read and none for
+      // the rows.
+      for (int k = 0; k < delay + 12; k++) begin
+        if (k == delay + 2 || k == delay + 5 || k == delay + 9) redirect(named, code(dynamic_block + 'h200, 0));
+        else tick();
+      end
+      ticks(40);
+      set_ready(1'b0);
+      retire_all();
+      restart(code(jump_block, 0));
+      fetch(2);
+      expect_request(0, code(jump_block, 0), 1'b1, 2, $sformatf("jump kept in way 0, delay %0d", delay));
+      expect_request(1, code(neighbour_block, 0), 1'b1, 4, $sformatf("neighbour in way 1, delay %0d", delay));
+    end
+    expect_register(RegDropped, 32'd0, "rows of one set in two ways fit the write buffer");
+    end_subcase();
+  endtask
+
   // a virtual branch that matches has its use counter raised, which keeps it when a fifth target comes
   task automatic case_walk_use();
     int first [6] = '{800, 800, 810, 820, 830, 840};
@@ -4162,6 +4210,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 42);
+    case_set_neighbours();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4183,7 +4237,7 @@ module bpu_tb;
     directed_step(23);
     directed_step(24);
     directed_step(25);
-    for (int step = 26; step < 42; step++) directed_step(step);
+    for (int step = 26; step < 43; step++) directed_step(step);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
