@@ -42,7 +42,7 @@ Timing figures rest on typical-only SRAM views derated by 10%, so they are estim
 | Idle against full-load standard-cell power | at most 15% | 10.4% (`route-12`, `make check-idle-power`) | not run |
 | Pins on their sides, short equal to base | as the plan | 440 pins pass (`route-12`, `make check-pins`) | passes on the floorplan against `route-12`; not run on a routed short outline |
 | Scan chains shift end to end | every chain | 8 chains on the routed netlist of `route-12` (`make check-scan`) | not run |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (`signoff run --only mutants`, CI) | same RTL |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`signoff run --only mutants`, CI) | same RTL |
 | Coverage of lines and branches | 90% | 98.8% / 98.3%, no exclusion (CI) | same RTL |
 | Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`route-15`): 20 checks pass; fail: record; open: routing, drc, lvs, slack, clocks, electrical | no sign-off run |
 
