@@ -3335,7 +3335,7 @@ module bpu_tb;
     fresh_start();
     write_register(RegControl, 32'h09);
 
-    // return in entry 0, the call in entry 1, returns in the rest
+    // hint a return into entry 0, the call into entry 1 and returns into the rest
     hint(code(970, 0), '0, ClassReturn);
     hint(call, code(970, 0), ClassCall);
     for (int k = 2; k < target_entries; k++) hint(code(970 + 2 * k, 0), '0, ClassReturn);
@@ -3624,7 +3624,7 @@ module bpu_tb;
     hint(code(90, 0), code(90, 0), ClassCall);
     hint(code(90, 3), '0, ClassReturn);
 
-    // nine pushes from a cleared stack, then every return back to the empty entry 0
+    // push nine deep from a cleared stack and return down to the empty entry 0
     call_chain(90, 9);
     fetch(11);
     for (int k = 0; k < 10; k++)
@@ -3632,7 +3632,7 @@ module bpu_tb;
     expect_request(10, code(91, 0), 1'b0, 0, "the empty stack predicts no return");
     retire_all();
 
-    // 31 pushes, so the restore reads entry 31
+    // push 31 deep, so the restore reads entry 31
     call_chain(90, 31);
     fetch(12);
     for (int k = 0; k < 12; k++)
@@ -3870,7 +3870,7 @@ module bpu_tb;
       int ids [3];
       int named;
 
-      // a dynamic branch taken into the jump's block, the jump taken into the neighbour's block
+      // resolve a dynamic branch into the jump's block and the jump into the neighbour's block
       restart(code(dynamic_block, 0));
       fetch(1);
       ids[0] = log_id[0];
