@@ -505,3 +505,133 @@ non-default rules one net at a time (GRT-0273) and ran its rounds of extra rip-u
 as ``route-11`` had on the base outline. It was stopped unfinished at the end of the session, with no
 overflow or timing figure. The short outline's placement is about 9% denser than the base's; its route
 waits on the room that its clock stage also lacked.
+
+Closure of the base outline, step 3
+===================================
+
+``cts-18``
+----------
+
+The committed flow of commit ``17da833`` took ``place-18`` (the macro stacks a grid step apart) through the
+clock-tree stage at twelve threads.
+
+.. list-table:: After the clock-tree stage's repair and legalization (placement parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - ``cts-16``
+     - ``cts-18``
+   * - Insertion delay at SS / FF
+     - 461.7 / 290.0 ps
+     - 471.2 / 296.3 ps
+   * - Skew at SS / FF
+     - 68.5 / 71.7 ps
+     - 94.1 / 80.5 ps
+   * - Balance buffers, cells from hold repair
+     - 474, 4,769
+     - 503, 4,782
+   * - Setup WNS at SS (TNS)
+     - -72.3 ps (-489.6 ps)
+     - -86.1 ps (-740.5 ps)
+   * - Hold WNS at FF (TNS)
+     - -5.2 ps (-5.2 ps)
+     - +3.5 ps (0)
+
+Both padded legalizations failed again and the unpadded one passed (largest move 12.5 um).
+
+Tree trial ``cts-19t``
+----------------------
+
+The tree builder's own option for long wires (``-distance_between_buffers 40``) was tried on ``place-18`` at
+three threads in a separate build folder. The builder made the same number of buffers at each of its levels
+(27, 25, 9 and 5) and left the same long clock nets: the five longest span 164.4, 144.6, 144.2, 140.9 and
+128.1 um of half-perimeter in both databases. The option therefore shortens no net of this tree and is not in
+the flow. The repaired setup of the trial (-49.7 ps at SS, hold -9.7 ps at FF, 492 balance buffers) differs
+from ``cts-18``'s at twelve threads although the builder's nets are the same; that difference was not traced.
+
+Reading the same databases shows where the long nets come from. Many tree buffers stand at x 61.6 um, in the
+8.5 um channel between the second and third global-history macros, and drive loads up to 40 um east of the
+channel across the macros (``clknet_1_1__leaf__43814__copy1``: 16 loads, 92.4 um). The builder places its
+branch points over the SRAM band, and its obstruction handling (on by default, nine macro blockages read)
+moves each buffer to the nearest channel, so the buffer ends at one side of its loads' box. This is the cause
+behind review row L4, and it is common to every tree built so far.
+
+``route-18``: global route and repair
+-------------------------------------
+
+The routing stage on ``cts-18``, twelve threads, ``ROUTE_TIMING_GATE=0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-16``
+     - ``route-18``
+   * - First global route: wire, overflow
+     - 948,470 um, 0
+     - 946,357 um, 0
+   * - First global route: setup at SS / hold at FF
+     - -290.0 / -158.5 ps
+     - -169.0 / -31.1 ps (TNS -4.18 / -1.20 ns)
+   * - Repair
+     - as in the section on ``route-16a`` and ``route-16``
+     - 46 buffers for slew and capacitance, 147 cells resized for setup, 29 hold buffers
+   * - Second global route: wire, overflow
+     - 955,811 um, 0
+     - 949,969 um, 0
+   * - Second global route: setup at SS / hold at FF
+     - -114.4 / -35.8 ps
+     - -118.5 / -176.0 ps (TNS -9.03 / -7.77 ns)
+
+Repair left hold met on its estimate (+10.0 ps), but the fresh global route of the repaired block reads 176 ps
+of hold miss at FF. A diagnostic global route of the saved database (``route_global.odb``, two threads, outside
+the flow) read -258.2 ps of setup at SS and -147.5 ps of hold at FF. Its worst hold paths are scan shift
+pairs into ``u_next_address.f2_stack_top`` and ``f2_address`` registers whose clock arrives at 458 ps at FF
+against 263 ps at the launching register. ``scripts/clock_stages.tcl`` on the same database finds a mean
+stage growth of 0.4 ps and a worst of 38.8 ps (``clknet_1_0_0_clk_free``, one load 65.8 um from its driver),
+so the late branches gather several grown stages of the long nets above rather than one bad net. The
+detailed route was started on this database as a trial past the gate, to reach the post-route repair with a
+converged route.
+
+Short outline: ``place-18s`` and ``cts-18s``
+--------------------------------------------
+
+In ``cts-16s`` three return-stack registers found no site within reach of the north-west corner, and the
+legalization that had to reach 35 um for them cost about 100 ps of setup. That corner lies between the
+redirect pins on the west edge, the checkpoint macro and the north edge, and it is 4.6 um lower in the short
+outline. Counted in the placed databases, cells there (x below 31 um, above the SRAM band) cover 547 um2
+after global placement in ``place-16s``, with the return stack 339 um2 of it, against 592 um2 in the 15%
+taller corner of ``place-18``.
+
+A trial on branch ``short-work`` (not in the committed flow) caps that corner at half density with a partial
+placement blockage in global placement, for the short outline only. It ran on ``place-18``'s floorplan at
+three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``place-16s`` / ``cts-16s``
+     - ``place-18s`` / ``cts-18s``
+   * - Cells in the north-west corner after placement
+     - 553.7 um2 (return stack 343.0)
+     - 281.7 um2 (return stack 109.0)
+   * - Placement: setup at SS, cells, utilization
+     - -22.3 ps, 50,371, 55.95%
+     - +2.3 ps, 50,153, 55.71%
+   * - Clock tree: balance buffers, cells from hold repair
+     - 519, 3,953
+     - 678, 4,216
+   * - Largest move of the legalizations after balance and after repair
+     - 17.2 and 35.4 um
+     - 40.3 and 50.7 um
+   * - Setup at SS / hold at FF after the stage
+     - -199.4 / -12.1 ps
+     - -210.9 / +4.6 ps
+
+The corner is no longer full, but the legalizations still fail in their default reach, now elsewhere: 747
+cells found no padded site after repair and 13 found none without padding, and the widened search moved cells
+by up to 50.7 um. The global placer raises the target density of 0.60 to the uniform density of the free
+area (0.77 in the base outline and 0.88 in ``place-18s``, the partial blockages counting as fixed area), so
+the placed block leaves no spare room for the 4,000 to 5,000 cells of the tree and hold repair in either
+outline. The short outline has no route; the trial is not merged.
