@@ -66,7 +66,7 @@ def read_chain_report(path):
 
 
 def trace_chain(chain, cells, drivers):
-    """Walk back from scan_out through buffers, inverters and scan flops to scan_in."""
+    """Walk back from scan_out through buffers, hold delay cells, inverters and scan flops to scan_in."""
     net = f"scan_out[{chain}]"
     flops = []
     inverters = 0
@@ -81,7 +81,7 @@ def trace_chain(chain, cells, drivers):
         elif master.startswith("INV"):
             inverters += 1
             net = pins.get("A", "")
-        elif master.startswith("BUF"):
+        elif master.startswith(("BUF", "HB")):
             net = pins.get("A", "")
         else:
             return flops, inverters, f"{name} ({master}) sits in the chain"
