@@ -34,7 +34,8 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        ``ic_*`` port budget in timing of the routed block, with the paths from ``ic_req_ready`` reported
        apart (``make check-review-paths``). On ``route-12`` the 60 timed ``ic_*`` outputs met their 450 ps
        budget by at least 391.7 ps at SS, and the paths from ``ic_req_ready`` met setup at SS by 254.0 ps and
-       hold at FF by 61.6 ps, ending only at the request buffer's fine clock gates and flags.
+       hold at FF by 61.6 ps, ending only at the request buffer's fine clock gates and flags. On
+       ``route-18`` they meet them by 217.5 ps, 349.5 ps and 18.0 ps.
      - closed
    * - R2
      - F2 replaced a target-register call at slot 4 by a target-buffer branch at slot 1, but the call had
@@ -222,7 +223,10 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        parasitics, ``make check-skew``). Routed timing at SS on both paths, reported apart
        (``make check-review-paths``): on ``route-12``, which had no repair after routing, the loop read
        -173.9 ps (203 of 217 endpoints failing) and the F1 read path -209.2 ps (102 of 154) against
-       -62.5 ps, with the late SRAM clock costing the F1 read path 106 ps.
+       -62.5 ps, with the late SRAM clock costing the F1 read path 106 ps. On ``route-18`` (routed with no
+       marker, no repair after routing) the loop reads -54.2 ps (30 of 217 endpoints failing) and passes
+       its bound, and the F1 read path reads -65.8 ps (15 of 154, worst ``u_return_stack.staged_addr[27]_reg``)
+       and misses it by 3.3 ps.
      - open
    * - S1
      - The plan said both that a redirect naming an identifier not in use was ignored and that it
@@ -284,7 +288,9 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        in the tree trial ``cts-17t`` the register arrivals on global routes spread over 79.8 ps at SS and
        56.2 ps at FF (165.9 and 137.8 ps in ``cts-16``), but setup on global routes after repair fell from
        -114.4 to -208.7 ps (``route-17g``), so the candidate is not taken. Routed skew and the ``clocks``
-       check are not run on it.
+       check are not run on it. The builder's own buffer distance (``cts-19t``) left every long net as it
+       was. The long nets come from branch points over the SRAM band whose buffers the builder moves to the
+       nearest channel (x 61.6 um), at one side of their loads.
      - open
    * - L5
      - The two macros of each stack abutted, and the upper macro's lowest M4 pin (``rd_out[0]``, 48 nm above
@@ -295,5 +301,6 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - The macros of a stack stand one 0.432 um grid step apart, in a band of 84.432 um; the side pins keep
        their places.
      - ``make check-floorplan`` (band of 84.432 um) on the new floorplan, and the router's markers of the
-       next detailed route, which has not run.
-     - open
+       next detailed route: ``route-18`` converged to no marker after 14 iterations, none of them at a
+       stack seam on the way. The sign-off checks ``routing``, ``drc`` and ``lvs`` have not run on it.
+     - closed

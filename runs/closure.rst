@@ -542,8 +542,8 @@ Both padded legalizations failed again and the unpadded one passed (largest move
 Tree trial ``cts-19t``
 ----------------------
 
-The tree builder's own option for long wires (``-distance_between_buffers 40``) was tried on ``place-18`` at
-three threads in a separate build folder. The builder made the same number of buffers at each of its levels
+The tree builder's own option for long wires (``-distance_between_buffers 40``, branch commit ``a221612``) was tried on
+``place-18`` at three threads in a separate build folder. The builder made the same number of buffers at each of its levels
 (27, 25, 9 and 5) and left the same long clock nets: the five longest span 164.4, 144.6, 144.2, 140.9 and
 128.1 um of half-perimeter in both databases. The option therefore shortens no net of this tree and is not in
 the flow. The repaired setup of the trial (-49.7 ps at SS, hold -9.7 ps at FF, 492 balance buffers) differs
@@ -603,7 +603,7 @@ outline. Counted in the placed databases, cells there (x below 31 um, above the 
 after global placement in ``place-16s``, with the return stack 339 um2 of it, against 592 um2 in the 15%
 taller corner of ``place-18``.
 
-A trial on branch ``short-work`` (not in the committed flow) caps that corner at half density with a partial
+A trial (branch commit ``84794fa``, not in the committed flow) caps that corner at half density with a partial
 placement blockage in global placement, for the short outline only. It ran on ``place-18``'s floorplan at
 three threads.
 
@@ -635,3 +635,141 @@ by up to 50.7 um. The global placer raises the target density of 0.60 to the uni
 area (0.77 in the base outline and 0.88 in ``place-18s``, the partial blockages counting as fixed area), so
 the placed block leaves no spare room for the 4,000 to 5,000 cells of the tree and hold repair in either
 outline. The short outline has no route; the trial is not merged.
+
+``route-18``: detailed route
+----------------------------
+
+The router converged to no marker after 14 iterations in 2 h 48 min (peak 29.4 GB at twelve threads), and
+the stage wrote ``route.odb`` for the first time since ``route-12``.
+
+.. list-table:: Router markers after each iteration
+   :header-rows: 1
+
+   * - Iteration
+     - ``route-16``
+     - ``route-18``
+   * - 0
+     - 35,811
+     - 34,772
+   * - 1 / 2 / 3 / 4
+     - 9,622 / 8,641 / 985 / 296
+     - 9,123 / 8,759 / 871 / 246
+   * - 5 / 6 / 7 / 8 / 9
+     - 128 / 60 / 59 / 48 / 15
+     - 151 / 103 / 75 / 59 / 33
+   * - 10 / 11 / 12 / 13
+     - 9 / 9 / 5 / 5
+     - 33 / 1 / 1 / 0
+   * - End
+     - 5 after 64 iterations (3 h 7 min), stage failed
+     - 0 after 14 iterations (2 h 48 min)
+   * - Routed wire, vias
+     - not written (no routed database)
+     - 810,101 um, 868,335
+
+No marker of ``route-18`` lies at the seams of the macro stacks, so the grid step between the stacked macros
+(review row L5) removed the five that ``route-16`` could not. The 33 markers left after iteration 9 (15
+end-of-line keep-out on M2, 8 shorts, 4 cut spacing, 4 end-of-line spacing, 2 metal spacing) all lay at
+x 116 to 118.6 um and y 73 to 83 um in the centre channel, where a box of 4.5 by 12 um holds 228 cells at
+65% of its area, 28 of them clock buffers with double-spaced wires; the router cleared them in two more
+iterations.
+
+The flow's own extraction of the routed block reads setup -82.9 ps at SS (TNS -3.96 ns) and hold -119.6 ps
+at FF and -107.4 ps at SS (TNS -6.02 ns). Against ``route-16``'s routed block (-72.3 ps and -34.5 ps), setup
+is 10.6 ps worse and hold 85 ps worse, which follows the second global route's hold figure (-176.0 ps). The
+post-route repair stage (``eco``) takes it from here.
+
+``route-18``: post-route repair
+-------------------------------
+
+``make finish`` ran the ``eco`` stage on the routed block with the committed repair on. Before any move it
+read setup -82.9 ps at SS (175 endpoints) and hold -119.6 ps at FF (410 endpoints), and ``repair_design``
+added 11 buffers and resized 3 cells. ``repair_timing`` then stopped before its first move. Each order below
+was run outside the flow on a copy of the stage script, stopped after the hold step, at two or three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order tried
+     - Result
+   * - Committed: incremental global route opened, ``repair_design``, guides loaded, setup repair
+     - GRT-0703 (no routing segment connects to a pin position)
+   * - Guides loaded, setup repair first, then ``repair_design``
+     - RSZ-0074 (the global route of net ``_07927_`` from ``_44227_/Y`` reaches 1 of its 2 pins)
+   * - Committed order without loading the guides
+     - GRT-0703
+   * - A fresh global route of the routed block first, then the committed order
+     - GRT-0703
+   * - A fresh global route first, then setup repair before ``repair_design``
+     - RSZ-0074 on the same net
+
+So the repairs cannot use the global router's view of a routed block in any of these orders. The next attempt
+is to strip every wire, keep the guides, repair from them and route again. To reach a whole sign-off run of
+the converged route, ``make finish`` then ran with ``ROUTE_REPAIR_ROUTED=0`` (the stage reads and reports
+only). The route stage's input hash had listed that variable although ``flow/route.tcl`` never reads it, so
+the first such call started the route stage again; it was stopped within a minute, before it wrote a
+database, but it truncated the stage's log and report (the report was written back from the figures printed
+before). The variable is now left out of the route stage's hash.
+
+``route-18``: whole sign-off run
+--------------------------------
+
+``signoff run signoff/bpu.toml -j 12 --record`` on the database that ``make finish`` built (about 11 minutes):
+SIGNOFF FAIL, 22 checks pass. ``routing``, ``drc`` and ``lvs`` fail only because their pending rows had
+nothing left to fail under, and those rows are removed. Slack, clocks and electrical stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``route-15`` (trial)
+     - ``route-18``
+   * - Router markers, DRC, LVS
+     - 34,001; M4.AUX.3 447 and more; 997 shorts
+     - 0; no finding outside the stock classes on 58 of 288 windows; 0 shorts, 0 of 58,855 nets open
+   * - Setup at SS (func)
+     - -337.4 ps
+     - -94.8 ps, 177 endpoints, TNS -4.13 ns (``be_retire_id[0]`` to ``u_update.drop_backlog[0]_reg``)
+   * - Hold at FF / TT / SS
+     - -121.9 ps at FF, -117.1 ps at SS
+     - -119.6 / -114.7 / -107.4 ps, 294 / 63 / 32 endpoints
+   * - Clock slew at TT, port skew at SS
+     - 200.8 ps on 117 pins, 111.7 ps
+     - 451.3 ps on 136 pins, 84.0 ps
+   * - Slew over 320 ps at SS
+     - 149 pins
+     - 64 pins
+   * - Static drop VDD / VSS
+     - 1.34% / 1.86%
+     - 1.58% / 1.87%
+   * - Cells, wire
+     - not listed here
+     - 57,301 standard cells, 810,102 um
+
+The worst hold path at every corner is the scan shift pair ``u_next_address.f2_successor[20]_reg`` to
+``f2_address[25]_reg``. The capturing register and the pins of the worst clock slew hang on
+``clknet_1_1__leaf__43814__copy1``, one leaf net of a root-gate clone with 16 register loads over a box of
+37.9 by 54.5 um, driven from x 61.6 um across two global-history SRAM columns to the centre channel. That
+net is the cause of review row L4 on routed wires.
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-slvt``
+     - pass, 6.26% of 57,301 cells
+   * - ``make check-utilization``
+     - pass, 50.47% base, 54.65% short
+   * - ``make check-skew`` (final SPEF of each corner)
+     - fail, 205.3 ps at SS, 176.3 ps at FF, 185.2 ps at TT (latest ``u_next_address.f2_successor[14]_reg``)
+   * - ``make check-review-paths``
+     - fail on the F1 read path (-65.8 ps against its -62.5 ps bound); the resteer loop (-54.2 ps), the
+       ``ic_req_ready`` paths (+349.5 ps setup, +18.0 ps hold) and the ``ic_*`` outputs (+217.5 ps) pass
+   * - ``make check-scan``
+     - first run: every chain shifted its pattern end to end, but the chain trace stopped at the first hold
+       delay cell (HB4xp67) of each chain, since it passed only buffers and inverters. With the trace passing
+       the delay cells too: pass, 8 chains of 86 to 1,011 flops (7,160 in all) shift 1,075 bits exactly,
+       and its fault twin (``make check-scan-fault``) still fails

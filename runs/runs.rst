@@ -409,6 +409,61 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - 7,275.4
      - 50,467
      - 5.99%
+   * - ``cts-18``
+     - 24
+     - clock tree and repair
+     - -86.1
+     - -740.5
+     - +3.5 (FF), +8.8 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,782 cells from hold repair)
+     - not counted
+   * - ``cts-19t``
+     - 24
+     - clock tree with the builder's buffer distance, and repair (trial)
+     - -49.7
+     - -406.4
+     - -9.7 (FF), +8.8 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,873 cells from hold repair)
+     - not counted
+   * - ``place-18s`` (short)
+     - 24
+     - detailed placement (north-west corner at half density, trial)
+     - +2.3
+     - 0
+     - -19.0 (FF)
+     - not run
+     - not run
+     - 7,236.6
+     - 50,153
+     - 5.29%
+   * - ``cts-18s`` (short)
+     - 24
+     - clock tree and repair
+     - -210.9
+     - -4,397.7
+     - +4.6 (FF), +1.2 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,216 cells from hold repair)
+     - not counted
+   * - ``route-18``
+     - 24
+     - routed with no marker, finish without repair after routing, whole sign-off run
+     - -94.8 (sign-off)
+     - -4,131
+     - -119.6 (FF), -114.7 (TT), -107.4 (SS)
+     - 0
+     - 0 router markers; deck and LVS clean
+     - 8,188.4
+     - 57,301
+     - 6.26%
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -437,4 +492,10 @@ those of the closure record, and ``route-15``'s slack, hold and cell area those 
 threads, with the widened last legalization of ``flow/settings.tcl``; ``cts-17``, the tree trial
 ``cts-17t`` and ``route-17g`` add the move of long-net tree buffers of branch commit ``5393fa2``, which is not in
 the committed flow, to ``cts-16``'s inputs (three, two and three threads). Their records are in the closure record. ``place-18`` ran the floorplan with the
-macro stacks a grid step apart (commit ``b1b1ceb``) at eight threads in a separate build folder.
+macro stacks a grid step apart (commit ``b1b1ceb``) at eight threads in a separate build folder. ``cts-18`` and
+``route-18`` took it on through the committed flow of commit ``17da833`` at twelve threads
+(``ROUTE_TIMING_GATE=0``), and ``make finish`` with ``ROUTE_REPAIR_ROUTED=0`` wrote its final database for
+the whole sign-off run, whose figures the row gives. ``cts-19t`` ran the tree stage of branch commit ``a221612`` (the builder's
+``-distance_between_buffers 40``) on ``place-18`` at three threads. ``place-18s`` and ``cts-18s`` are the short
+outline on ``place-18``'s floorplan with branch commit ``84794fa`` (the north-west corner capped at half density),
+at three threads. Their records are in the closure record.
