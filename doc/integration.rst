@@ -38,7 +38,7 @@ and keeps everything else that you see from outside.
      - as built
      - same layer, x, size and order, on the lowered edge
    * - implementation
-     - routed (``route-12``); ``route-16`` routed in detail to 5 markers
+     - routed with no marker (``route-18``), no repair after routing
      - placed and through the clock-tree stage (``cts-16s``), not routed
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
@@ -178,8 +178,8 @@ lies outside the die give no point. If your bumps land elsewhere, the drop figur
 
 The analysis runs from the bumps through the block's own M8 and M9, so the whole 3% static drop allowed per
 rail (18.9 mV at 0.63 V) belongs to the block and none of it is left for the chip. In the whole sign-off run
-of ``route-15`` the block used 1.34% on VDD (9.36 mV, worst at 61.40, 52.11 um) and 1.86% on VSS
-(12.99 mV, worst at the in-flight queue macro by the west edge, 8.50, 71.81 um). The SRAM macros' power
+of ``route-18`` the block used 1.58% on VDD (11 mV, worst at ``match_address[19]_reg``, 77.71, 87.21 um) and
+1.87% on VSS (13.1 mV, worst at the in-flight queue macro by the west edge, 8.50, 72.24 um). The SRAM macros' power
 in the analysis is their Liberty power plus the milliwatts that the plan gives each macro. The earlier
 grid, which ended on M7 with straps 3.2 um apart, used 7.19% and 8.36% in ``route-12``.
 
@@ -309,29 +309,28 @@ What was run
      - Run
      - Result
    * - base outline, routed
-     - ``route-12``
-     - Routed with 4,279 markers of the router's checker, 572 DRC findings and 328 LVS shorts, all open.
-   * - base outline, detailed route of the current flow
-     - ``route-16``
-     - Trial past the global-route timing gate (setup -114.4 ps at SS, hold -35.8 ps at FF on global routes);
-       the router's markers fell to 5 after 64 iterations, all at the macro stack seams, and no routed database
-       was written. The floorplan
-       now stands the macros of each stack a grid step apart (band of 84.432 um, pins unchanged).
+     - ``route-18``
+     - Routed with no marker after 14 iterations, as a trial past the global-route timing gate, and finished
+       without repair after routing, since that repair stops on the routed block. The ``routing``, ``drc`` and
+       ``lvs`` checks of the whole sign-off run pass.
    * - timing, base outline
-     - ``route-12``
-     - Setup -268.5 ps at SS, hold -71.4 ps at FF, -46.9 ps at TT and -36.3 ps at SS, open.
+     - ``route-18``
+     - Setup -94.8 ps at SS, hold -119.6 ps at FF, -114.7 ps at TT and -107.4 ps at SS; clock slew 451.3 ps
+       at TT and port skew 84.0 ps at SS, all open.
    * - IR drop, base outline
-     - ``route-15``
-     - 1.34% VDD and 1.86% VSS against 3%, passed (``ir`` check of the whole sign-off run); 7.19% and 8.36%
+     - ``route-18``
+     - 1.58% VDD and 1.87% VSS against 3%, passed (``ir`` check of the whole sign-off run); 7.19% and 8.36%
        on the earlier grid in ``route-12``.
    * - views, base outline
-     - ``route-12`` database
-     - Written, linked and placed at SS, TT and FF. The SS model came within 8.8 ps of the block without
-       derates (limit 10 ps) and within 43.7 ps of the block with them.
+     - ``route-18`` database
+     - Written from the final database of a route without repair after routing, linked and placed at SS, TT
+       and FF (``make views views-check``). The SS model came within 8.6 ps of the block without derates
+       (limit 10 ps) and within 48.1 ps of the block with them. The ``route-12`` views read 8.8 and 43.7 ps.
    * - pins across outlines
      - short floorplan against ``route-12``
      - ``make check-pins`` passed on the floorplan. Not yet run on a routed short outline.
    * - short outline
      - ``place-16s``, ``cts-16s``
      - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that
-       moved cells up to 35 um). Not routed or signed off, and no views written.
+       moved cells up to 35 um). A trial with the north-west corner at half density (``cts-18s``) still
+       needed a legalization that moved cells 50.7 um. Not routed or signed off, and no views written.

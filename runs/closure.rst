@@ -773,3 +773,10 @@ The project's own checks on the same database:
        delay cell (HB4xp67) of each chain, since it passed only buffers and inverters. With the trace passing
        the delay cells too: pass, 8 chains of 86 to 1,011 flops (7,160 in all) shift 1,075 bits exactly,
        and its fault twin (``make check-scan-fault``) still fails
+   * - ``make check-idle-power``
+     - pass, idle 1.058 mW against 9.466 mW at full load, 11.2% against 15%
+   * - ``make check-pins``
+     - cannot run: it compares both outlines' final databases, and the short outline has none
+
+The hand-off views of ``route-18`` (``make views views-check``, one session for each view) link and place at
+SS, TT and FF, and the SS model's port timing came within 8.6 ps of the block's own (limit 10 ps).

@@ -38,9 +38,9 @@ Timing figures rest on typical-only SRAM views derated by 10%, so they are estim
 | DRC, LVS | clean | both pass in the `route-18` sign-off: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
 | Static IR drop per rail | at most 3% | 1.87% VSS, 1.58% VDD (`route-18` sign-off, met) | not run |
 | Proof against the RTL (`rtl`), equivalence, gate simulation | pass | pass (`route-18` sign-off) | not run |
-| Idle against full-load standard-cell power | at most 15% | 10.4% (`route-12`, `make check-idle-power`) | not run |
-| Pins on their sides, short equal to base | as the plan | 440 pins pass (`route-12`, `make check-pins`) | passes on the floorplan against `route-12`; not run on a routed short outline |
-| Scan chains shift end to end | every chain | 8 chains on the routed netlist of `route-12` (`make check-scan`) | not run |
+| Idle against full-load standard-cell power | at most 15% | 11.2% (1.058 of 9.466 mW, `route-18`, `make check-idle-power`) | not run |
+| Pins on their sides, short equal to base | as the plan | 440 pins pass (`route-12`, `make check-pins`); on `route-18` the check cannot run without the short outline's final database | passes on the floorplan against `route-12`; not run on a routed short outline |
+| Scan chains shift end to end | every chain | 8 chains, 7,160 flops, on the final netlist of `route-18` (`make check-scan`) | not run |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`signoff run --only mutants`, CI) | same RTL |
 | Coverage of lines and branches | 90% | 98.8% / 98.3%, no exclusion (CI) | same RTL |
 | Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`route-18`): 22 checks pass; fail: routing, drc and lvs only because their pending rows had nothing left to fail under (removed since); open: slack, clocks, electrical | no sign-off run |
