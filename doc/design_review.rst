@@ -290,7 +290,9 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        -114.4 to -208.7 ps (``route-17g``), so the candidate is not taken. Routed skew and the ``clocks``
        check are not run on it. The builder's own buffer distance (``cts-19t``) left every long net as it
        was. The long nets come from branch points over the SRAM band whose buffers the builder moves to the
-       nearest channel (x 61.6 um), at one side of their loads.
+       nearest channel (x 61.6 um), at one side of their loads. Buffering every clock wire over 40 um
+       after the tree (``cts-20t``) made the first global route far worse (setup -393.9 ps, hold -210.5 ps).
+       On ``route-18``'s routed wires one such leaf net gives 451.3 ps of clock slew and the worst hold miss.
      - open
    * - L5
      - The two macros of each stack abutted, and the upper macro's lowest M4 pin (``rd_out[0]``, 48 nm above

@@ -780,3 +780,37 @@ The project's own checks on the same database:
 
 The hand-off views of ``route-18`` (``make views views-check``, one session for each view) link and place at
 SS, TT and FF, and the SS model's port timing came within 8.6 ps of the block's own (limit 10 ps).
+
+Tree trial ``cts-20t``
+----------------------
+
+Branch commit ``93793d4`` (not in the committed flow) buffers every clock wire longer than 40 um after the
+tree builder and before the branches are balanced (``repair_clock_nets -max_wire_length 40``), the direct
+answer to the long leaf net above. On ``place-18`` at twelve threads in a separate build folder it buffered 87
+clock nets with 145 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cts-18`` / ``route-18``
+     - ``cts-20t``
+   * - Insertion delay at SS, skew at SS / FF (placement parasitics)
+     - 471.2 ps, 94.1 / 80.5 ps
+     - 517.0 ps, 132.1 / 86.5 ps
+   * - Balance buffers, cells from hold repair
+     - 503, 4,782
+     - 660, 4,600
+   * - Setup at SS / hold at FF after the stage
+     - -86.1 / +3.5 ps
+     - -75.3 / +3.8 ps
+   * - First global route: setup at SS / hold at FF
+     - -169.0 / -31.1 ps (TNS -4.18 / -1.20 ns)
+     - -393.9 / -210.5 ps (TNS -49.41 / -26.57 ns)
+
+The first global route reads more than twice the setup miss and seven times the hold miss of ``route-18``'s,
+so the run was stopped before repair and the change is not in the flow. Its worst paths were not read in
+this session. The added buffers land where the builder's branch points do, over the SRAM band, and are
+legalized into the channels like the others, which may explain it, but that is not shown. This is the third
+attempt on the long clock nets (after the moved buffers of ``cts-17`` and the builder's buffer distance of
+``cts-19t``), and review row L4 stays open with ``route-18``'s figures.

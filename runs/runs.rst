@@ -431,6 +431,17 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted (4,873 cells from hold repair)
      - not counted
+   * - ``cts-20t``
+     - 24
+     - clock tree with clock wires over 40 um buffered, repair, first global route (trial, stopped)
+     - -393.9 (first global route)
+     - -49,414
+     - -210.5 (FF), global routes
+     - 0
+     - not run
+     - not counted
+     - not counted (4,600 cells from hold repair)
+     - not counted
    * - ``place-18s`` (short)
      - 24
      - detailed placement (north-west corner at half density, trial)
@@ -496,6 +507,7 @@ macro stacks a grid step apart (commit ``b1b1ceb``) at eight threads in a separa
 ``route-18`` took it on through the committed flow of commit ``17da833`` at twelve threads
 (``ROUTE_TIMING_GATE=0``), and ``make finish`` with ``ROUTE_REPAIR_ROUTED=0`` wrote its final database for
 the whole sign-off run, whose figures the row gives. ``cts-19t`` ran the tree stage of branch commit ``a221612`` (the builder's
-``-distance_between_buffers 40``) on ``place-18`` at three threads. ``place-18s`` and ``cts-18s`` are the short
+``-distance_between_buffers 40``) on ``place-18`` at three threads. ``cts-20t`` ran the tree stage of branch commit ``93793d4`` and the routing stage up to its first global route
+on ``place-18`` at twelve threads. ``place-18s`` and ``cts-18s`` are the short
 outline on ``place-18``'s floorplan with branch commit ``84794fa`` (the north-west corner capped at half density),
 at three threads. Their records are in the closure record.

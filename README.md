@@ -65,7 +65,8 @@ brings the routed block within about 100 ps of setup; and the macro stacks, a gr
 router converge (0 markers after 14 iterations in 2 h 48 min). What is open: the clock tree's long nets
 (the builder moves branch buffers that fall on the SRAM band to the nearest channel, and one such leaf net,
 `clknet_1_1__leaf__43814__copy1`, gives 451 ps of clock slew, the worst hold miss and the 205 ps of routed
-skew), the post-route repair, hold, and the short outline's legalization.
+skew; three attempts on these nets, `cts-17`, `cts-19t` and `cts-20t`, have not closed it), the post-route
+repair, hold, and the short outline's legalization.
 
 `make ci`, the test command, passes from a clean clone with an empty home folder (9 min 2 s at two threads on commit `d7b8c83`; 5 min 54 s at the default threads on commit
 `9159b16`).
