@@ -198,8 +198,11 @@ $(ROUTE_DB): $(STAMPS)/route.hash
 # the cell's delay at SS.
 ECO_MAX_SLEW_PS ?= 320
 ECO_MEND_SETUP_PS ?= 40
+# Clock nets whose loads see a slower edge than this at any flow corner get a buffer at their loads, in rounds
+ECO_CLOCK_SLEW_PS ?= 55
+ECO_CLOCK_ROUNDS ?= 3
 export ECO_DB := $(OUT)/eco.odb
-export ECO_MAX_SLEW_PS ECO_MEND_SETUP_PS
+export ECO_MAX_SLEW_PS ECO_MEND_SETUP_PS ECO_CLOCK_SLEW_PS ECO_CLOCK_ROUNDS
 
 .PHONY: eco
 eco: $(ECO_DB)
@@ -207,7 +210,7 @@ eco: $(ECO_DB)
 $(STAMPS)/eco.hash: $(ROUTE_DB) FORCE
 	$(call stamp,$(CORNER_SCRIPTS) flow/eco.tcl $(SDC_FILES) $(ROUTE_DB),$(HOLD_MARGIN_PS) $(ROUTE_REPAIR_TNS_PERCENT) \
 	    $(PLACE_MAX_UTILIZATION) $(ROUTE_END_ITERATION) $(ROUTE_REPAIR_ROUTED) $(ROUTE_ALLOW_VIOLATIONS) \
-	    $(ECO_MAX_SLEW_PS) $(ECO_MEND_SETUP_PS))
+	    $(ECO_MAX_SLEW_PS) $(ECO_MEND_SETUP_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_ROUNDS))
 
 $(ECO_DB): $(STAMPS)/eco.hash
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > $(LOGS)/eco.out 2>&1 \

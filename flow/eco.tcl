@@ -122,6 +122,148 @@ run_step read_parasitics {
 report_corner_slack eco_before $report
 report_misses eco_before
 
+# Pin of the timer for a database pin
+proc sta_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return [get_pins -quiet $name]
+}
+
+# Worst edge over the loads of a net at any corner, in ps
+proc worst_load_slew {loads} {
+    set worst 0.0
+    foreach iterm $loads {
+        set pin [sta_pin $iterm]
+        if {$pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Centre of a cell's box, in database units
+proc box_x {box} {
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc box_y {box} {
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Centre of a list of pins, in database units
+proc pins_centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + [box_x $box]}]
+        set y [expr {$y + [box_y $box]}]
+    }
+    set n [llength $iterms]
+    return [list [expr {round($x / $n)}] [expr {round($y / $n)}]]
+}
+
+# Put a clock buffer in front of the clock pins of every clock net whose worst clock-pin edge is slower than the limit
+# Only register, clock-gate and macro clock pins count, since the sign-off limit applies to them; the tree's own
+# buffers stay on their nets, so that the arrivals of the branches below them keep their balance (buffering those
+# in a trial sped the SRAM branches up and cost 55 ps of setup into the SRAM address pins). A net with one such pin
+# gets its buffer halfway along; a net whose driver stands within 10 um of its pins' centre gets two, one for each
+# half of its pins along the longer side of their box. The resizer's estimates time the new nets, and each round
+# measures again.
+proc split_slow_clock_nets {limit_ps rounds} {
+    global report
+    set block [ord::get_db_block]
+    set buffer_cell BUFx12_ASAP7_75t_L
+    set near [ord::microns_to_dbu 10.0]
+    set inserted 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set slow {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver ""
+            set loads {}
+            foreach iterm [$net getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getIoType] eq "OUTPUT"} {
+                    set driver $iterm
+                } elseif {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "CLOCK"} {
+                    lappend loads $iterm
+                }
+            }
+            if {$driver eq "" || ![llength $loads]} {
+                continue
+            }
+            set slew [worst_load_slew $loads]
+            if {$slew > $limit_ps} {
+                lappend slow [list $net $driver $loads $slew]
+            }
+        }
+        puts $report "eco_clock_round_${round}_slow_nets [llength $slow]"
+        if {![llength $slow]} {
+            break
+        }
+        foreach entry $slow {
+            lassign $entry net driver loads slew
+            set driver_box [[$driver getInst] getBBox]
+            set groups {}
+            if {[llength $loads] == 1} {
+                set load_box [[[lindex $loads 0] getInst] getBBox]
+                lappend groups [list $loads [list [expr {([box_x $driver_box] + [box_x $load_box]) / 2}] \
+                    [expr {([box_y $driver_box] + [box_y $load_box]) / 2}]]]
+            } else {
+                lassign [pins_centre $loads] cx cy
+                if {abs($cx - [box_x $driver_box]) + abs($cy - [box_y $driver_box]) > $near} {
+                    lappend groups [list $loads [list $cx $cy]]
+                } else {
+                    set xs {}
+                    set ys {}
+                    foreach iterm $loads {
+                        set box [[$iterm getInst] getBBox]
+                        lappend xs [box_x $box]
+                        lappend ys [box_y $box]
+                    }
+                    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+                    set keyed {}
+                    foreach iterm $loads {
+                        set box [[$iterm getInst] getBBox]
+                        lappend keyed [list [expr {$axis ? [box_y $box] : [box_x $box]}] $iterm]
+                    }
+                    set sorted {}
+                    foreach pair [lsort -integer -index 0 $keyed] {
+                        lappend sorted [lindex $pair 1]
+                    }
+                    set half [expr {[llength $sorted] / 2}]
+                    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+                        lappend groups [list $part [pins_centre $part]]
+                    }
+                }
+            }
+            foreach group $groups {
+                lassign $group part location
+                set pins {}
+                foreach iterm $part {
+                    lappend pins [sta_pin $iterm]
+                }
+                incr inserted
+                insert_buffer -buffer_cell $buffer_cell -net [get_nets -quiet [$net getName]] \
+                    -load_pins $pins -location [list [ord::dbu_to_microns [lindex $location 0]] \
+                    [ord::dbu_to_microns [lindex $location 1]]] \
+                    -buffer_name eco_clkbuf_$inserted -net_name eco_clknet_$inserted
+            }
+            puts $report [format "eco_clock_net %s loads %d slew_ps %.1f buffers %d" [$net getName] [llength $loads] \
+                $slew [llength $groups]]
+        }
+        # Let the resizer estimate the changed nets before the next measurement
+        repair_design -max_utilization $::env(PLACE_MAX_UTILIZATION)
+    }
+    puts $report "eco_clock_buffers $inserted"
+}
+
 # Note each cell's place, master and nets
 proc cell_state {inst} {
     set nets {}
@@ -147,21 +289,35 @@ if {$::env(ROUTE_REPAIR_ROUTED)} {
     # after a resized driver's pin left its guides (GRT-0304). The wire figures in corners.tcl come from this
     # block's extraction.
     est::set_parasitics_src placement
+
+    # Buffer the clock nets whose loads see slow edges on their routed wires
+    # On route-18 the tree builder had left some branch buffers in the channels beside the SRAM columns, tens of
+    # microns from their loads: one leaf net took 455 ps edges at SS, and 136 clock pins missed the 60 ps slew
+    # limit at TT. Each such net gets a clock buffer where its loads are (one net's loads split in two where the
+    # driver already stands among them), so the slow wire drives one pin. New nets are timed from estimates.
+    run_step clock {
+        split_slow_clock_nets $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_ROUNDS)
+    }
+    report_corner_slack eco_clock $report
+    report_misses eco_clock
+
     run_step design {
         repair_design -max_utilization $::env(PLACE_MAX_UTILIZATION)
     }
     report_corner_slack eco_design $report
     report_misses eco_design
 
-    # Repair setup
-    # repair_timing switches to the global router's estimates while every net still has its wires, which it can't
-    # build buffer trees from unless the guides are loaded.
+    # Repair setup by sizing, threshold swaps and pin swaps only
+    # repair_timing takes the global router's estimates while every net still has its wires, which it reads from
+    # the loaded guides. Its buffer removal then stopped on route-18 when merging two nets' routes (GRT-0703, no
+    # segment at a pin) and its buffering when building a tree from a route that reached one of two pins (RSZ-0074),
+    # so those moves, and gate cloning with them, are left out here.
     if {[design_is_routed]} {
         grt::have_routes
     }
     run_step setup {
-        repair_timing -setup -repair_tns $::env(ROUTE_REPAIR_TNS_PERCENT) \
-            -max_utilization $::env(PLACE_MAX_UTILIZATION)
+        repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+            -repair_tns $::env(ROUTE_REPAIR_TNS_PERCENT) -max_utilization $::env(PLACE_MAX_UTILIZATION)
     }
     report_corner_slack eco_setup $report
 
