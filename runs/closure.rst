@@ -814,3 +814,109 @@ this session. The added buffers land where the builder's branch points do, over 
 legalized into the channels like the others, which may explain it, but that is not shown. This is the third
 attempt on the long clock nets (after the moved buffers of ``cts-17`` and the builder's buffer distance of
 ``cts-19t``), and review row L4 stays open with ``route-18``'s figures.
+
+Closure of the base outline, step 4
+===================================
+
+``route-18``: the post-route repair runs
+----------------------------------------
+
+The five failed orders of step 3 all stopped in ``repair_timing -setup``, and both messages come from the
+moves that change a net's routes: removing a buffer merges the global routes of two nets (GRT-0703 is raised
+where the merged route has no segment at a pin), and buffering builds a tree from one net's global route
+(RSZ-0074, a route that reaches one of two pins). Sizing, threshold swaps and pin swaps keep every net's
+route. Two trials ran outside the flow on copies of the stage script, on ``route-18``'s routed block.
+
+``eco-t1`` (four threads) ran the committed order with setup repair limited to those moves
+(``-skip_buffer_removal -skip_buffering -skip_gate_cloning``). It passed every step to the detailed route:
+setup went from -82.9 to -32.1 ps at SS (283 cells resized), and hold repair added 798 HB4xp67 delay cells
+and met hold with its 10 ps margin at both corners (-119.6 ps at FF before). 4,325 nets were stripped and
+routed again; the router's first pass stopped after 817 s with DRT-1231 (the scan-enable pin of
+``u_target_registers.entry_target[4][29]_reg`` without an access point), and the stage stripped that net to
+route again. The run was stopped there to free memory (22.9 GB at four threads) for the next trial.
+
+``eco-t2`` (three threads) put a clock step in front of the repairs: every clock net whose clock pins see an
+edge slower than 55 ps at either flow corner, on the routed parasitics, gets a ``BUFx12`` where those pins are,
+in up to three rounds. Its first form also buffered nets whose loads are the tree's own buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow corners, routed parasitics; new nets on estimates)
+     - before
+     - every slow clock net
+     - clock pins only
+   * - Clock nets buffered in rounds 1 / 2 / 3, buffers
+     - 
+     - 57 / 11 / 1, 83
+     - 30 / 2 / 0, 35
+   * - Setup at SS
+     - -82.9 ps (175 endpoints)
+     - -137.6 ps (304)
+     - -82.9 ps (174)
+   * - Hold at FF / SS
+     - -119.6 / -107.4 ps (410)
+     - -83.9 / -116.5 ps (792)
+     - -68.4 / -39.1 ps (385)
+   * - Pins over 320 ps
+     - 68
+     - 6
+     - 6
+
+Buffering the balance buffers' nets sped the SRAM branches up (``clknet_balance_493``, one SRAM feed
+driven from 100 um away, had a 216 ps edge), and the worst setup moved to the SRAM address pins
+(``u_direction.u_bimodal_high.u_macro/addr_in[6]``). The sign-off limit of 60 ps applies to the clock pins of
+registers, clock gates and macros, so the committed step buffers only those and leaves the tree's
+buffers on their nets. An earlier version that saw no register clock pin at all (it matched pins by escaped
+names and took only signal pins as loads) buffered 30 nets of tree buffers with 52 cells and read the same
+-137.6 ps of setup, with hold at -131.5 ps at FF.
+
+Short outline: global route
+---------------------------
+
+``route-18s`` ran the routing stage of the committed flow on ``cts-18s`` (``OUTLINE=short``, ten threads,
+``ROUTE_TIMING_GATE=0``), with the pocket of branch commit ``84794fa`` applied to the working tree, since
+its stage hashes then matched the trial's databases. The first global route spent its 30 rip-up rounds
+without clearing its overflow, then dropped the clock nets' non-default rules one net at a time (GRT-0273)
+and started its rounds again after each; it was stopped 20 minutes in, as ``route-16s`` had been.
+
+The same global route with two rip-up rounds, the routing stage's layers and derating, and overflow kept
+(a diagnostic outside the flow, three to six threads, after the router had dropped every non-default rule)
+gives each database's overflow and where it lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cts-18`` (base)
+     - ``cts-18s``
+     - ``cts-19s``
+   * - Total overflow in the router's table; usage of the derated tracks
+     - 328; 50.8%
+     - 4,215; 60.3%
+     - 6,115; 59.2%
+   * - Overflow in the congestion report, all global cells
+     - 318
+     - 4,161
+     - 6,074
+   * - Overflow in x 0 to 40 um, y 0 to 45 um (west strip below the checkpoint macro)
+     - 0
+     - 2,023
+     - 0
+   * - Overflow in x 60 to 120 um (centre channel and the columns beside it)
+     - 225
+     - 1,156
+     - 4,449
+   * - Cells in x 0 to 40 um, y 0 to 45 um after the tree
+     - 536 um2
+     - 694 um2
+     - 339 um2
+
+In ``cts-18s`` the tree's hold cells for the west-facing pins of global-history macro 0 filled the west
+strip. ``cts-19s`` (``place-19s`` and ``cts-19s``, eight threads in a separate build folder, a trial not in the
+flow) capped that strip at half density in global placement as well: the strip cleared, the tree stage's
+setup improved from -210.9 to -81.6 ps at SS (hold -17.1 ps at FF, 3,906 hold cells, largest legalization move
+18.2 um), but the logic moved into the centre channel and the overflow rose to 6,115, 4,449 of it in the centre. The short outline's
+demand on the tracks is 10 to 12% above the base's on 5% fewer tracks, so moving cells from one area to
+another does not route it. These are the third and fourth attempts on the short outline's routability
+(after ``route-16s``), and the short outline has no route.

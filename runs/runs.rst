@@ -475,6 +475,61 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - 8,188.4
      - 57,301
      - 6.26%
+   * - ``eco-t1``
+     - 24
+     - post-route repair on ``route-18``, sizing-only setup repair (trial, stopped in its detailed route)
+     - -32.1 (flow, before rerouting)
+     - -263.5
+     - +10.0 (FF), +10.1 (SS), before rerouting
+     - not run
+     - not run
+     - not counted
+     - not counted (798 hold cells added)
+     - not counted
+   * - ``eco-t2``
+     - 24
+     - post-route clock step on ``route-18`` (trial, stopped after its repairs)
+     - -32.1 (flow, before rerouting)
+     - -228.2
+     - +10.0 (FF), +10.1 (SS), before rerouting
+     - not run
+     - not run
+     - not counted
+     - not counted (35 clock buffers, 749 hold cells added)
+     - not counted
+   * - ``route-18s`` (short)
+     - 24
+     - first global route (stopped: overflow after 30 rip-up rounds)
+     - not reached
+     - not reached
+     - not reached
+     - 4,215 (two rounds, diagnostic)
+     - not run
+     - not counted
+     - not counted
+     - not counted
+   * - ``place-19s`` (short)
+     - 24
+     - detailed placement (west strip and north-west corner at half density, trial)
+     - -14.6
+     - -14.6
+     - -19.7 (FF)
+     - not run
+     - not run
+     - 7,252.8
+     - 50,241
+     - 5.27%
+   * - ``cts-19s`` (short)
+     - 24
+     - clock tree and repair
+     - -81.6
+     - -898.4
+     - -17.1 (FF), +9.6 (SS)
+     - 6,115 (two rounds, diagnostic)
+     - not run
+     - not counted
+     - not counted (3,906 cells from hold repair)
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -510,4 +565,12 @@ the whole sign-off run, whose figures the row gives. ``cts-19t`` ran the tree st
 ``-distance_between_buffers 40``) on ``place-18`` at three threads. ``cts-20t`` ran the tree stage of branch commit ``93793d4`` and the routing stage up to its first global route
 on ``place-18`` at twelve threads. ``place-18s`` and ``cts-18s`` are the short
 outline on ``place-18``'s floorplan with branch commit ``84794fa`` (the north-west corner capped at half density),
-at three threads. Their records are in the closure record.
+at three threads. Their records are in the closure record. ``eco-t1`` and ``eco-t2`` ran copies of the post-route
+stage script on ``route-18``'s routed block outside the flow, at four and three threads: ``eco-t1`` with the
+setup repair of commit ``c7eae57`` alone, ``eco-t2`` with its clock step as committed (the closure record
+gives the earlier forms); their figures are the flow's own timing before the changed nets were
+routed again. ``route-18s`` ran the routing stage on ``cts-18s`` at ten threads and was stopped in its first
+global route; ``place-19s`` and ``cts-19s`` ran the short outline with branch commit ``c1d0a4f`` (the west strip
+below the checkpoint macro capped too) at eight threads in a separate build folder. The overflow of the short
+outline's rows is that of a global route with two rip-up rounds and overflow kept, outside the flow. Their
+records are in the closure record.
