@@ -226,7 +226,8 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        -62.5 ps, with the late SRAM clock costing the F1 read path 106 ps. On ``route-18`` (routed with no
        marker, no repair after routing) the loop reads -54.2 ps (30 of 217 endpoints failing) and passes
        its bound, and the F1 read path reads -65.8 ps (15 of 154, worst ``u_return_stack.staged_addr[27]_reg``)
-       and misses it by 3.3 ps.
+       and misses it by 3.3 ps. On ``eco-18`` (the post-route repair of ``route-18``) the F1 read path passes
+       at -25.6 ps and the loop misses at -95.6 ps (98 of 217, worst the address pins of the bimodal macros).
      - open
    * - S1
      - The plan said both that a redirect naming an identifier not in use was ignored and that it
@@ -293,6 +294,11 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        nearest channel (x 61.6 um), at one side of their loads. Buffering every clock wire over 40 um
        after the tree (``cts-20t``) made the first global route far worse (setup -393.9 ps, hold -210.5 ps).
        On ``route-18``'s routed wires one such leaf net gives 451.3 ps of clock slew and the worst hold miss.
+       The post-route stage now buffers, on the routed block, every clock net whose register, clock-gate or
+       macro clock pins see edges over 55 ps (35 buffers on ``route-18``). In ``eco-18`` the sign-off
+       ``clocks`` check reads 211.1 ps of clock slew at TT on 69 pins (451.3 ps on 136 before) and port
+       skew of 117.3 ps at SS (84.0 before), and ``make check-skew`` 244.5 ps at SS, since the new nets are
+       slower on their routed wires than on the estimates that placed them.
      - open
    * - L5
      - The two macros of each stack abutted, and the upper macro's lowest M4 pin (``rd_out[0]``, 48 nm above

@@ -38,8 +38,8 @@ and keeps everything else that you see from outside.
      - as built
      - same layer, x, size and order, on the lowered edge
    * - implementation
-     - routed with no marker (``route-18``), no repair after routing
-     - placed and through the clock-tree stage (``cts-16s``), not routed
+     - routed with no marker and repaired after routing (``eco-18``)
+     - placed and through the clock-tree stage (``cts-16s``), not routed: its global route overflows
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
 the other changes of timing repair may differ from that netlist, and the pins keep their edges and order.
@@ -178,8 +178,8 @@ lies outside the die give no point. If your bumps land elsewhere, the drop figur
 
 The analysis runs from the bumps through the block's own M8 and M9, so the whole 3% static drop allowed per
 rail (18.9 mV at 0.63 V) belongs to the block and none of it is left for the chip. In the whole sign-off run
-of ``route-18`` the block used 1.58% on VDD (11 mV, worst at ``match_address[19]_reg``, 77.71, 87.21 um) and
-1.87% on VSS (13.1 mV, worst at the in-flight queue macro by the west edge, 8.50, 72.24 um). The SRAM macros' power
+of ``eco-18`` the block used 1.52% on VDD (10.7 mV, worst at ``place10149``, 76.63, 87.21 um) and
+1.88% on VSS (13.1 mV, worst at the in-flight queue macro by the west edge, 8.50, 72.24 um). The SRAM macros' power
 in the analysis is their Liberty power plus the milliwatts that the plan gives each macro. The earlier
 grid, which ended on M7 with straps 3.2 um apart, used 7.19% and 8.36% in ``route-12``.
 
@@ -309,23 +309,23 @@ What was run
      - Run
      - Result
    * - base outline, routed
-     - ``route-18``
-     - Routed with no marker after 14 iterations, as a trial past the global-route timing gate, and finished
-       without repair after routing, since that repair stops on the routed block. The ``routing``, ``drc`` and
-       ``lvs`` checks of the whole sign-off run pass.
+     - ``route-18``, ``eco-18``
+     - Routed with no marker after 14 iterations, as a trial past the global-route timing gate
+       (``route-18``), then through the post-route repair, whose 4,959 changed nets routed to no marker
+       (``eco-18``). The ``routing``, ``drc`` and ``lvs`` checks of the whole sign-off run pass.
    * - timing, base outline
-     - ``route-18``
-     - Setup -94.8 ps at SS, hold -119.6 ps at FF, -114.7 ps at TT and -107.4 ps at SS; clock slew 451.3 ps
-       at TT and port skew 84.0 ps at SS, all open.
+     - ``eco-18``
+     - Setup -124.9 ps at SS (-94.8 ps in ``route-18`` before the repair), hold -51.9 ps at FF, -30.8 ps at
+       TT and -13.1 ps at SS; clock slew 211.1 ps at TT on 69 pins and port skew 117.3 ps at SS, all open.
    * - IR drop, base outline
-     - ``route-18``
-     - 1.58% VDD and 1.87% VSS against 3%, passed (``ir`` check of the whole sign-off run); 7.19% and 8.36%
+     - ``eco-18``
+     - 1.52% VDD and 1.88% VSS against 3%, passed (``ir`` check of the whole sign-off run); 7.19% and 8.36%
        on the earlier grid in ``route-12``.
    * - views, base outline
-     - ``route-18`` database
-     - Written from the final database of a route without repair after routing, linked and placed at SS, TT
-       and FF (``make views views-check``). The SS model came within 8.6 ps of the block without derates
-       (limit 10 ps) and within 48.1 ps of the block with them. The ``route-12`` views read 8.8 and 43.7 ps.
+     - ``eco-18`` database
+     - Written from the final database, linked and placed at SS, TT and FF (``make views views-check``). The
+       SS model came within 8.6 ps of the block without derates (limit 10 ps) and within 55.0 ps of the block
+       with them. The ``route-18`` views read 8.6 and 48.1 ps, the ``route-12`` views 8.8 and 43.7 ps.
    * - pins across outlines
      - short floorplan against ``route-12``
      - ``make check-pins`` passed on the floorplan. Not yet run on a routed short outline.
@@ -333,4 +333,6 @@ What was run
      - ``place-16s``, ``cts-16s``
      - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that
        moved cells up to 35 um). A trial with the north-west corner at half density (``cts-18s``) still
-       needed a legalization that moved cells 50.7 um. Not routed or signed off, and no views written.
+       needed a legalization that moved cells 50.7 um, and its global route (``route-18s``) did not clear its
+       overflow; a second trial that also thins the west strip (``cts-19s``) reads -81.6 ps after the tree
+       but 6,115 of overflow. Not routed or signed off, and no views written.

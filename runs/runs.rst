@@ -497,6 +497,17 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted (35 clock buffers, 749 hold cells added)
      - not counted
+   * - ``eco-18``
+     - 24
+     - post-route repair of ``route-18`` (clock step, sizing, hold), routed with no marker, whole sign-off run
+     - -124.9 (sign-off)
+     - -8,274
+     - -51.9 (FF), -30.8 (TT), -13.1 (SS)
+     - 0
+     - 0 router markers; deck and LVS clean
+     - 8,278.1
+     - 58,096
+     - 6.53%
    * - ``route-18s`` (short)
      - 24
      - first global route (stopped: overflow after 30 rip-up rounds)
@@ -573,4 +584,6 @@ routed again. ``route-18s`` ran the routing stage on ``cts-18s`` at ten threads 
 global route; ``place-19s`` and ``cts-19s`` ran the short outline with branch commit ``c1d0a4f`` (the west strip
 below the checkpoint macro capped too) at eight threads in a separate build folder. The overflow of the short
 outline's rows is that of a global route with two rip-up rounds and overflow kept, outside the flow. Their
-records are in the closure record.
+records are in the closure record. ``eco-18`` is ``make finish`` on commit ``c7eae57`` at twelve threads
+(``ROUTE_TIMING_GATE=0``, the post-route repair on), from ``route-18``'s routed block; its figures are those
+of its whole sign-off run.

@@ -1,8 +1,8 @@
 .. Written by scripts/worst_paths.py from build/signoff/bpu-base/timing
 
-=======================
-Worst paths of route-12
-=======================
+=====================
+Worst paths of eco-18
+=====================
 
 Worst slack, total negative slack and failing endpoints of each mode, corner and side, from the
 sign-off run's own timing tables. The worst path of each is in the text file of that name.
@@ -21,96 +21,96 @@ sign-off run's own timing tables. The worst path of each is in the text file of 
    * - func
      - FF
      - setup
-     - 158.0
+     - 99.5
      - 0.0
-     - 0 / 15,956
-     - ``dec_hint_valid``
-     - ``_82834__copy2/ENA``
+     - 0 / 15,951
+     - ``be_retire_id[0]``
+     - ``u_update.drop_backlog[0]_reg/D``
    * - func
      - FF
      - hold
-     - -71.4
-     - -30179.8
-     - 1,098 / 15,867
-     - ``u_update.buffer_index[0][7]_reg/QN``
-     - ``u_target_buffer.g_way[0].u_low.u_macro/addr_in[7]``
+     - -51.9
+     - -1389.4
+     - 73 / 15,862
+     - ``f2_history[7]_reg/QN``
+     - ``history[6]_reg/SI``
    * - func
      - SS
      - setup
-     - -268.5
-     - -49377.3
-     - 561 / 15,956
-     - ``u_inflight_queue.queue_head[0]_reg/QN``
-     - ``u_update.job_target[15]_reg/D``
+     - -124.9
+     - -8274.2
+     - 250 / 15,951
+     - ``be_retire_id[0]``
+     - ``u_update.drop_backlog[0]_reg/D``
    * - func
      - SS
      - hold
-     - -36.3
-     - -418.2
-     - 47 / 15,867
-     - ``u_inflight_queue.queue_address[2][44]_reg/QN``
-     - ``u_target_registers.entry_block[1][20]_reg/SI``
+     - -13.1
+     - -34.6
+     - 3 / 15,862
+     - ``redirect_address[13]_reg/QN``
+     - ``u_inflight_queue.checkpoint_data[31]_reg/SI``
    * - func
      - TT
      - setup
-     - 49.4
+     - 23.8
      - 0.0
-     - 0 / 15,956
-     - ``u_direction.g_global[0].u_macro.u_macro/rd_out[17]``
-     - ``u_inflight_queue.checkpoint_data[28]_reg/D``
+     - 0 / 15,951
+     - ``be_retire_id[0]``
+     - ``u_update.drop_backlog[0]_reg/D``
    * - func
      - TT
      - hold
-     - -46.9
-     - -9950.0
-     - 591 / 15,867
-     - ``u_inflight_queue.queue_address[2][44]_reg/QN``
-     - ``u_target_registers.entry_block[1][20]_reg/SI``
+     - -30.8
+     - -416.6
+     - 37 / 15,862
+     - ``f2_history[8]_reg/QN``
+     - ``history[5]_reg/SI``
    * - shift
      - FF
      - setup
-     - -1023.7
-     - -2040.9
-     - 2 / 15,922
-     - ``rst_n``
-     - ``u_core_reset_sync.u_first/SETN``
+     - 1173.1
+     - 0.0
+     - 0 / 15,917
+     - ``u_regs.hold_data[1]_reg/QN``
+     - ``u_regs.access_data[1]_reg/D``
    * - shift
      - FF
      - hold
-     - -71.4
-     - -30125.2
-     - 1,098 / 15,833
-     - ``u_update.buffer_index[0][7]_reg/QN``
-     - ``u_target_buffer.g_way[0].u_low.u_macro/addr_in[7]``
+     - -51.9
+     - -1389.4
+     - 73 / 15,828
+     - ``f2_history[7]_reg/QN``
+     - ``history[6]_reg/SI``
    * - shift
      - SS
      - setup
-     - -1187.6
-     - -2365.8
-     - 2 / 15,922
-     - ``rst_n``
-     - ``u_core_reset_sync.u_first/SETN``
+     - 1091.6
+     - 0.0
+     - 0 / 15,917
+     - ``u_regs.hold_data[1]_reg/QN``
+     - ``u_regs.access_data[1]_reg/D``
    * - shift
      - SS
      - hold
-     - -36.3
-     - -418.2
-     - 47 / 15,833
-     - ``u_inflight_queue.queue_address[2][44]_reg/QN``
-     - ``u_target_registers.entry_block[1][20]_reg/SI``
+     - -13.1
+     - -34.6
+     - 3 / 15,828
+     - ``redirect_address[13]_reg/QN``
+     - ``u_inflight_queue.checkpoint_data[31]_reg/SI``
    * - shift
      - TT
      - setup
-     - -1081.1
-     - -2154.1
-     - 2 / 15,922
-     - ``rst_n``
-     - ``u_core_reset_sync.u_first/SETN``
+     - 1144.2
+     - 0.0
+     - 0 / 15,917
+     - ``u_regs.hold_data[1]_reg/QN``
+     - ``u_regs.access_data[1]_reg/D``
    * - shift
      - TT
      - hold
-     - -46.9
-     - -9905.8
-     - 591 / 15,833
-     - ``u_inflight_queue.queue_address[2][44]_reg/QN``
-     - ``u_target_registers.entry_block[1][20]_reg/SI``
+     - -30.8
+     - -416.6
+     - 37 / 15,828
+     - ``f2_history[8]_reg/QN``
+     - ``history[5]_reg/SI``

@@ -10,7 +10,7 @@ built for 1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C).
 
 ![Routed base outline](runs/route_base.png)
 
-The picture is the routed base outline of run `route-18`, its signal wires from M2 (blue) to M7 (red), drawn
+The picture is the routed base outline of run `eco-18` (`route-18` through the post-route repair), its signal wires from M2 (blue) to M7 (red), drawn
 from the final DEF by `scripts/layout_picture.py --wires`. The placed outline of run `place-9` is in `runs/place_base.png`.
 
 ## Targets and results
@@ -24,51 +24,59 @@ Timing figures rest on typical-only SRAM views derated by 10%, so they are estim
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 (bench on RTL, CI) | same netlist |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 (bench on RTL, CI) | same netlist |
-| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 46,864 (synthesis of commit `531ad18` onwards); 50,467 placed (`place-18`), 57,301 routed (`route-18` sign-off) | same netlist; 50,371 placed (`place-16s`) |
+| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 46,864 (synthesis of commit `531ad18` onwards); 50,467 placed (`place-18`), 58,096 routed (`eco-18`, `make check-slvt`) | same netlist; 50,371 placed (`place-16s`) |
 | Starting utilization | 50% base, about 55% short | 50.47% of the frozen core (die 239.112 x 119.070 um, 28,471.1 um2), `place-16` | 54.65% (die 239.112 x 114.480 um, 27,373.5 um2), `place-16s` |
 | Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (`route-15` sign-off, `goals` passes) | 27,373.5 um2 (floorplan; no sign-off run) |
-| Placed worst setup slack at SS | no worse than -62 ps | +2.6 ps (`place-18`) | -22.3 ps (`place-16s`); +2.3 ps in the trial `place-18s` |
-| Setup slack after the clock tree and repair, SS | 0 | -86.1 ps, placement parasitics (`cts-18`, missed) | -199.4 ps (`cts-16s`, missed: the widened legalization moved cells up to 35 um); -210.9 ps in the trial `cts-18s` |
-| SLVT share of cells | at most 35% | 6.26% (`route-18`, `make check-slvt`) | 5.46% (`place-16s`) |
-| Clock skew at every corner | at most 80 ps | 94.1 ps SS, 80.5 ps FF on placement parasitics (`cts-18`); routed: 205.3 ps SS, 176.3 ps FF, 185.2 ps TT in `route-18` by `make check-skew` (missed) | 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`); not routed |
-| Global-route overflow | 0 | 0 (`route-18`) | not run |
+| Placed worst setup slack at SS | no worse than -62 ps | +2.6 ps (`place-18`) | -22.3 ps (`place-16s`); +2.3 ps and -14.6 ps in the trials `place-18s` and `place-19s` |
+| Setup slack after the clock tree and repair, SS | 0 | -86.1 ps, placement parasitics (`cts-18`, missed) | -199.4 ps (`cts-16s`, missed: the widened legalization moved cells up to 35 um); -210.9 ps and -81.6 ps in the trials `cts-18s` and `cts-19s` |
+| SLVT share of cells | at most 35% | 6.53% (`eco-18`, `make check-slvt`) | 5.46% (`place-16s`) |
+| Clock skew at every corner | at most 80 ps | 94.1 ps SS, 80.5 ps FF on placement parasitics (`cts-18`); routed: 244.5 ps SS, 204.4 ps FF, 220.4 ps TT in `eco-18` by `make check-skew` (missed; 205.3 ps SS in `route-18`) | 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`); not routed |
+| Global-route overflow | 0 | 0 (`route-18`) | 4,215 after two rip-up rounds (`cts-18s`, diagnostic; `route-18s` stopped after 30 rounds), 6,115 in the trial `cts-19s` (missed) |
 | Global-route timing before detailed routing | setup within 62.5 ps, hold met | setup -118.5 ps SS, hold -176.0 ps FF after repair (`route-18`, missed; routed in detail as a trial past the gate) | not run |
-| Detailed-route markers | 0 | 0 after 14 iterations (`route-18`, met; `routing` check passes in its sign-off run) | not run |
-| Routed setup / hold slack | 0 / 0 | -94.8 ps SS / -119.6 ps FF in the `route-18` sign-off (missed; the post-route repair stops, see State) | not run |
-| DRC, LVS | clean | both pass in the `route-18` sign-off: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
-| Static IR drop per rail | at most 3% | 1.87% VSS, 1.58% VDD (`route-18` sign-off, met) | not run |
-| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | pass (`route-18` sign-off) | not run |
-| Idle against full-load standard-cell power | at most 15% | 11.2% (1.058 of 9.466 mW, `route-18`, `make check-idle-power`) | not run |
-| Pins on their sides, short equal to base | as the plan | 440 pins pass (`route-12`, `make check-pins`); on `route-18` the check cannot run without the short outline's final database | passes on the floorplan against `route-12`; not run on a routed short outline |
-| Scan chains shift end to end | every chain | 8 chains, 7,160 flops, on the final netlist of `route-18` (`make check-scan`) | not run |
+| Detailed-route markers | 0 | 0 after 14 iterations (`route-18`), and 0 after the post-route repair's 15 (`eco-18`, met; `routing` check passes) | not run |
+| Routed setup / hold slack | 0 / 0 | -124.9 ps SS / -51.9 ps FF in the `eco-18` sign-off (missed); best setup -94.8 ps in `route-18`, before the repair | not run |
+| DRC, LVS | clean | both pass in the `eco-18` sign-off, as in `route-18`'s: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
+| Static IR drop per rail | at most 3% | `ir` passes in the `eco-18` sign-off; 1.87% VSS, 1.58% VDD in `route-18`'s (met) | not run |
+| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | pass (`eco-18` sign-off) | not run |
+| Idle against full-load standard-cell power | at most 15% | 11.4% (1.087 of 9.533 mW, `eco-18`, `make check-idle-power`) | not run |
+| Pins on their sides, short equal to base | as the plan | 440 pins pass (`route-12`, `make check-pins`); on `eco-18` the check cannot run without the short outline's final database | passes on the floorplan against `route-12`; not run on a routed short outline |
+| Scan chains shift end to end | every chain | 8 chains, 7,160 flops, on the final netlist of `eco-18` (`make check-scan`) | not run |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`signoff run --only mutants`, CI) | same RTL |
 | Coverage of lines and branches | 90% | 98.8% / 98.3%, no exclusion (CI) | same RTL |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`route-18`): 22 checks pass; fail: routing, drc and lvs only because their pending rows had nothing left to fail under (removed since); open: slack, clocks, electrical | no sign-off run |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, not signed off (`eco-18`): 25 checks pass; open: slack, clocks (clock slew 211.1 ps at TT on 69 pins, port skew 117.3 ps), electrical (16 pins over 320 ps) | no sign-off run |
 
 ## State
 
-Nothing is signed off. The base outline's best whole `signoff run` is that of `route-18`, the first route
-since `route-12` that the router finished with no marker. Routing, DRC (outside the classes that stock
-blocks break), LVS, static drop, the proof against the RTL, equivalence, gate simulation, power, grid and
-goals pass there. Slack, clocks and electrical stay open, each in `signoff/pending` with its figure and
-cause. `route-18` was built through `make` as a trial with two settings off: `ROUTE_TIMING_GATE=0`,
-because its global routes missed the gate (setup -118.5 ps, hold -176.0 ps), and `ROUTE_REPAIR_ROUTED=0`,
-because the post-route repair of the `eco` stage stops on the routed block with GRT-0703 or RSZ-0074 in
-every order tried so far. The short outline has reached its clock-tree stage (`cts-16s`, and the trial
-`cts-18s`) and has no route, sign-off run or views.
+Nothing is signed off. The base outline's latest whole `signoff run` is that of `eco-18`: the committed flow
+(commit `c7eae57`) took `route-18`'s routed block through the post-route repair stage, whose clock step
+buffers the clock nets with slow edges at their clock pins and whose setup repair sizes, swaps threshold
+and swaps pins (buffering stays off on the routed block, where it stops with GRT-0703 and RSZ-0074). Routing
+(0 markers), DRC (outside the classes that stock blocks break), LVS, static drop, the proof against the RTL,
+equivalence, gate simulation, power, grid and goals pass. Slack, clocks and electrical stay open, each in
+`signoff/pending` with its figure and cause: the repair mended most of the hold miss (-119.6 to -51.9 ps at FF)
+and the F1 read path, but its estimates were about 60 ps too kind, so setup reads -124.9 ps at SS against
+-94.8 ps without it, and the new clock nets are slower on their routed wires than estimated (clock slew
+211.1 ps at TT on 69 pins, port skew 117.3 ps, routed skew 244.5 ps). Both runs were built through `make`
+with `ROUTE_TIMING_GATE=0`, because `route-18`'s global routes missed the gate (setup -118.5 ps, hold
+-176.0 ps).
+
+The short outline has no route: its global route does not clear its overflow (4,215 after two rip-up rounds
+against 328 for the base, and `route-18s` spent its 30 rounds without clearing it). Capping the west strip
+below the checkpoint macro (trial `cts-19s`) cleared that strip and improved the tree stage's setup to
+-81.6 ps, but moved the overflow into the centre channel (6,115). The short outline's demand on the tracks is
+10 to 12% above the base's on 5% fewer tracks; it has no sign-off run, no views, and `make check-pins` and
+`equiv` against the base have not run on it.
 
 The closure record (`runs/closure.rst`) follows the base outline's fixes class by class. What stands:
 the wire estimates follow the extraction; the proof against the RTL passes since synthesis keeps the RTL's
 state encoding; the M8/M9 mesh under the bumps holds the static drop under 2%; the legalization no longer
-moves cells out of their clusters; repair on global routes with a fresh global route of the repaired block
-brings the routed block within about 100 ps of setup; and the macro stacks, a grid step apart, let the
-router converge (0 markers after 14 iterations in 2 h 48 min). What is open: the clock tree's long nets
-(the builder moves branch buffers that fall on the SRAM band to the nearest channel, and one such leaf net,
-`clknet_1_1__leaf__43814__copy1`, gives 451 ps of clock slew, the worst hold miss and the 205 ps of routed
-skew; three attempts on these nets, `cts-17`, `cts-19t` and `cts-20t`, have not closed it), the post-route
-repair, hold, and the short outline's legalization.
+moves cells out of their clusters; the macro stacks, a grid step apart, let the router converge; and the
+post-route stage runs on the routed block and its changed nets route to no marker. What is open: the clock
+tree's long nets (three attempts before routing, `cts-17`, `cts-19t` and `cts-20t`, and the post-route clock
+step of `eco-18` have not closed them), the post-route repair's estimates and the long wires that it may not
+buffer, setup and hold, and the short outline's routability.
 
-`make ci`, the test command, passes from a clean clone with an empty home folder (9 min 2 s at two threads on commit `d7b8c83`; 5 min 54 s at the default threads on commit
+`make ci`, the test command, passes from a clean clone with an empty home folder (8 min 12 s at two threads on commit `c7eae57`; 5 min 54 s at the default threads on commit
 `9159b16`).
 
 ## Using the repository
