@@ -217,9 +217,39 @@ $(ECO_DB): $(STAMPS)/eco.hash
 	    || { tail -3 $(LOGS)/eco.out; exit 1; }
 	@cat $(REPORTS)/eco.txt
 
+# Second repair round, timed from the first round's routed wires: long wires on failing setup paths, slow clock
+# nets split into groups of pins within ECO2_CLOCK_SPAN_UM, design rules, sizing and hold
+ECO2 ?= $(ROUTE_REPAIR_ROUTED)
+ECO2_CLOCK_SPAN_UM ?= 20
+ECO2_CLOCK_ROUNDS ?= 2
+# A wire of a failing setup path that takes longer than this from its driver to its load gets a buffer
+ECO2_WIRE_PS ?= 25
+ECO2_WIRE_PATHS ?= 1000
+ECO2_WIRE_CELL ?= BUFx12f_ASAP7_75t_SL
+# Larger load groups are left to sizing, and only loads with this much setup slack go behind a buffer for the others
+ECO2_WIRE_MAX_LOADS ?= 16
+ECO2_WIRE_SPARE_PS ?= 30
+export ECO2_DB := $(OUT)/eco2.odb
+export ECO2 ECO2_CLOCK_SPAN_UM ECO2_CLOCK_ROUNDS ECO2_WIRE_PS ECO2_WIRE_PATHS ECO2_WIRE_CELL ECO2_WIRE_MAX_LOADS \
+	ECO2_WIRE_SPARE_PS
+
+.PHONY: eco2
+eco2: $(ECO2_DB)
+
+$(STAMPS)/eco2.hash: $(ECO_DB) FORCE
+	$(call stamp,$(CORNER_SCRIPTS) flow/eco_common.tcl flow/eco2.tcl $(SDC_FILES) $(ECO_DB) $(basename $(ECO_DB)).spef,\
+	    $(HOLD_MARGIN_PS) $(ROUTE_REPAIR_TNS_PERCENT) $(PLACE_MAX_UTILIZATION) $(ROUTE_END_ITERATION) \
+	    $(ROUTE_ALLOW_VIOLATIONS) $(ECO_MAX_SLEW_PS) $(ECO_CLOCK_SLEW_PS) $(ECO2) $(ECO2_CLOCK_SPAN_UM) \
+	    $(ECO2_CLOCK_ROUNDS) $(ECO2_WIRE_PS) $(ECO2_WIRE_PATHS) $(ECO2_WIRE_CELL) $(ECO2_WIRE_MAX_LOADS) $(ECO2_WIRE_SPARE_PS))
+
+$(ECO2_DB): $(STAMPS)/eco2.hash
+	$(OPENROAD) -log $(LOGS)/eco2.log flow/eco2.tcl > $(LOGS)/eco2.out 2>&1 \
+	    || { tail -3 $(LOGS)/eco2.out; exit 1; }
+	@cat $(REPORTS)/eco2.txt
+
 # Fill, write the final views, extract, and stream the GDS
-$(STAMPS)/finish.hash: $(ECO_DB) FORCE
-	$(call stamp,$(CORNER_SCRIPTS) flow/finish.tcl flow/stream_gds.py $(SDC_FILES) $(ECO_DB))
+$(STAMPS)/finish.hash: $(ECO2_DB) FORCE
+	$(call stamp,$(CORNER_SCRIPTS) flow/finish.tcl flow/stream_gds.py $(SDC_FILES) $(ECO2_DB))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_GDS) &: $(STAMPS)/finish.hash
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl > $(LOGS)/finish.out 2>&1 \

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-load_corners $::env(ECO_DB)
+load_corners $::env(ECO2_DB)
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 set report [open $report_dir/finish.txt w]
