@@ -298,7 +298,11 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        macro clock pins see edges over 55 ps (35 buffers on ``route-18``). In ``eco-18`` the sign-off
        ``clocks`` check reads 211.1 ps of clock slew at TT on 69 pins (451.3 ps on 136 before) and port
        skew of 117.3 ps at SS (84.0 before), and ``make check-skew`` 244.5 ps at SS, since the new nets are
-       slower on their routed wires than on the estimates that placed them.
+       slower on their routed wires than on the estimates that placed them. A second post-route round
+       (``make eco2``) splits each clock net whose clock pins see edges over 55 ps on the first round's routed
+       wires into pin groups of at most 20 um width plus height, one ``BUFx12`` each (89 buffers on 20 nets
+       in ``eco2-18``); its detailed route had not ended when recorded, so the ``clocks`` check and
+       ``make check-skew`` have not run on it.
      - open
    * - L5
      - The two macros of each stack abutted, and the upper macro's lowest M4 pin (``rd_out[0]``, 48 nm above

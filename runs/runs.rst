@@ -508,6 +508,17 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - 8,278.1
      - 58,096
      - 6.53%
+   * - ``eco2-18``
+     - 24
+     - second repair round on ``eco-18`` (clock pin groups, wire buffers, sizing, hold); its detailed route had not ended when recorded
+     - -70.8 (flow, before rerouting)
+     - -440
+     - +10.1 (FF), +12.7 (SS), before rerouting
+     - 0
+     - 30 router markers after 12 iterations, not ended
+     - not counted
+     - not counted (89 clock buffers, 23 wire buffers, 137 hold cells added)
+     - not counted
    * - ``route-18s`` (short)
      - 24
      - first global route (stopped: overflow after 30 rip-up rounds)
@@ -586,4 +597,6 @@ below the checkpoint macro capped too) at eight threads in a separate build fold
 outline's rows is that of a global route with two rip-up rounds and overflow kept, outside the flow. Their
 records are in the closure record. ``eco-18`` is ``make finish`` on commit ``c7eae57`` at twelve threads
 (``ROUTE_TIMING_GATE=0``, the post-route repair on), from ``route-18``'s routed block; its figures are those
-of its whole sign-off run.
+of its whole sign-off run. ``eco2-18`` is ``make eco2`` on commit ``a75c12b`` at twelve threads from
+``eco-18``'s routed and extracted block; its figures are the stage's own timing before the changed nets were
+routed again, and its detailed route had not ended when the record was written (closure record).

@@ -60,6 +60,14 @@ and the F1 read path, but its estimates were about 60 ps too kind, so setup read
 with `ROUTE_TIMING_GATE=0`, because `route-18`'s global routes missed the gate (setup -118.5 ps, hold
 -176.0 ps).
 
+A second repair round, `make eco2` (commit `a75c12b`), now follows on the first round's routed and extracted
+block. It reads the SPEF before the SDC, which gives the port budgets sign-off's reference register (read
+the other way round, the first round timed every input path 27.6 ps kinder than sign-off), splits the slow
+clock nets into pin groups of at most 20 um, buffers the long wires of failing setup paths, and repairs
+setup and hold. Its run `eco2-18` read setup -70.8 ps at SS and hold +10.1 ps at FF on its estimates before
+its 2,258 changed nets were routed again; its detailed route had not ended (30 markers after 12 passes) when
+these records were written, so it has no sign-off run and the figures above stay those of `eco-18`.
+
 The short outline has no route: its global route does not clear its overflow (4,215 after two rip-up rounds
 against 328 for the base, and `route-18s` spent its 30 rounds without clearing it). Capping the west strip
 below the checkpoint macro (trial `cts-19s`) cleared that strip and improved the tree stage's setup to
