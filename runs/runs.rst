@@ -515,7 +515,7 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - -440
      - +10.1 (FF), +12.7 (SS), before rerouting
      - 0
-     - 30 router markers after 12 iterations, not ended
+     - 2 router markers after 17 passes, not ended
      - not counted
      - not counted (89 clock buffers, 23 wire buffers, 137 hold cells added)
      - not counted

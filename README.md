@@ -65,7 +65,7 @@ block. It reads the SPEF before the SDC, which gives the port budgets sign-off's
 the other way round, the first round timed every input path 27.6 ps kinder than sign-off), splits the slow
 clock nets into pin groups of at most 20 um, buffers the long wires of failing setup paths, and repairs
 setup and hold. Its run `eco2-18` read setup -70.8 ps at SS and hold +10.1 ps at FF on its estimates before
-its 2,258 changed nets were routed again; its detailed route had not ended (30 markers after 12 passes) when
+its 2,258 changed nets were routed again; its detailed route had not ended (2 markers after 17 passes) when
 these records were written, so it has no sign-off run and the figures above stay those of `eco-18`.
 
 The short outline has no route: its global route does not clear its overflow (4,215 after two rip-up rounds
