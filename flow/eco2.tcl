@@ -3,7 +3,7 @@
 # it changes from estimates, which left eco-18 60 to 90 ps worse at sign-off than its own figures. This round starts
 # from the first round's routed and extracted block, so every net that it does not change is timed from its real
 # wires, and it mends what those wires show: long wires on failing setup paths, clock nets whose pins see slow edges,
-# design rules, setup by sizing, and hold.
+# design rules, routed wires whose loads see slow edges, setup by sizing, and hold.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -81,6 +81,12 @@ run_step design {
 }
 report_corner_slack eco2_design $report
 report_misses eco2_design
+
+run_step slew {
+    buffer_slow_wires $::env(ECO_MAX_SLEW_PS) $::env(ECO2_WIRE_CELL) $::env(ECO2_WIRE_MAX_LOADS)
+}
+report_corner_slack eco2_slew $report
+report_misses eco2_slew
 
 # Repair setup by sizing, threshold swaps and pin swaps only, as in the first round
 if {[design_is_routed]} {

@@ -352,6 +352,88 @@ proc buffer_long_wires {wire_ps paths cell max_loads spare_ps} {
     puts $report "eco2_wire_buffers $inserted"
 }
 
+# Buffer the routed wires whose loads see edges slower than the limit
+# The repair of design rules times each net that it checks from Steiner estimates, which are kinder than the routed
+# wires, so on eco2-18 it changed nothing while 17 pins read over 320 ps at SS on their routed wires: five single
+# loads 70 to 113 um from a BUFx5 or BUFx6f, and 12 of 13 loads of one net 81 um from its BUFx16f. Each such net
+# gets one buffer halfway to the group of its slow loads and the loads within 20 um of them, when the group stands
+# 30 um or more from the driver and holds at most max_loads pins; a nearer or larger group is reported and left.
+# A trial of this step on eco2-18's state after its design-rule repair (outside the flow, at three threads) left
+# no pin over 320 ps on the stage's estimates with six BUFx12f cells, and the worst setup slack unchanged.
+proc buffer_slow_wires {limit_ps cell max_loads} {
+    global report boxes
+    set block [ord::get_db_block]
+    set span [ord::microns_to_dbu 20.0]
+    set far [ord::microns_to_dbu 30.0]
+    set slow [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $limit_ps} {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            dict lappend slow [[$iterm getNet] getName] [list $iterm $slew]
+        }
+    }
+    set plans {}
+    dict for {name entries} $slow {
+        set net [$block findNet $name]
+        set pins {}
+        set worst 0.0
+        foreach entry $entries {
+            lappend pins [lindex $entry 0]
+            set worst [expr {max($worst, [lindex $entry 1])}]
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
+            puts $report [format "eco2_slew_net %s slew_ps %.1f skipped (port, clock or no cell driver)" $name $worst]
+            continue
+        }
+        set centre [pins_centre $pins]
+        set group {}
+        foreach iterm $loads {
+            if {[lsearch -exact $pins $iterm] >= 0 || [distance [iterm_xy $iterm] $centre] <= $span} {
+                lappend group $iterm
+            }
+        }
+        set source [iterm_xy $driver]
+        set target [pins_centre $group]
+        if {[distance $source $target] < $far || [llength $group] > $max_loads} {
+            puts $report [format "eco2_slew_net %s slew_ps %.1f loads %d skipped (group of %d at %.1f um)" $name \
+                $worst [llength $loads] [llength $group] [ord::dbu_to_microns [distance $source $target]]]
+            continue
+        }
+        lappend plans [list $name $group [free_point $source $target 0.5 $boxes] $worst [llength $loads]]
+    }
+    set inserted 0
+    foreach plan $plans {
+        lassign $plan name group location worst count
+        set load_pins {}
+        foreach iterm $group {
+            lappend load_pins [sta_pin $iterm]
+        }
+        incr inserted
+        insert_buffer -buffer_cell $cell -net [get_nets -quiet $name] -load_pins $load_pins \
+            -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+            -buffer_name eco2_slewbuf_$inserted -net_name eco2_slewnet_$inserted
+        puts $report [format "eco2_slew_net %s slew_ps %.1f loads %d buffered %d at %.1f %.1f" $name $worst $count \
+            [llength $group] [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    }
+    puts $report "eco2_slew_buffers $inserted"
+}
+
 # Give the clock pins of every slow clock net their own buffers, one for each group of pins within a span
 # The first round gave each slow net one buffer at its pins' centre, or two: on eco-18 those new nets spread over up
 # to 87 um across the SRAM columns and gave 167 to 218 ps edges at SS. Here the pins split into groups whose box is at
