@@ -96,17 +96,9 @@ proc extract_and_read {spef} {
     }
 }
 
-# Read the constraints after the tree, with scan_en free
 set_wire_estimates
 set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-set ::flow_scan_en_free 1
-read_sdc $::env(FUNC_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Hold every pin to the sign-off slew limit
-# The SDC sets none. The cells' own limit is the same 320 ps at both corners, and the SRAMs keep their 227 ps.
-set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
 
 # Time from the routed parasitics
 set route_spef [file rootname $::env(ROUTE_DB)].spef
@@ -119,6 +111,18 @@ run_step read_parasitics {
         extract_and_read [file rootname $::env(ECO_DB)]_route.spef
     }
 }
+
+# Read the constraints after the parasitics, with scan_en free
+# The port budgets take as reference the register whose clock arrival is nearest the mean when the SDC is read.
+# Read before the routed parasitics, as up to eco-18, it picked a register whose routed arrival lies 27.6 ps below
+# the one that sign-off takes, so this round read every input path 27.6 ps kinder than sign-off.
+set ::clock_tree_built 1
+set ::flow_scan_en_free 1
+read_sdc $::env(FUNC_SDC)
+
+# Hold every pin to the sign-off slew limit
+# The SDC sets none. The cells' own limit is the same 320 ps at both corners, and the SRAMs keep their 227 ps.
+set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
 report_corner_slack eco_before $report
 report_misses eco_before
 
