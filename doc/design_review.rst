@@ -227,7 +227,10 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        marker, no repair after routing) the loop reads -54.2 ps (30 of 217 endpoints failing) and passes
        its bound, and the F1 read path reads -65.8 ps (15 of 154, worst ``u_return_stack.staged_addr[27]_reg``)
        and misses it by 3.3 ps. On ``eco-18`` (the post-route repair of ``route-18``) the F1 read path passes
-       at -25.6 ps and the loop misses at -95.6 ps (98 of 217, worst the address pins of the bimodal macros).
+       at -25.6 ps and the loop misses at -95.6 ps (98 of 217, worst the address pins of the bimodal macros);
+       read stage by stage, that worst path would pass by about 5 ps without derating, since its launch and
+       capture clocks share only the clock pin buffer and the derating costs about 39 ps on the unshared
+       clock paths and 57.5 ps on the data path (closure record, step 5).
      - open
    * - S1
      - The plan said both that a redirect naming an identifier not in use was ignored and that it
@@ -302,7 +305,11 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        (``make eco2``) splits each clock net whose clock pins see edges over 55 ps on the first round's routed
        wires into pin groups of at most 20 um width plus height, one ``BUFx12`` each (89 buffers on 20 nets
        in ``eco2-18``); its detailed route had not ended when recorded, so the ``clocks`` check and
-       ``make check-skew`` have not run on it.
+       ``make check-skew`` have not run on it. ``scripts/clock_paths.tcl`` on ``eco-18`` traces the routed
+       skew mostly to the first round's clock step: the 336 pins behind its buffers arrive 38 ps later than
+       the predict branch on average and up to 629.5 ps (late arrivals at SS), and without them the pins
+       spread 148.8 ps instead of 243.6 ps, so the post-route step trades slew for skew (closure record,
+       step 5).
      - open
    * - L5
      - The two macros of each stack abutted, and the upper macro's lowest M4 pin (``rd_out[0]``, 48 nm above

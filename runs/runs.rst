@@ -510,15 +510,15 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - 6.53%
    * - ``eco2-18``
      - 24
-     - second repair round on ``eco-18`` (clock pin groups, wire buffers, sizing, hold); its detailed route had not ended when recorded
-     - -70.8 (flow, before rerouting)
-     - -440
-     - +10.1 (FF), +12.7 (SS), before rerouting
+     - second repair round on ``eco-18`` (clock pin groups, wire buffers, sizing, hold), routed with no marker after 22 passes, whole sign-off run
+     - -158.2 (sign-off; -70.8 on the stage's estimates before rerouting)
+     - -11,130
+     - -71.3 (FF), -70.3 (TT), -65.0 (SS)
      - 0
-     - 2 router markers after 17 passes, not ended
-     - not counted
-     - not counted (89 clock buffers, 23 wire buffers, 137 hold cells added)
-     - not counted
+     - 0 router markers; deck and LVS clean
+     - 8,325.8
+     - 58,346
+     - 7.08%
    * - ``route-18s`` (short)
      - 24
      - first global route (stopped: overflow after 30 rip-up rounds)
@@ -598,5 +598,5 @@ outline's rows is that of a global route with two rip-up rounds and overflow kep
 records are in the closure record. ``eco-18`` is ``make finish`` on commit ``c7eae57`` at twelve threads
 (``ROUTE_TIMING_GATE=0``, the post-route repair on), from ``route-18``'s routed block; its figures are those
 of its whole sign-off run. ``eco2-18`` is ``make eco2`` on commit ``a75c12b`` at twelve threads from
-``eco-18``'s routed and extracted block; its figures are the stage's own timing before the changed nets were
-routed again, and its detailed route had not ended when the record was written (closure record).
+``eco-18``'s routed and extracted block, run again to its end (``ROUTE_TIMING_GATE=0``), then ``make finish``
+and the whole sign-off run; its figures are those of that run (closure record, step 5).

@@ -1,8 +1,8 @@
 .. Written by scripts/worst_paths.py from build/signoff/bpu-base/timing
 
-=====================
-Worst paths of eco-18
-=====================
+======================
+Worst paths of eco2-18
+======================
 
 Worst slack, total negative slack and failing endpoints of each mode, corner and side, from the
 sign-off run's own timing tables. The worst path of each is in the text file of that name.
@@ -21,7 +21,7 @@ sign-off run's own timing tables. The worst path of each is in the text file of 
    * - func
      - FF
      - setup
-     - 99.5
+     - 152.4
      - 0.0
      - 0 / 15,951
      - ``be_retire_id[0]``
@@ -29,31 +29,31 @@ sign-off run's own timing tables. The worst path of each is in the text file of 
    * - func
      - FF
      - hold
-     - -51.9
-     - -1389.4
-     - 73 / 15,862
-     - ``f2_history[7]_reg/QN``
-     - ``history[6]_reg/SI``
+     - -71.3
+     - -396.3
+     - 16 / 15,862
+     - ``f2_history[6]_reg/QN``
+     - ``u_next_address.f2_stack_top[13]_reg/SI``
    * - func
      - SS
      - setup
-     - -124.9
-     - -8274.2
-     - 250 / 15,951
-     - ``be_retire_id[0]``
-     - ``u_update.drop_backlog[0]_reg/D``
+     - -158.2
+     - -11125.8
+     - 290 / 15,951
+     - ``tr_enable_reg/QN``
+     - ``u_direction.u_bimodal_low.u_macro/addr_in[7]``
    * - func
      - SS
      - hold
-     - -13.1
-     - -34.6
-     - 3 / 15,862
-     - ``redirect_address[13]_reg/QN``
-     - ``u_inflight_queue.checkpoint_data[31]_reg/SI``
+     - -65.0
+     - -84.1
+     - 2 / 15,862
+     - ``f2_history[6]_reg/QN``
+     - ``u_next_address.f2_stack_top[13]_reg/SI``
    * - func
      - TT
      - setup
-     - 23.8
+     - 78.0
      - 0.0
      - 0 / 15,951
      - ``be_retire_id[0]``
@@ -61,27 +61,27 @@ sign-off run's own timing tables. The worst path of each is in the text file of 
    * - func
      - TT
      - hold
-     - -30.8
-     - -416.6
-     - 37 / 15,862
-     - ``f2_history[8]_reg/QN``
-     - ``history[5]_reg/SI``
+     - -70.3
+     - -197.5
+     - 7 / 15,862
+     - ``f2_history[6]_reg/QN``
+     - ``u_next_address.f2_stack_top[13]_reg/SI``
    * - shift
      - FF
      - setup
      - 1173.1
      - 0.0
      - 0 / 15,917
-     - ``u_regs.hold_data[1]_reg/QN``
-     - ``u_regs.access_data[1]_reg/D``
+     - ``u_regs.request_level_reg/QN``
+     - ``u_regs.u_request_sync.first_stage_reg/D``
    * - shift
      - FF
      - hold
-     - -51.9
-     - -1389.4
-     - 73 / 15,828
-     - ``f2_history[7]_reg/QN``
-     - ``history[6]_reg/SI``
+     - -71.3
+     - -396.3
+     - 16 / 15,828
+     - ``f2_history[6]_reg/QN``
+     - ``u_next_address.f2_stack_top[13]_reg/SI``
    * - shift
      - SS
      - setup
@@ -93,11 +93,11 @@ sign-off run's own timing tables. The worst path of each is in the text file of 
    * - shift
      - SS
      - hold
-     - -13.1
-     - -34.6
-     - 3 / 15,828
-     - ``redirect_address[13]_reg/QN``
-     - ``u_inflight_queue.checkpoint_data[31]_reg/SI``
+     - -65.0
+     - -84.1
+     - 2 / 15,828
+     - ``f2_history[6]_reg/QN``
+     - ``u_next_address.f2_stack_top[13]_reg/SI``
    * - shift
      - TT
      - setup
@@ -109,8 +109,8 @@ sign-off run's own timing tables. The worst path of each is in the text file of 
    * - shift
      - TT
      - hold
-     - -30.8
-     - -416.6
-     - 37 / 15,828
-     - ``f2_history[8]_reg/QN``
-     - ``history[5]_reg/SI``
+     - -70.3
+     - -197.5
+     - 7 / 15,828
+     - ``f2_history[6]_reg/QN``
+     - ``u_next_address.f2_stack_top[13]_reg/SI``

@@ -10,7 +10,7 @@ built for 1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C).
 
 ![Routed base outline](runs/route_base.png)
 
-The picture is the routed base outline of run `eco-18` (`route-18` through the post-route repair), its signal wires from M2 (blue) to M7 (red), drawn
+The picture is the routed base outline of run `eco2-18` (`route-18` through both post-route repair rounds), its signal wires from M2 (blue) to M7 (red), drawn
 from the final DEF by `scripts/layout_picture.py --wires`. The placed outline of run `place-9` is in `runs/place_base.png`.
 
 ## Targets and results
@@ -24,49 +24,49 @@ Timing figures rest on typical-only SRAM views derated by 10%, so they are estim
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 (bench on RTL, CI) | same netlist |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 (bench on RTL, CI) | same netlist |
-| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 46,864 (synthesis of commit `531ad18` onwards); 50,467 placed (`place-18`), 58,096 routed (`eco-18`, `make check-slvt`) | same netlist; 50,371 placed (`place-16s`) |
+| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 46,864 (synthesis of commit `531ad18` onwards); 50,467 placed (`place-18`), 58,346 routed (`eco2-18`, `make check-slvt`; 58,096 in `eco-18`) | same netlist; 50,371 placed (`place-16s`) |
 | Starting utilization | 50% base, about 55% short | 50.47% of the frozen core (die 239.112 x 119.070 um, 28,471.1 um2), `place-16` | 54.65% (die 239.112 x 114.480 um, 27,373.5 um2), `place-16s` |
 | Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (`route-15` sign-off, `goals` passes) | 27,373.5 um2 (floorplan; no sign-off run) |
 | Placed worst setup slack at SS | no worse than -62 ps | +2.6 ps (`place-18`) | -22.3 ps (`place-16s`); +2.3 ps and -14.6 ps in the trials `place-18s` and `place-19s` |
 | Setup slack after the clock tree and repair, SS | 0 | -86.1 ps, placement parasitics (`cts-18`, missed) | -199.4 ps (`cts-16s`, missed: the widened legalization moved cells up to 35 um); -210.9 ps and -81.6 ps in the trials `cts-18s` and `cts-19s` |
-| SLVT share of cells | at most 35% | 6.53% (`eco-18`, `make check-slvt`) | 5.46% (`place-16s`) |
-| Clock skew at every corner | at most 80 ps | 94.1 ps SS, 80.5 ps FF on placement parasitics (`cts-18`); routed: 244.5 ps SS, 204.4 ps FF, 220.4 ps TT in `eco-18` by `make check-skew` (missed; 205.3 ps SS in `route-18`) | 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`); not routed |
+| SLVT share of cells | at most 35% | 7.08% (`eco2-18`, `make check-slvt`) | 5.46% (`place-16s`) |
+| Clock skew at every corner | at most 80 ps | 94.1 ps SS, 80.5 ps FF on placement parasitics (`cts-18`); routed: 274.0 ps SS, 205.1 ps FF, 229.5 ps TT in `eco2-18` by `make check-skew` (missed; 244.5 ps SS in `eco-18`; 205.3 ps SS in `route-18`) | 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`); not routed |
 | Global-route overflow | 0 | 0 (`route-18`) | 4,215 after two rip-up rounds (`cts-18s`, diagnostic; `route-18s` stopped after 30 rounds), 6,115 in the trial `cts-19s` (missed) |
 | Global-route timing before detailed routing | setup within 62.5 ps, hold met | setup -118.5 ps SS, hold -176.0 ps FF after repair (`route-18`, missed; routed in detail as a trial past the gate) | not run |
-| Detailed-route markers | 0 | 0 after 14 iterations (`route-18`), and 0 after the post-route repair's 15 (`eco-18`, met; `routing` check passes) | not run |
-| Routed setup / hold slack | 0 / 0 | -124.9 ps SS / -51.9 ps FF in the `eco-18` sign-off (missed); best setup -94.8 ps in `route-18`, before the repair | not run |
-| DRC, LVS | clean | both pass in the `eco-18` sign-off, as in `route-18`'s: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
-| Static IR drop per rail | at most 3% | `ir` passes in the `eco-18` sign-off; 1.87% VSS, 1.58% VDD in `route-18`'s (met) | not run |
-| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | pass (`eco-18` sign-off) | not run |
-| Idle against full-load standard-cell power | at most 15% | 11.4% (1.087 of 9.533 mW, `eco-18`, `make check-idle-power`) | not run |
+| Detailed-route markers | 0 | 0 after 14 iterations (`route-18`), 0 after the first post-route round's 15 (`eco-18`) and after the second round's 22 (`eco2-18`, met; `routing` check passes) | not run |
+| Routed setup / hold slack | 0 / 0 | -158.2 ps SS / -71.3 ps FF in the `eco2-18` sign-off (missed); -124.9 ps / -51.9 ps in `eco-18`'s; best setup -94.8 ps in `route-18`, before the repair | not run |
+| DRC, LVS | clean | both pass in the `eco2-18` sign-off, as in `eco-18`'s and `route-18`'s: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
+| Static IR drop per rail | at most 3% | `ir` passes in the `eco2-18` and `eco-18` sign-offs; 1.87% VSS, 1.58% VDD in `route-18`'s (met) | not run |
+| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | pass (`eco2-18` sign-off) | not run |
+| Idle against full-load standard-cell power | at most 15% | 11.8% (1.138 of 9.614 mW, `eco2-18`, `make check-idle-power`) | not run |
 | Pins on their sides, short equal to base | as the plan | 440 pins pass (`route-12`, `make check-pins`); on `eco-18` the check cannot run without the short outline's final database | passes on the floorplan against `route-12`; not run on a routed short outline |
-| Scan chains shift end to end | every chain | 8 chains, 7,160 flops, on the final netlist of `eco-18` (`make check-scan`) | not run |
+| Scan chains shift end to end | every chain | 8 chains, 7,160 flops, on the final netlist of `eco2-18` (`make check-scan`) | not run |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`signoff run --only mutants`, CI) | same RTL |
 | Coverage of lines and branches | 90% | 98.8% / 98.3%, no exclusion (CI) | same RTL |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, not signed off (`eco-18`): 25 checks pass; open: slack, clocks (clock slew 211.1 ps at TT on 69 pins, port skew 117.3 ps), electrical (16 pins over 320 ps) | no sign-off run |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN, not signed off (`eco2-18`): 25 checks pass; open: slack (setup -158.2 ps SS, hold -71.3 ps FF), clocks (port skew 187.5 ps SS; clock slew now passes, 211.1 ps on 69 pins in `eco-18`), electrical (12 to 14 pins over 320 ps, one output over its capacitance limit) | no sign-off run |
 
 ## State
 
-Nothing is signed off. The base outline's latest whole `signoff run` is that of `eco-18`: the committed flow
-(commit `c7eae57`) took `route-18`'s routed block through the post-route repair stage, whose clock step
-buffers the clock nets with slow edges at their clock pins and whose setup repair sizes, swaps threshold
-and swaps pins (buffering stays off on the routed block, where it stops with GRT-0703 and RSZ-0074). Routing
-(0 markers), DRC (outside the classes that stock blocks break), LVS, static drop, the proof against the RTL,
-equivalence, gate simulation, power, grid and goals pass. Slack, clocks and electrical stay open, each in
-`signoff/pending` with its figure and cause: the repair mended most of the hold miss (-119.6 to -51.9 ps at FF)
-and the F1 read path, but its estimates were about 60 ps too kind, so setup reads -124.9 ps at SS against
--94.8 ps without it, and the new clock nets are slower on their routed wires than estimated (clock slew
-211.1 ps at TT on 69 pins, port skew 117.3 ps, routed skew 244.5 ps). Both runs were built through `make`
-with `ROUTE_TIMING_GATE=0`, because `route-18`'s global routes missed the gate (setup -118.5 ps, hold
+Nothing is signed off. The base outline's latest whole `signoff run` is that of `eco2-18`: the committed
+flow (commit `a75c12b`) took `route-18`'s routed block through both post-route repair rounds (`eco-18`, then
+`eco2-18`). Routing (0 markers), DRC (outside the classes that stock blocks break), LVS, static drop, the proof
+against the RTL, equivalence, gate simulation, power, grid and goals pass, and the clock-slew item of `clocks`
+now passes. Slack, clocks (port skew) and electrical stay open, each in `signoff/pending` with its figure and
+cause. The best whole run on setup stays `eco-18` (-124.9 ps at SS, hold -51.9 ps at FF, commit `c7eae57`),
+whose first round mended most of the hold miss of `route-18` (-119.6 ps at FF). Both runs were built through
+`make` with `ROUTE_TIMING_GATE=0`, because `route-18`'s global routes missed the gate (setup -118.5 ps, hold
 -176.0 ps).
 
-A second repair round, `make eco2` (commit `a75c12b`), now follows on the first round's routed and extracted
-block. It reads the SPEF before the SDC, which gives the port budgets sign-off's reference register (read
-the other way round, the first round timed every input path 27.6 ps kinder than sign-off), splits the slow
-clock nets into pin groups of at most 20 um, buffers the long wires of failing setup paths, and repairs
-setup and hold. Its run `eco2-18` read setup -70.8 ps at SS and hold +10.1 ps at FF on its estimates before
-its 2,258 changed nets were routed again; its detailed route had not ended (2 markers after 17 passes) when
-these records were written, so it has no sign-off run and the figures above stay those of `eco-18`.
+A second repair round, `make eco2` (commit `a75c12b`), follows on the first round's routed and extracted
+block: it reads the SPEF before the SDC (so the port budgets take sign-off's reference register), splits the
+slow clock nets into pin groups of at most 20 um, buffers the long wires of failing setup paths, and repairs
+setup and hold. Its run `eco2-18` routed its 2,258 changed nets to no marker in 4 h 30 min, but on its
+extracted wires it reads setup -158.2 ps at SS (290 endpoints, TNS -11.10 ns) and hold -71.3 ps at FF, worse
+than `eco-18`, where its estimates had read -70.8 ps and +10.1 ps: its wire buffers on nets that cross the
+SRAM band cannot stand on the wire, and their new nets are timed from estimates that miss the detour (closure
+record, step 5). Its whole sign-off run reads setup -158.2 ps at SS, hold -71.3 ps at FF, port skew 187.5 ps and 12 pins over 320 ps at SS, and its clock-slew item passes. The first round reads the SPEF before the SDC since commit `8fc93d1`,
+and the second round has a slew step since commit `4b1f594`; neither has run through the flow, so the next
+`make` redoes both rounds. `eco-18` keeps the best routed setup of a whole run (-124.9 ps at SS).
 
 The short outline has no route: its global route does not clear its overflow (4,215 after two rip-up rounds
 against 328 for the base, and `route-18s` spent its 30 rounds without clearing it). Capping the west strip
@@ -104,6 +104,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make congestion` | Global route of the placed block and a usage map of the horizontal and vertical tracks |
 | `CHECK_DB=build/flow/cts.odb openroad -exit scripts/clock_arrivals.tcl` | Register and SRAM clock arrivals on the placement estimate and on global routes |
 | `CHECK_DB=build/flow/cts.odb CLOCK_STAGES_OUT=FILE openroad -exit scripts/clock_stages.tcl` | Delay of every clock net's stage on the placement estimate and on global routes, from the net that grows most |
+| `CHECK_DB=build/flow/eco.odb CHECK_SPEF=build/flow/eco.spef CLOCK_PATHS_OUT=FILE openroad -exit scripts/clock_paths.tcl`, then `python3 scripts/clock_paths_summary.py FILE` | Every clock pin of a routed block traced back to the clock pin: late arrival at SS, the tree builder's delay stages, the flow's balance stages and the post-route clock-step buffers on its path, grouped by root gate |
 | `python3 scripts/worst_paths.py build/signoff/bpu-base/timing NAME runs/paths` | Worst slack, TNS and worst path of each mode, corner and check from a sign-off run's timing tables |
 | `python3 scripts/marker_map.py build/flow/reports/route_drc.rpt` | Counts the detailed router's markers by rule and layer, and maps them over the die in 10 um bins |
 | `$PYTHON_EXE scripts/layout_picture.py --wires build/flow/final.def runs/route_base.png` | Draws the routed block's signal wires (without `--wires`, the placed cells of a DEF) |
