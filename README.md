@@ -84,8 +84,7 @@ tree's long nets (three attempts before routing, `cts-17`, `cts-19t` and `cts-20
 step of `eco-18` have not closed them), the post-route repair's estimates and the long wires that it may not
 buffer, setup and hold, and the short outline's routability.
 
-`make ci`, the test command, passes from a clean clone with an empty home folder (8 min 12 s at two threads on commit `c7eae57`; 5 min 54 s at the default threads on commit
-`9159b16`).
+`make ci`, the test command, passes from a clean clone with an empty home folder (4 min 13 s at the default threads on commit `64a6f23`; 8 min 12 s at two threads on commit `c7eae57`).
 
 ## Using the repository
 
