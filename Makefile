@@ -172,9 +172,14 @@ $(PLACE_DB): $(STAMPS)/place.hash
 
 CORNER_SCRIPTS := flow/settings.tcl flow/corners.tcl
 
+# Tree settings for trials, unset in the committed flow: CTS_CLOCK_VT (L or SL, the clock buffers' threshold
+# flavour, L when unset) and CTS_INSERTION_DELAY (0 builds the tree with -no_insertion_delay). Unset, they leave the
+# stage's inputs as they were, so that a tree built before they existed is not built again.
+CTS_TREE_SETTINGS := $(if $(CTS_CLOCK_VT), vt=$(CTS_CLOCK_VT))$(if $(CTS_INSERTION_DELAY), insertion=$(CTS_INSERTION_DELAY))
+
 $(STAMPS)/cts.hash: $(PLACE_DB) FORCE
 	$(call stamp,$(CORNER_SCRIPTS) flow/cts.tcl $(SDC_FILES) $(PLACE_DB),$(HOLD_MARGIN_PS) $(CTS_SKEW_TARGET_PS) \
-	    $(CTS_REPAIR_TNS_PERCENT) $(PLACE_MAX_UTILIZATION))
+	    $(CTS_REPAIR_TNS_PERCENT) $(PLACE_MAX_UTILIZATION)$(CTS_TREE_SETTINGS))
 
 $(CTS_DB): $(STAMPS)/cts.hash
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl > $(LOGS)/cts.out 2>&1 \
@@ -219,7 +224,10 @@ $(ECO_DB): $(STAMPS)/eco.hash
 
 # Second repair round, timed from the first round's routed wires: long wires on failing setup paths, slow clock
 # nets split into groups of pins within ECO2_CLOCK_SPAN_UM, design rules, sizing and hold
-ECO2 ?= $(ROUTE_REPAIR_ROUTED)
+# It is off unless asked for (ECO2=1): its run eco2-18 read setup -158.2 ps and hold -71.3 ps at sign-off against
+# -124.9 ps and -51.9 ps for the first round alone (eco-18), and its detailed route took 4 h 30 min
+# (runs/closure.rst, step 5). Off, the stage passes the first round's database and SPEF on unchanged.
+ECO2 ?= 0
 ECO2_CLOCK_SPAN_UM ?= 20
 ECO2_CLOCK_ROUNDS ?= 2
 # A wire of a failing setup path that takes longer than this from its driver to its load gets a buffer

@@ -8,6 +8,14 @@ set report_dir $::env(REPORT_DIR)
 set report [open $report_dir/cts.txt w]
 puts $report "# Written by flow/cts.tcl"
 
+# Clock buffers of one threshold flavour: L (LVT) or SL (SLVT)
+set clock_vt [expr {[info exists ::env(CTS_CLOCK_VT)] ? $::env(CTS_CLOCK_VT) : "L"}]
+if {$clock_vt ni {L SL}} {
+    stage_failed "CTS_CLOCK_VT is $clock_vt, not L or SL"
+}
+set clock_buffer BUFx12_ASAP7_75t_$clock_vt
+puts $report "clock_buffer $clock_buffer"
+
 # Read the functional constraints with scan_en free, so that shift paths get hold repair too
 set ::flow_scan_en_free 1
 read_sdc $::env(FUNC_SDC)
@@ -110,7 +118,7 @@ foreach inst [$block getInsts] {
 # The builder then treats the free branch like a fourth root gate and balances it against the other three.
 set free_net [odb::dbNet_create $block clk_free]
 $free_net setSigType CLOCK
-set free_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_free]
+set free_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_free]
 foreach iterm $free_loads {
     $iterm disconnect
     $iterm connect $free_net
@@ -135,7 +143,7 @@ foreach inst $trunk_loads {
 }
 set trunk_net [odb::dbNet_create $block clk_trunk]
 $trunk_net setSigType CLOCK
-set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_pin]
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_vt] clkbuf_pin]
 foreach iterm [[$clock_port getNet] getITerms] {
     $iterm disconnect
     $iterm connect $trunk_net
@@ -167,12 +175,18 @@ puts "Disconnected [llength $macro_clocks] macro clock pins"
 # The builder leaves the trunk alone, because two levels of its own there cost 60 ps on the way to four loads
 # that sit side by side. It stops with CTS-0118 on the SLVT inverter that it picks as a dummy load, so it places
 # none.
-set clock_buffer BUFx12_ASAP7_75t_L
 cts::set_skip_clock_nets $trunk_net
 # Leaf clusters stay within 20 um, since route-12's leaf nets of 50 um and more gave 150 ps of slew at the
 # registers against the 60 ps that sign-off allows at TT.
+# With CTS_INSERTION_DELAY=0 the builder leaves out the gates' own insertion delay and adds no delay buffers of
+# its own, so that the balancing below alone sets each branch's delay (see the tree record).
+set tree_options {}
+if {[info exists ::env(CTS_INSERTION_DELAY)] && !$::env(CTS_INSERTION_DELAY)} {
+    lappend tree_options -no_insertion_delay
+}
+puts $report "tree_options {$tree_options}"
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets \
-    -sink_clustering_max_diameter 20 -sink_clustering_size 12 -dont_use_dummy_load
+    -sink_clustering_max_diameter 20 -sink_clustering_size 12 -dont_use_dummy_load {*}$tree_options
 set_propagated_clock [all_clocks]
 foreach inst [concat $trunk_loads [list $pin_buffer]] {
     $inst setPlacementStatus PLACED
