@@ -172,9 +172,13 @@ $(PLACE_DB): $(STAMPS)/place.hash
 
 CORNER_SCRIPTS := flow/settings.tcl flow/corners.tcl
 
-# Tree settings for trials, unset in the committed flow: CTS_CLOCK_VT (L or SL, the clock buffers' threshold
-# flavour, L when unset) and CTS_INSERTION_DELAY (0 builds the tree with -no_insertion_delay). Unset, they leave the
-# stage's inputs as they were, so that a tree built before they existed is not built again.
+# Tree settings: CTS_CLOCK_VT, the clock buffers' threshold flavour (L or SL), and CTS_INSERTION_DELAY (0 builds
+# the tree with -no_insertion_delay; unset in the flow). SLVT clock buffers took the tree stage from -86.1 ps to
+# -31.2 ps of setup at SS after repair on place-18's placement, skew from 94.1 to 79.4 ps at SS and insertion
+# delay from 471.2 to 432.8 ps (cts-21 against cts-24, runs/closure.rst, step 6). Unset settings leave the
+# stage's inputs as they were before the settings existed.
+CTS_CLOCK_VT ?= SL
+export CTS_CLOCK_VT
 CTS_TREE_SETTINGS := $(if $(CTS_CLOCK_VT), vt=$(CTS_CLOCK_VT))$(if $(CTS_INSERTION_DELAY), insertion=$(CTS_INSERTION_DELAY))
 
 $(STAMPS)/cts.hash: $(PLACE_DB) FORCE

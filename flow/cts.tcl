@@ -8,7 +8,8 @@ set report_dir $::env(REPORT_DIR)
 set report [open $report_dir/cts.txt w]
 puts $report "# Written by flow/cts.tcl"
 
-# Clock buffers of one threshold flavour: L (LVT) or SL (SLVT)
+# Clock buffers of one threshold flavour: L (LVT) or SL (SLVT, the flow's setting through make)
+# SLVT buffers shorten the insertion delay, and with it the unshared clock path that the derating applies to.
 set clock_vt [expr {[info exists ::env(CTS_CLOCK_VT)] ? $::env(CTS_CLOCK_VT) : "L"}]
 if {$clock_vt ni {L SL}} {
     stage_failed "CTS_CLOCK_VT is $clock_vt, not L or SL"
