@@ -323,3 +323,15 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        next detailed route: ``route-18`` converged to no marker after 14 iterations, none of them at a
        stack seam on the way. The sign-off checks ``routing``, ``drc`` and ``lvs`` have not run on it.
      - closed
+   * - L6
+     - The worst routed resteer path of ``eco-18`` (-95.6 ps at SS) would pass by about 5 ps without
+       derating: its launch and capture clocks share only the clock pin buffer, so the 5% derating acts on
+       about 430 ps of unshared clock path in LVT buffers, and costs about 39 ps there.
+     - serious
+     - The clock tree is built of SLVT buffers (``BUFx12_ASAP7_75t_SL``, the pin buffer
+       ``BUFx16f_ASAP7_75t_SL``), which shortens every clock path with the same structure.
+     - The tree stage on ``place-21``'s placement (``cts-24`` against ``cts-21``): insertion delay 432.8 ps
+       against 471.2 ps at SS, skew 79.4 / 66.9 ps against 94.1 / 80.5 ps at SS / FF, and setup after repair
+       -31.2 ps against -86.1 ps at SS, on placement parasitics (closure record, step 6). Routed timing is not yet measured: the detailed route of ``route-24`` was stopped after four
+       iterations (1,081 markers), so routed skew, the ``clocks`` check and ``make check-skew`` have not run on it.
+     - open

@@ -552,6 +552,72 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted (3,906 cells from hold repair)
      - not counted
+   * - ``place-21``
+     - 24
+     - detailed placement (``place-18`` rebuilt from an empty build folder)
+     - +2.6
+     - 0
+     - not counted
+     - not run
+     - not run
+     - 7,275.4
+     - 50,467
+     - 5.99%
+   * - ``cts-21``
+     - 24
+     - clock tree and repair (LVT tree buffers, stopped in its first global route)
+     - -86.1
+     - -740.5
+     - +3.5 (FF), +8.8 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,782 cells from hold repair)
+     - not counted
+   * - ``cts-22t``
+     - 24
+     - clock tree without the builder's insertion delay (trial, tree only)
+     - -239.2 (before repair)
+     - -17,301.2
+     - -74.4 (FF), before repair
+     - not run
+     - not run
+     - not counted
+     - not counted (1,825 balance buffers)
+     - not counted
+   * - ``cts-23t``
+     - 24
+     - clock tree without the builder's insertion delay, SLVT buffers (trial, tree only)
+     - -213.1 (before repair)
+     - -12,091.3
+     - -81.4 (FF), before repair
+     - not run
+     - not run
+     - not counted
+     - not counted (1,573 balance buffers)
+     - not counted
+   * - ``cts-24``
+     - 24
+     - clock tree in SLVT buffers and repair
+     - -31.2
+     - -208.4
+     - +2.1 (FF), +13.3 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,610 cells from hold repair)
+     - not counted
+   * - ``route-24``
+     - 24
+     - global routes and repair, detailed route stopped in its fifth iteration at the session's end
+     - -126.7 (second global route)
+     - -5,410.2
+     - -35.6 (FF), -25.3 (SS), second global route
+     - 0
+     - 1,081 router markers after the fourth iteration (stopped)
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -600,3 +666,10 @@ records are in the closure record. ``eco-18`` is ``make finish`` on commit ``c7e
 of its whole sign-off run. ``eco2-18`` is ``make eco2`` on commit ``a75c12b`` at twelve threads from
 ``eco-18``'s routed and extracted block, run again to its end (``ROUTE_TIMING_GATE=0``), then ``make finish``
 and the whole sign-off run; its figures are those of that run (closure record, step 5).
+``place-21`` and ``cts-21`` are ``make route`` on commit ``2d07dce`` at twelve threads from an empty build folder on
+a new machine; they repeat ``place-18`` and ``cts-18`` in every figure, and the routing stage was stopped in its
+first global route. ``cts-22t``, ``cts-23t`` and ``cts-24`` ran the tree stage of that commit on ``place-21``'s
+database outside ``make``: the first two with ``CTS_TREE_ONLY=1`` at two threads (their figures are those before
+repair), ``cts-24`` whole at three threads. ``route-24`` is ``make route`` on commit ``fef2a68`` at twelve threads
+(``ROUTE_TIMING_GATE=0``) from ``cts-24``'s database, which was put in the build folder with the stage's stamp
+(closure record, step 6).

@@ -28,11 +28,11 @@ Timing figures rest on typical-only SRAM views derated by 10%, so they are estim
 | Starting utilization | 50% base, about 55% short | 50.47% of the frozen core (die 239.112 x 119.070 um, 28,471.1 um2), `place-16` | 54.65% (die 239.112 x 114.480 um, 27,373.5 um2), `place-16s` |
 | Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (`route-15` sign-off, `goals` passes) | 27,373.5 um2 (floorplan; no sign-off run) |
 | Placed worst setup slack at SS | no worse than -62 ps | +2.6 ps (`place-18`) | -22.3 ps (`place-16s`); +2.3 ps and -14.6 ps in the trials `place-18s` and `place-19s` |
-| Setup slack after the clock tree and repair, SS | 0 | -86.1 ps, placement parasitics (`cts-18`, missed) | -199.4 ps (`cts-16s`, missed: the widened legalization moved cells up to 35 um); -210.9 ps and -81.6 ps in the trials `cts-18s` and `cts-19s` |
+| Setup slack after the clock tree and repair, SS | 0 | -31.2 ps, placement parasitics (`cts-24`, SLVT tree buffers, missed); -86.1 ps with LVT tree buffers (`cts-18`, repeated by `cts-21`) | -199.4 ps (`cts-16s`, missed: the widened legalization moved cells up to 35 um); -210.9 ps and -81.6 ps in the trials `cts-18s` and `cts-19s` |
 | SLVT share of cells | at most 35% | 7.08% (`eco2-18`, `make check-slvt`) | 5.46% (`place-16s`) |
-| Clock skew at every corner | at most 80 ps | 94.1 ps SS, 80.5 ps FF on placement parasitics (`cts-18`); routed: 274.0 ps SS, 205.1 ps FF, 229.5 ps TT in `eco2-18` by `make check-skew` (missed; 244.5 ps SS in `eco-18`; 205.3 ps SS in `route-18`) | 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`); not routed |
+| Clock skew at every corner | at most 80 ps | 79.4 ps SS, 66.9 ps FF on placement parasitics (`cts-24`; 94.1 and 80.5 ps in `cts-18`); routed: 274.0 ps SS, 205.1 ps FF, 229.5 ps TT in `eco2-18` by `make check-skew` (missed; 244.5 ps SS in `eco-18`; 205.3 ps SS in `route-18`) | 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`); not routed |
 | Global-route overflow | 0 | 0 (`route-18`) | 4,215 after two rip-up rounds (`cts-18s`, diagnostic; `route-18s` stopped after 30 rounds), 6,115 in the trial `cts-19s` (missed) |
-| Global-route timing before detailed routing | setup within 62.5 ps, hold met | setup -118.5 ps SS, hold -176.0 ps FF after repair (`route-18`, missed; routed in detail as a trial past the gate) | not run |
+| Global-route timing before detailed routing | setup within 62.5 ps, hold met | setup -126.7 ps SS, hold -35.6 ps FF after repair (`route-24`, missed); -118.5 ps and -176.0 ps in `route-18`; both routed in detail as trials past the gate | not run |
 | Detailed-route markers | 0 | 0 after 14 iterations (`route-18`), 0 after the first post-route round's 15 (`eco-18`) and after the second round's 22 (`eco2-18`, met; `routing` check passes) | not run |
 | Routed setup / hold slack | 0 / 0 | -158.2 ps SS / -71.3 ps FF in the `eco2-18` sign-off (missed); -124.9 ps / -51.9 ps in `eco-18`'s; best setup -94.8 ps in `route-18`, before the repair | not run |
 | DRC, LVS | clean | both pass in the `eco2-18` sign-off, as in `eco-18`'s and `route-18`'s: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
@@ -57,7 +57,16 @@ whose first round mended most of the hold miss of `route-18` (-119.6 ps at FF). 
 `make` with `ROUTE_TIMING_GATE=0`, because `route-18`'s global routes missed the gate (setup -118.5 ps, hold
 -176.0 ps).
 
-A second repair round, `make eco2` (commit `a75c12b`), follows on the first round's routed and extracted
+Since commit `fef2a68` the clock tree is built of SLVT buffers. On the same placement (rebuilt from an
+empty build folder as `place-21`, equal to `place-18`) the tree stage then reads setup -31.2 ps at SS after
+repair against -86.1 ps, skew 79.4 ps against 94.1 ps at SS and insertion delay 432.8 ps against 471.2 ps
+(`cts-24` against `cts-21`), and after the routing stage's repair its second global route reads setup
+-126.7 ps at SS and hold -35.6 ps at FF against -118.5 ps and -176.0 ps in `route-18` (closure record, step 6).
+Its detailed route had reached 1,081 markers after four iterations in 2 h 55 min (`route-18`: 871 at the same
+point, and no marker after 14 iterations in 2 h 48 min) when the session's time ran out, and it was stopped, so
+the SLVT tree has no routed figure and no sign-off run yet; the next `make route` repeats it from its tree.
+
+A second repair round, `make eco2` (commit `a75c12b`, run only with `ECO2=1` since commit `2d07dce`), follows on the first round's routed and extracted
 block: it reads the SPEF before the SDC (so the port budgets take sign-off's reference register), splits the
 slow clock nets into pin groups of at most 20 um, buffers the long wires of failing setup paths, and repairs
 setup and hold. Its run `eco2-18` routed its 2,258 changed nets to no marker in 4 h 30 min, but on its
@@ -65,8 +74,7 @@ extracted wires it reads setup -158.2 ps at SS (290 endpoints, TNS -11.10 ns) an
 than `eco-18`, where its estimates had read -70.8 ps and +10.1 ps: its wire buffers on nets that cross the
 SRAM band cannot stand on the wire, and their new nets are timed from estimates that miss the detour (closure
 record, step 5). Its whole sign-off run reads setup -158.2 ps at SS, hold -71.3 ps at FF, port skew 187.5 ps and 12 pins over 320 ps at SS, and its clock-slew item passes. The first round reads the SPEF before the SDC since commit `8fc93d1`,
-and the second round has a slew step since commit `4b1f594`; neither has run through the flow, so the next
-`make` redoes both rounds. `eco-18` keeps the best routed setup of a whole run (-124.9 ps at SS).
+and the second round has a slew step since commit `4b1f594`; neither has run through the flow. `eco-18` keeps the best routed setup of a whole run (-124.9 ps at SS).
 
 The short outline has no route: its global route does not clear its overflow (4,215 after two rip-up rounds
 against 328 for the base, and `route-18s` spent its 30 rounds without clearing it). Capping the west strip
@@ -84,7 +92,7 @@ tree's long nets (three attempts before routing, `cts-17`, `cts-19t` and `cts-20
 step of `eco-18` have not closed them), the post-route repair's estimates and the long wires that it may not
 buffer, setup and hold, and the short outline's routability.
 
-`make ci`, the test command, passes from a clean clone with an empty home folder (4 min 13 s at the default threads on commit `64a6f23`; 8 min 12 s at two threads on commit `c7eae57`).
+`make ci`, the test command, passes from a clean clone with an empty home folder (8 min 16 s on commit `fef2a68` beside a detailed route at twelve threads; 4 min 13 s on commit `64a6f23` on an idle machine).
 
 ## Using the repository
 
