@@ -82,6 +82,7 @@ export PLACE_DB := $(OUT)/place.odb
 export PLACE_NETLIST := $(OUT)/place.v
 export PLACE_DEF := $(OUT)/place.def
 export CTS_DB := $(OUT)/cts.odb
+export GLOBAL_ROUTE_DB := $(OUT)/route_global.odb
 export ROUTE_DB := $(OUT)/route.odb
 export FINAL_DB := $(OUT)/final.odb
 export FINAL_DEF := $(OUT)/final.def
@@ -102,7 +103,7 @@ export FUNC_SDC SHIFT_SDC OUTLINE
 OPENROAD := openroad -no_init -no_splash -exit
 TOOLS := $(shell yosys -V 2>&1 | head -1) $(shell openroad -version 2>&1 | head -1)
 
-.PHONY: all synth scan floorplan pdn global-place place cts route finish views signoff signoff-run check-constraints \
+.PHONY: all synth scan floorplan pdn global-place place cts route-global route finish views signoff signoff-run check-constraints \
 	check-floorplan check-floorplan-fault check-supplies-fault early picture congestion ci-flow ci-layout ci-function \
 	four-state four-state-fault ci clean FORCE
 
@@ -115,6 +116,7 @@ pdn: $(PDN_DB)
 global-place: $(GLOBAL_PLACE_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
+route-global: $(GLOBAL_ROUTE_DB)
 route: $(ROUTE_DB)
 finish: $(FINAL_GDS)
 views: $(VIEW_DIR)/bpu.lef
@@ -190,12 +192,22 @@ $(CTS_DB): $(STAMPS)/cts.hash
 	    || { tail -3 $(LOGS)/cts.out; exit 1; }
 	@cat $(REPORTS)/cts.txt
 
-# Route globally and in detail
-$(STAMPS)/route.hash: $(CTS_DB) FORCE
-	$(call stamp,$(CORNER_SCRIPTS) flow/route.tcl $(SDC_FILES) $(CTS_DB),$(HOLD_MARGIN_PS) \
+# Route globally, repair on the global routes and route globally again
+# The database carries the global routes as guides, so that a change to detailed routing alone starts from it.
+$(STAMPS)/route_global.hash: $(CTS_DB) FORCE
+	$(call stamp,$(CORNER_SCRIPTS) flow/route_global.tcl $(SDC_FILES) $(CTS_DB),$(HOLD_MARGIN_PS) \
 	    $(ROUTE_REPAIR_TNS_PERCENT) $(PLACE_MAX_UTILIZATION) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_LAYER_ADJUSTMENTS) \
-	    $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_END_ITERATION) $(ROUTE_REPAIR) \
-	    $(ROUTE_ALLOW_VIOLATIONS) $(ROUTE_TIMING_GATE))
+	    $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(ROUTE_ALLOW_VIOLATIONS) $(ROUTE_TIMING_GATE))
+
+$(GLOBAL_ROUTE_DB): $(STAMPS)/route_global.hash
+	$(OPENROAD) -log $(LOGS)/route_global.log flow/route_global.tcl > $(LOGS)/route_global.out 2>&1 \
+	    || { tail -3 $(LOGS)/route_global.out; exit 1; }
+	@cat $(REPORTS)/route_global.txt
+
+# Route in detail
+$(STAMPS)/route.hash: $(GLOBAL_ROUTE_DB) FORCE
+	$(call stamp,$(CORNER_SCRIPTS) flow/route.tcl $(SDC_FILES) $(GLOBAL_ROUTE_DB),$(ROUTE_END_ITERATION) \
+	    $(ROUTE_ALLOW_VIOLATIONS))
 
 $(ROUTE_DB): $(STAMPS)/route.hash
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > $(LOGS)/route.out 2>&1 \

@@ -104,7 +104,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state reset run, the flow through global placement with its own checks, `signoff run --early` on that database |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, global and detailed placement, scan stitching |
-| `make cts route eco eco2 finish views` | Clock tree with timing repair, routing, the repair round on the routed block, fill, extraction, GDS, and the hand-off views (abstract LEF, Liberty for each corner, netlist, SPEF, SDC); the second repair round (`eco2`, timed from the first one's extracted wires) runs only with `ECO2=1`, since its run `eco2-18` read worse than the first round alone |
+| `make cts route-global route eco eco2 finish views` | Clock tree with timing repair, global routing with repair on the global routes (its database carries the routes as guides, so a change to detailed routing alone starts from it), detailed routing, the repair round on the routed block, fill, extraction, GDS, and the hand-off views (abstract LEF, Liberty for each corner, netlist, SPEF, SDC); the second repair round (`eco2`, timed from the first one's extracted wires) runs only with `ECO2=1`, since its run `eco2-18` read worse than the first round alone |
 | `make signoff` | Both outlines from a clean tree to GDS, `signoff run` on each, and the project's own checks |
 | `make project-checks`, `make project-checks-fault` | The project's own measurements (scan shift, SLVT share, utilization, pins, skew, idle power), and each of them failing on a bad input |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
