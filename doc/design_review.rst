@@ -333,5 +333,6 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - The tree stage on ``place-21``'s placement (``cts-24`` against ``cts-21``): insertion delay 432.8 ps
        against 471.2 ps at SS, skew 79.4 / 66.9 ps against 94.1 / 80.5 ps at SS / FF, and setup after repair
        -31.2 ps against -86.1 ps at SS, on placement parasitics (closure record, step 6). Routed timing is not yet measured: the detailed route of ``route-24`` was stopped after four
-       iterations (1,081 markers), so routed skew, the ``clocks`` check and ``make check-skew`` have not run on it.
+       iterations (1,081 markers) and that of ``route-25``, on the same global routes, after ten (242 markers,
+       closure record, step 7), so routed skew, the ``clocks`` check and ``make check-skew`` have not run on it.
      - open

@@ -618,6 +618,17 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted
      - not counted
+   * - ``route-25``
+     - 24
+     - detailed route of ``route-24``'s global routes, stopped in its eleventh iteration at the session's end
+     - not measured (no routed database)
+     - not measured
+     - not measured
+     - 0
+     - 242 router markers after the tenth iteration (stopped)
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -672,4 +683,6 @@ first global route. ``cts-22t``, ``cts-23t`` and ``cts-24`` ran the tree stage o
 database outside ``make``: the first two with ``CTS_TREE_ONLY=1`` at two threads (their figures are those before
 repair), ``cts-24`` whole at three threads. ``route-24`` is ``make route`` on commit ``fef2a68`` at twelve threads
 (``ROUTE_TIMING_GATE=0``) from ``cts-24``'s database, which was put in the build folder with the stage's stamp
-(closure record, step 6).
+(closure record, step 6). ``route-25`` is ``make route`` on commit ``98598f9`` at twelve threads (``ROUTE_TIMING_GATE=0``), the
+detailed stage alone, from ``route-24``'s global-route database, which was kept in the build folder with the
+new global stage's stamp (closure record, step 7).

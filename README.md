@@ -33,7 +33,7 @@ Timing figures rest on typical-only SRAM views derated by 10%, so they are estim
 | Clock skew at every corner | at most 80 ps | 79.4 ps SS, 66.9 ps FF on placement parasitics (`cts-24`; 94.1 and 80.5 ps in `cts-18`); routed: 274.0 ps SS, 205.1 ps FF, 229.5 ps TT in `eco2-18` by `make check-skew` (missed; 244.5 ps SS in `eco-18`; 205.3 ps SS in `route-18`) | 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`); not routed |
 | Global-route overflow | 0 | 0 (`route-18`) | 4,215 after two rip-up rounds (`cts-18s`, diagnostic; `route-18s` stopped after 30 rounds), 6,115 in the trial `cts-19s` (missed) |
 | Global-route timing before detailed routing | setup within 62.5 ps, hold met | setup -126.7 ps SS, hold -35.6 ps FF after repair (`route-24`, missed); -118.5 ps and -176.0 ps in `route-18`; both routed in detail as trials past the gate | not run |
-| Detailed-route markers | 0 | 0 after 14 iterations (`route-18`), 0 after the first post-route round's 15 (`eco-18`) and after the second round's 22 (`eco2-18`, met; `routing` check passes) | not run |
+| Detailed-route markers | 0 | 0 after 14 iterations (`route-18`), 0 after the first post-route round's 15 (`eco-18`) and after the second round's 22 (`eco2-18`, met; `routing` check passes); the SLVT tree's `route-25` stopped at 242 after ten iterations | not run |
 | Routed setup / hold slack | 0 / 0 | -158.2 ps SS / -71.3 ps FF in the `eco2-18` sign-off (missed); -124.9 ps / -51.9 ps in `eco-18`'s; best setup -94.8 ps in `route-18`, before the repair | not run |
 | DRC, LVS | clean | both pass in the `eco2-18` sign-off, as in `eco-18`'s and `route-18`'s: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
 | Static IR drop per rail | at most 3% | `ir` passes in the `eco2-18` and `eco-18` sign-offs; 1.87% VSS, 1.58% VDD in `route-18`'s (met) | not run |
@@ -63,8 +63,16 @@ repair against -86.1 ps, skew 79.4 ps against 94.1 ps at SS and insertion delay 
 (`cts-24` against `cts-21`), and after the routing stage's repair its second global route reads setup
 -126.7 ps at SS and hold -35.6 ps at FF against -118.5 ps and -176.0 ps in `route-18` (closure record, step 6).
 Its detailed route had reached 1,081 markers after four iterations in 2 h 55 min (`route-18`: 871 at the same
-point, and no marker after 14 iterations in 2 h 48 min) when the session's time ran out, and it was stopped, so
-the SLVT tree has no routed figure and no sign-off run yet; the next `make route` repeats it from its tree.
+point, and no marker after 14 iterations in 2 h 48 min) when the session's time ran out, and it was stopped.
+Since commit `98598f9` global and detailed routing are separate stages (`make route-global`, `make route`), and
+`route-25` routed the same global routes in detail again: 242 markers after ten iterations and 5 h 26 min
+(`route-18`: 33), stopped at the session's end (closure record, step 7). So the SLVT tree has no routed figure
+and no sign-off run, and on this machine, which runs the test command at half the speed of the one that ran
+`route-18`, a detailed route of the block outlasts a session's working time (`signoff/pending`,
+`detailed_route_time`). Timed on their guides, those global routes miss setup first on input paths of the
+retire group that cross the block with one buffer every 80 to 120 um (-151.7 ps at SS) and on the resteer
+loop into the target-buffer macros (-123.9 ps), each with 60 to 70 ps of clock arrival against it from the
+tree's delay buffers.
 
 A second repair round, `make eco2` (commit `a75c12b`, run only with `ECO2=1` since commit `2d07dce`), follows on the first round's routed and extracted
 block: it reads the SPEF before the SDC (so the port budgets take sign-off's reference register), splits the
@@ -109,6 +117,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make project-checks`, `make project-checks-fault` | The project's own measurements (scan shift, SLVT share, utilization, pins, skew, idle power), and each of them failing on a bad input |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make congestion` | Global route of the placed block and a usage map of the horizontal and vertical tracks |
+| `CHECK_DB=build/flow/route_global.odb PATHS_OUT=DIR openroad -exit scripts/global_route_paths.tcl` | Timing of the global-route database on its own guides: slack at each corner, endpoint tables of setup and hold, and the worst paths in full |
 | `CHECK_DB=build/flow/cts.odb openroad -exit scripts/clock_arrivals.tcl` | Register and SRAM clock arrivals on the placement estimate and on global routes |
 | `CHECK_DB=build/flow/cts.odb CLOCK_STAGES_OUT=FILE openroad -exit scripts/clock_stages.tcl` | Delay of every clock net's stage on the placement estimate and on global routes, from the net that grows most |
 | `CHECK_DB=build/flow/eco.odb CHECK_SPEF=build/flow/eco.spef CLOCK_PATHS_OUT=FILE openroad -exit scripts/clock_paths.tcl`, then `python3 scripts/clock_paths_summary.py FILE` | Every clock pin of a routed block traced back to the clock pin: late arrival at SS, the tree builder's delay stages, the flow's balance stages and the post-route clock-step buffers on its path, grouped by root gate |
