@@ -67,10 +67,17 @@ ROUTE_TIMING_GATE ?= 1
 # Set to 1 to go on from the last iteration snapshot of a stopped detailed route of the same inputs, in place of
 # routing in detail from the global routes again (flow/route.tcl)
 ROUTE_RESUME ?= 0
+# A resumed route starts no further iteration once the minutes given here (0: no limit) would be passed by its
+# longest iteration so far, and then writes its snapshot
+ROUTE_RESUME_MINUTES ?= 0
+# Pins, as the router names them (inst/pin), whose nets lose their wires before a resumed route, so that it
+# routes them again; for a resume that stopped with DRT-1231 (a pin without an access point) on a routed net
+ROUTE_RESUME_UNROUTE ?=
 export CLOCK_GATE_MIN_FLOPS ABC_DELAY_PS ABC_LOAD_FF BIMODAL_PATTERN UPPER_PATTERN FROZEN_CORE_UM PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
 	PLACE_MAX_UTILIZATION REPAIR_TNS_PERCENT CTS_REPAIR_TNS_PERCENT ROUTE_REPAIR_TNS_PERCENT HOLD_MARGIN_PS \
 	CTS_SKEW_TARGET_PS ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_END_ITERATION \
-	ROUTE_REPAIR ROUTE_REPAIR_ROUTED ROUTE_ALLOW_VIOLATIONS ROUTE_TIMING_GATE ROUTE_RESUME
+	ROUTE_REPAIR ROUTE_REPAIR_ROUTED ROUTE_ALLOW_VIOLATIONS ROUTE_TIMING_GATE ROUTE_RESUME ROUTE_RESUME_MINUTES \
+	ROUTE_RESUME_UNROUTE
 
 # Checkpoints
 export SYNTH_DIR := $(BUILD)/synth
@@ -88,7 +95,7 @@ export CTS_DB := $(OUT)/cts.odb
 export GLOBAL_ROUTE_DB := $(OUT)/route_global.odb
 export ROUTE_DB := $(OUT)/route.odb
 export ROUTE_SNAPSHOT_DIR := $(OUT)/route_snapshots
-export ROUTE_STAMP := $(STAMPS)/route.hash
+export ROUTE_SNAPSHOT_KEY := $(STAMPS)/route_snapshot.hash
 export FINAL_DB := $(OUT)/final.odb
 export FINAL_DEF := $(OUT)/final.def
 export FINAL_NETLIST := $(OUT)/final.v
@@ -214,8 +221,14 @@ $(STAMPS)/route.hash: $(GLOBAL_ROUTE_DB) FORCE
 	$(call stamp,$(CORNER_SCRIPTS) flow/route.tcl $(SDC_FILES) $(GLOBAL_ROUTE_DB),$(ROUTE_END_ITERATION) \
 	    $(ROUTE_ALLOW_VIOLATIONS))
 
-# On a resume, keep only the latest snapshot, since the resumed run numbers its iterations from 0 again
-$(ROUTE_DB): $(STAMPS)/route.hash
+# The key of the router's snapshots covers what their routes were made from: the global routes with their guides,
+# the layer settings, the tools and the platform. The route script's handling of the router is left out, so that
+# a change to the resume itself can go on from an older snapshot.
+$(STAMPS)/route_snapshot.hash: $(GLOBAL_ROUTE_DB) FORCE
+	$(call stamp,flow/settings.tcl $(GLOBAL_ROUTE_DB))
+
+# On a resume, keep only the latest snapshot
+$(ROUTE_DB): $(STAMPS)/route.hash $(STAMPS)/route_snapshot.hash
 	@if [ "$(ROUTE_RESUME)" = 1 ]; then \
 	    latest=$$(ls $(ROUTE_SNAPSHOT_DIR) 2>/dev/null | sed -n 's/^drt_iter\([0-9]*\)\.odb$$/\1/p' | sort -n | tail -1); \
 	    if [ -n "$$latest" ]; then \

@@ -5,11 +5,10 @@ source [file join [file dirname [info script]] corners.tcl]
 # Iteration snapshots
 # The detailed route of this block takes five to six hours on a 15-core machine (runs/closure.rst, route-25),
 # longer than a working session, so the router writes its database after every iteration into the snapshot
-# folder, with the stamp of the stage's inputs beside it. With ROUTE_RESUME=1 the stage loads the latest snapshot
-# of the same inputs and routes on from it: the router keeps every net that is routed in the loaded database,
-# routes only the unrouted ones in its first three iterations, and repairs around the markers after that.
+# folder, with the key of the routes' inputs beside it (the Makefile's route_snapshot.hash). With ROUTE_RESUME=1
+# the stage loads the latest snapshot of the same key and routes on from it in the router's single steps (below).
 set snapshot_dir $::env(ROUTE_SNAPSHOT_DIR)
-set stamp_file $::env(ROUTE_STAMP)
+set key_file $::env(ROUTE_SNAPSHOT_KEY)
 proc read_text {path} {
     set channel [open $path r]
     set text [read $channel]
@@ -17,9 +16,10 @@ proc read_text {path} {
     return $text
 }
 set start_db $::env(GLOBAL_ROUTE_DB)
-if {$::env(ROUTE_RESUME)} {
-    if {![file exists $snapshot_dir/inputs.hash] || ![file exists $stamp_file]
-        || [read_text $snapshot_dir/inputs.hash] ne [read_text $stamp_file]} {
+set resume $::env(ROUTE_RESUME)
+if {$resume} {
+    if {![file exists $snapshot_dir/inputs.hash] || ![file exists $key_file]
+        || [read_text $snapshot_dir/inputs.hash] ne [read_text $key_file]} {
         stage_failed "ROUTE_RESUME=1, but $snapshot_dir holds no snapshot of the current inputs"
     }
     set latest -1
@@ -31,15 +31,13 @@ if {$::env(ROUTE_RESUME)} {
     if {$latest < 0} {
         stage_failed "ROUTE_RESUME=1, but $snapshot_dir holds no iteration snapshot"
     }
+    # The snapshot stays, so that a resume that stops can be tried again from it
     set start_db $snapshot_dir/drt_iter$latest.odb
-    # Keep the snapshot that this run starts from, apart from the new run's own
-    file rename -force $start_db $snapshot_dir/resumed_from_iter$latest.odb
-    set start_db $snapshot_dir/resumed_from_iter$latest.odb
     puts "Resuming detailed routing from the snapshot after iteration $latest"
 } else {
     file delete -force $snapshot_dir
     file mkdir $snapshot_dir
-    file copy $stamp_file $snapshot_dir/inputs.hash
+    file copy $key_file $snapshot_dir/inputs.hash
 }
 
 load_corners $start_db
@@ -60,11 +58,95 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Route in detail
 set drc_report $report_dir/route_drc.rpt
 file delete $drc_report
-detailed_route_debug -snapshot_dir $snapshot_dir
-set_debug_level DRT snapshot 1
-detailed_route -output_drc $drc_report \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -drc_report_iter_step 10 -verbose 1
+if {!$resume} {
+    detailed_route_debug -snapshot_dir $snapshot_dir
+    set_debug_level DRT snapshot 1
+    detailed_route -output_drc $drc_report \
+        -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -drc_report_iter_step 10 -verbose 1
+} else {
+    # A plain detailed_route on a routed database runs its first three iterations in the incremental mode, which
+    # routes only nets without wires: on route-26's snapshot they took 30 minutes each, changed nothing, and the
+    # third stopped with DRT-1231 on two routed nets. So the resumed route runs in single steps: one incremental
+    # step, which routes the nets that have no wires and finds the markers, then the router's own schedule from
+    # the iteration after the snapshot's. The router writes no snapshot between single steps, so this run writes
+    # one when it ends.
+    foreach pin_name [split [string trim $::env(ROUTE_RESUME_UNROUTE)]] {
+        if {$pin_name eq ""} continue
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$slash < 0 || $inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"
+            || [$iterm getNet] eq "NULL"} {
+            stage_failed "ROUTE_RESUME_UNROUTE names $pin_name, which is no connected pin of this block"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "Removed the wires of [$net getName] ($pin_name)"
+    }
+    # FlexDR's schedule (strategy() in FlexDR.cpp of the OpenROAD in use), rows 3 to 64: size, offset, maze
+    # iterations, and the route-shape, marker and fixed-shape costs in units of the router's ROUTESHAPECOST (8)
+    # and MARKERCOST (32), marker decay, rip-up mode (0 DRC, 1 ALL, 2 NEARDRC, 3 INCR)
+    set schedule {
+        {7  0  8  1 1   2 0.950 0} {7 -1  8  1 1   2 0.950 0} {7 -2  8  1 1   2 0.950 0} {7 -3  8  1 1   2 0.950 0}
+        {7 -4  8  1 1   2 0.950 0} {7 -5  8  1 1   2 0.950 0} {7 -6  8  1 1   2 0.950 0} {7  0  8  2 1   3 0.950 0}
+        {7 -1  8  2 1   3 0.950 0} {7 -2  8  2 1   3 0.950 0} {7 -3  8  2 1   3 0.950 0} {7 -4  8  2 1   3 0.950 0}
+        {7 -5  8  2 1   4 0.950 0} {7 -6  8  2 1   4 0.950 0} {7 -3  8  1 1   4 0.950 1} {7  0  8  4 1   4 0.950 0}
+        {7 -1  8  4 1   4 0.950 0} {7 -2  8  4 1  10 0.950 0} {7 -3  8  4 1  10 0.950 0} {7 -4  8  4 1  10 0.950 0}
+        {7 -5  8  1 1  10 0.950 2} {7 -6  8  4 1  10 0.950 0} {5 -2  8  1 1  10 0.950 1} {7  0  8  8 2  10 0.950 0}
+        {7 -1  8  8 2  10 0.950 0} {7 -2  8  8 2  10 0.950 0} {7 -3  8  8 2  10 0.950 0} {7 -4  8  1 1  50 0.950 2}
+        {7 -5  8  8 2  50 0.950 0} {7 -6  8  8 2  50 0.950 0} {3 -1  8  1 1  50 0.950 1} {7  0  8 16 4  50 0.950 0}
+        {7 -1  8 16 4  50 0.950 0} {7 -2  8 16 4  50 0.950 0} {7 -3  8  1 1  50 0.950 2} {7 -4  8 16 4  50 0.950 0}
+        {7 -5  8 16 4  50 0.950 0} {7 -6  8 16 4 100 0.990 0} {3 -2  8  1 1 100 0.990 1} {7  0 16 16 4 100 0.990 0}
+        {7 -1 16 16 4 100 0.990 0} {7 -2 16  1 1 100 0.990 2} {7 -3 16 16 4 100 0.990 0} {7 -4 16 16 4 100 0.990 0}
+        {7 -5 16 16 4 100 0.990 0} {7 -6 16 16 4 100 0.990 0} {3  0  8  1 1 100 0.990 1} {7  0 32 32 8 100 0.999 0}
+        {7 -1 32  1 1 100 0.999 2} {7 -2 32 32 8 100 0.999 0} {7 -3 32 32 8 100 0.999 0} {7 -4 32 32 8 100 0.999 0}
+        {7 -5 32 32 8 100 0.999 0} {7 -6 32 32 8 100 0.999 0} {3 -1  8  1 1 100 0.999 1} {7  0 64  1 1 100 0.999 2}
+        {7 -1 64 64 16 100 0.999 0} {7 -2 64 64 16 100 0.999 0} {7 -3 64 64 16 100 0.999 0}
+        {7 -4 64 64 16 100 0.999 0} {7 -5 64 64 16 100 0.999 0} {7 -6 64 64 16 100 0.999 0}
+    }
+    if {[llength $schedule] != 62} {
+        stage_failed "the router's schedule has [llength $schedule] rows, not 62"
+    }
+    proc step_args {row mode} {
+        lassign $row size offset maze shape marker fixed decay
+        return [list $size $offset $maze [expr {8 * $shape}] [expr {32 * $marker}] [expr {8 * $fixed}] $decay $mode 0]
+    }
+    set budget [expr {60 * $::env(ROUTE_RESUME_MINUTES)}]
+    set end_iteration [expr {min($::env(ROUTE_END_ITERATION), 64)}]
+    detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+    set start [clock seconds]
+    set iteration [expr {$latest + 1}]
+    set first [lindex $schedule [expr {max($iteration, 3) - 3}]]
+    drt::step_dr {*}[step_args $first 3]
+    set markers [drt::detailed_route_num_drvs]
+    set longest [expr {[clock seconds] - $start}]
+    puts "resume_incremental_step markers $markers seconds $longest"
+    set last $latest
+    while {$markers && $iteration <= $end_iteration} {
+        set elapsed [expr {[clock seconds] - $start}]
+        if {$budget && $elapsed + $longest > $budget} {
+            puts "Stopping before iteration $iteration: $elapsed s spent, the longest step took $longest s"
+            break
+        }
+        set row [lindex $schedule [expr {max($iteration, 3) - 3}]]
+        set mode [lindex $row 7]
+        set step_start [clock seconds]
+        drt::step_dr {*}[step_args $row $mode]
+        set markers [drt::detailed_route_num_drvs]
+        set seconds [expr {[clock seconds] - $step_start}]
+        set longest [expr {max($longest, $seconds)}]
+        puts "resume_iteration $iteration markers $markers seconds $seconds"
+        set last $iteration
+        incr iteration
+    }
+    drt::step_end
+    if {[drt::detailed_route_num_drvs]} {
+        write_db $snapshot_dir/drt_iter$last.odb
+        puts "Wrote the snapshot after iteration $last"
+    }
+}
 
 # Count the router's markers
 set markers [drt::detailed_route_num_drvs]

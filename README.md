@@ -123,7 +123,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make project-checks`, `make project-checks-fault` | The project's own measurements (scan shift, SLVT share, utilization, pins, skew, idle power), and each of them failing on a bad input |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make congestion` | Global route of the placed block and a usage map of the horizontal and vertical tracks |
-| `make route ROUTE_RESUME=1` | Goes on with a stopped detailed route from its last iteration snapshot (`build/flow/route_snapshots/drt_iterN.odb`, written after every iteration), if the snapshots were made from the same stage inputs; it stops with an error if they were not, or if there is no snapshot |
+| `make route ROUTE_RESUME=1` | Goes on with a stopped detailed route from its last iteration snapshot (`build/flow/route_snapshots/drt_iterN.odb`), if the snapshot's key (`build/flow/stamps/route_snapshot.hash`: the global routes, the layer settings, tools and platform) matches; it stops with an error if it does not, or if there is no snapshot. A fresh route writes a snapshot after every iteration; a resumed one runs in the router's single steps (one incremental step, then the router's schedule from the iteration after the snapshot's) and writes its snapshot when it ends. `ROUTE_RESUME_MINUTES=M` starts no further iteration once the longest so far would pass M minutes; `ROUTE_RESUME_UNROUTE='inst/pin ...'` removes the wires of those pins' nets first, for a resume that stopped with DRT-1231; an unknown pin stops the stage with an error (seen) |
 | `CHECK_DB=build/flow/route_snapshots/drt_iterN.odb PATHS_OUT=DIR openroad -exit scripts/snapshot_timing.tcl` | Timing of an unfinished detailed route: extracts the snapshot's wires as the routing stage does and writes the slack at each corner, endpoint tables, the worst paths in full and the SPEF; nets under a marker are timed on their unfinished wires, so the figures are no sign-off figure |
 | `CHECK_DB=build/flow/route_global.odb PATHS_OUT=DIR openroad -exit scripts/global_route_paths.tcl` | Timing of the global-route database on its own guides: slack at each corner, endpoint tables of setup and hold, and the worst paths in full |
 | `CHECK_DB=build/flow/cts.odb openroad -exit scripts/clock_arrivals.tcl` | Register and SRAM clock arrivals on the placement estimate and on global routes |
