@@ -640,6 +640,28 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted
      - not counted
+   * - ``route-27``
+     - 24
+     - plain resume of ``route-26``'s detailed route from its snapshot after the tenth iteration
+     - not measured (no new snapshot)
+     - not measured
+     - not measured
+     - 0
+     - 1,149 router markers after each of two incremental iterations; stopped with DRT-1231 in the third
+     - not counted
+     - not counted
+     - not counted
+   * - ``route-28``
+     - 24
+     - single-step resume of ``route-26``'s detailed route from the same snapshot, stopped by its time budget
+     - -106.6 (snapshot after iteration 12, flow's extraction)
+     - -3,466.3 (same)
+     - -24.7 (FF), -1.4 (SS), same snapshot
+     - 0
+     - 97 router markers after iteration 12 (its snapshot is kept for a resume)
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -699,4 +721,8 @@ detailed stage alone, from ``route-24``'s global-route database, which was kept 
 new global stage's stamp (closure record, step 7). ``route-26`` is ``make route`` on commit ``b9663c8`` at fourteen threads
 (``ROUTE_TIMING_GATE=0``) from the same global-route database, with the router's snapshot after every
 iteration; its timing columns are ``scripts/snapshot_timing.tcl`` on the snapshot after the fifth iteration
-(587 markers), not a finished route (closure record, step 8).
+(587 markers), not a finished route (closure record, step 8). ``route-27`` is ``make route ROUTE_RESUME=1`` on commit ``3ced954`` at
+fourteen threads from ``route-26``'s snapshot after its tenth iteration; ``route-28`` is the same on commit
+``15d79f1`` (the resume in the router's single steps, ``ROUTE_RESUME_MINUTES=180``), whose timing columns are
+``scripts/snapshot_timing.tcl`` on its snapshot after iteration 12 (97 markers), not a finished route (closure
+record, step 9).

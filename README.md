@@ -74,7 +74,13 @@ and no sign-off run, and on this machine, which runs the test command at half th
 with snapshots (the same markers as `route-25` at every iteration, 242 after its tenth iteration when it
 was stopped at the session's end); its snapshot after the fifth iteration (587 markers), extracted and timed by
 `scripts/snapshot_timing.tcl`, reads setup -106.5 ps at SS, hold -24.0 ps at FF and skew 196.8 ps at SS, so
-the SLVT tree mends hold on routed wires but keeps neither its balance nor setup (closure record, step 8).
+the SLVT tree mends hold on routed wires but keeps neither its balance nor setup (closure record, step 8). A plain resume of its last snapshot (`route-27`) spent
+two incremental iterations of about half an hour that changed nothing and stopped in the third with DRT-1231;
+since commit `15d79f1` a resume runs in the router's single steps, and `route-28` took the snapshot from 242
+to 97 markers after iteration 12 in 2 h 36 min, where the router stopped mending: 95 of them lie in one strip at
+the top of the centre channel, where the tree builder stacked the root and level-two buffers of several gated
+subtrees with their double-spaced trunks (closure record, step 9). Its snapshot after iteration 12, extracted and timed the same way, reads setup -106.6 ps at SS, hold -24.7 ps at
+FF and skew 196.3 ps at SS, within 1 ps of the one after the fifth iteration, and is kept for the next resume.
 Timed on their guides, those global routes miss setup first on input paths of the
 retire group that cross the block with one buffer every 80 to 120 um (-151.7 ps at SS) and on the resteer
 loop into the target-buffer macros (-123.9 ps), each with 60 to 70 ps of clock arrival against it from the
@@ -106,7 +112,7 @@ tree's long nets (three attempts before routing, `cts-17`, `cts-19t` and `cts-20
 step of `eco-18` have not closed them), the post-route repair's estimates and the long wires that it may not
 buffer, setup and hold, and the short outline's routability.
 
-`make ci`, the test command, passes from a clean clone with an empty home folder (9 min 48 s on commit `e5db878`, 7 min 57 s on commit `a57882c` and 8 min 47 s on commit `eba5851` on an idle machine of 15 cores, 8 min 16 s on commit `fef2a68` beside a detailed route at twelve threads; 4 min 13 s on commit `64a6f23` on an earlier machine).
+`make ci`, the test command, passes from a clean clone with an empty home folder (11 min 2 s on commit `15d79f1` beside a detailed route on one thread, 9 min 48 s on commit `e5db878`, 7 min 57 s on commit `a57882c` and 8 min 47 s on commit `eba5851` on an idle machine of 15 cores, 8 min 16 s on commit `fef2a68` beside a detailed route at twelve threads; 4 min 13 s on commit `64a6f23` on an earlier machine).
 
 ## Using the repository
 
