@@ -328,8 +328,10 @@ A redirect is one cycle of ``be_redirect_valid`` with its fields. It is never re
 block shows the redirect address on ``ic_req_addr`` with ``ic_req_valid`` high exactly 3 cycles after the
 redirect's cycle (redirect in cycle 0, request offered in cycle 3), whatever else is happening. The
 request carries the new epoch. A redirect in cycle 1 or 2 of an earlier one replaces it, and only the
-later redirect block is fetched. ``be_redirect_slot``, ``be_redirect_taken`` and ``be_redirect_class``
-matter only when ``be_redirect_branch`` is 1.
+later redirect block is fetched. After a redirect in cycle 2 of an earlier one, the earlier redirect block
+may still be offered in cycle 1 of the later redirect, with the earlier redirect's epoch.
+``be_redirect_slot``, ``be_redirect_taken`` and ``be_redirect_class`` matter only when
+``be_redirect_branch`` is 1.
 
 A redirect that names a live identifier repairs history and return stack from that block's checkpoint,
 frees every younger identifier, and fetches the redirect address. A redirect that names an identifier
@@ -446,13 +448,14 @@ Counters count events in ``clk`` cycles, wrap at 32 bits, and are cleared by a w
      - ``RESTEERS``
      - ro, clear
      - 0
-     - F2 resteers (one-bubble target-buffer resteers).
+     - F2 resteers (one-bubble target-buffer resteers). Counted when they happen, also for a block that a
+       redirect flushes later.
    * - 0x2C
      - ``INDIRECT_TRIES``
      - ro, clear
      - 0
      - Cycles spent in indirect searches (i + 2 for a prediction by try i, i + 1 for a search that fails at
-       try i).
+       try i). Counted when they happen, also for a block that a redirect flushes later.
    * - 0x30
      - ``TRAINING_DROPPED``
      - ro, clear
@@ -495,7 +498,9 @@ reset can also be asserted alone, at any time.
    aside, which keep their value). Macro contents stay until the sweep that
    follows. A register access that the core side has already taken completes with ``reg_ack``. Its read
    data is what the register held when it was read, and a write that lands during the reset is undone
-   by it. A new access waits without ``reg_ack`` until the core leaves reset and is then performed.
+   by it (a write to ``RESET_ADDR_LO`` or ``RESET_ADDR_HI`` is dropped, and the register keeps its
+   earlier value). A new access waits without ``reg_ack`` until the core leaves reset and is then
+   performed.
 ``reg_rst_n`` alone
    The front end returns to idle. ``reg_ack`` falls, ``reg_rdata`` becomes 0, and the request level
    falls. ``RESET_ADDR_LO`` and ``RESET_ADDR_HI`` return to their reset values at the first ``clk`` edges
@@ -632,7 +637,8 @@ that samples ``rst_n`` high (the release cycle), and cycle 0 of a redirect is th
      - Bits 1:0 are 0. The exit slot is 0 to 5, and 0 when not taken.
    * - ``reg_ack``
      - From a ``reg_clk`` flop, high within 8 ``reg_clk`` cycles of the first edge that samples ``reg_req``
-       high while the core is out of reset. ``reg_rdata`` is stable while ``reg_ack`` is high.
+       high while the core is out of reset. ``reg_rdata`` is stable while ``reg_ack`` is high. It falls
+       within 8 ``reg_clk`` cycles of the first edge that samples ``reg_req`` low.
 
 Cycles without a request
 ========================

@@ -126,8 +126,8 @@ The direction counter of a ``DYNAMIC`` target-buffer branch is the global-histor
 chooser bit is 1 and the bimodal counter when it is 0. The tables contribute nothing, and the target
 registers alone decide, when ``tb_enable`` is 0 and for a block that F0 loaded during a sweep. With only
 ``direction_enable`` at 0, a ``DYNAMIC`` branch found in the target buffer uses the counter of a target
-register that holds it, and is not taken when none does. With ``tr_enable`` at 0 no target register
-votes.
+register that holds it, and is not taken when none does. With ``tr_enable`` at 0 the target registers are
+ignored, as if none held the branch.
 
 Advance and issue
 -----------------
@@ -291,8 +291,9 @@ the history hash follows the mux. A hint writes the entry that already holds its
 class change, the counter stays) or else the entry named by the rotation counter, which then advances
 modulo ``TargetEntries``. A new entry starts with counter 2 for ``DYNAMIC`` and 3 for every other class. A
 ``RETURN`` entry stores a zero target. Retire training finds its entry by branch address, never by entry
-number, and moves the counter of a ``DYNAMIC`` entry one step toward the resolved direction. A target
-register flush clears every valid bit and leaves the rotation counter as it is.
+number, and a ``DYNAMIC`` retire moves the entry's counter one step, whatever the entry's class, toward the
+resolved direction. A target register flush clears every valid bit and leaves the rotation counter as it
+is.
 
 Return stack
 ------------
@@ -639,7 +640,8 @@ Retire training
 ---------------
 
 When the training of a retire with a branch starts, the target register holding its branch address is
-trained (``DYNAMIC`` only). The job then has one step, or the walk for ``INDIRECT`` and ``INDIRECT_CALL``.
+trained (when the retire's class is ``DYNAMIC``, whatever the entry's class). The job then has one step,
+or the walk for ``INDIRECT`` and ``INDIRECT_CALL``.
 
 * The prediction was right when (predicted taken and exit slot equal to the branch's slot) equals the
   resolved direction.
@@ -648,7 +650,8 @@ trained (``DYNAMIC`` only). The job then has one step, or the walk for ``INDIREC
   missing branch is inserted only when it was taken.
 * For a ``DYNAMIC`` branch, the bimodal counter (indexed by address) and the global counter (index from
   the checkpoint) both move one step toward the resolved direction. When exactly one of them predicted the
-  resolved direction, the entry's chooser bit is set to that table.
+  resolved direction, the entry's chooser bit is set to that table. This applies also to an entry that
+  the training inserts.
 * A row whose contents do not change is not written, so a saturated counter causes no write.
 
 The ``CONTROL`` enables affect prediction only. Training goes on with any of them at 0.
