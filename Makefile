@@ -429,7 +429,11 @@ signoff:
 	$(MAKE) OUTLINE=base finish
 	$(MAKE) OUTLINE=short finish
 	$(MAKE) signoff-run
-	$(MAKE) $(OWN_CHECKS)
+	status=0; \
+	for outline in base short; do \
+	    $(MAKE) -k OUTLINE=$$outline $(OWN_CHECKS) || status=1; \
+	done; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/bpu.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/bpu-base

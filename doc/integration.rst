@@ -12,8 +12,8 @@ Outlines
 ========
 
 The block comes in two outlines built from one netlist. The base outline is the current stepping. The
-short outline, for the next stepping, removes the top 4% of the core height (one row of each 25-row group)
-and keeps everything else that you see from outside.
+short outline, for the next stepping, removes a strip of 18 rows (4.860 um, 4.08% of the block's height)
+at the top and keeps everything else that you see from outside.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +24,13 @@ and keeps everything else that you see from outside.
      - Short
    * - die (width x height)
      - 239.112 x 119.070 um
-     - 239.112 x 114.480 um
+     - 239.112 x 114.210 um
    * - core (origin 2.160, 2.160 um)
      - 234.792 x 114.750 um
-     - 234.792 x 110.160 um
+     - 234.792 x 109.890 um
    * - north edge at y
      - 119.070 um
-     - 114.480 um
+     - 114.210 um
    * - west, east and south pins
      - as built
      - exactly as in the base (layer, place and size)
@@ -39,15 +39,16 @@ and keeps everything else that you see from outside.
      - same layer, x, size and order, on the lowered edge
    * - implementation
      - routed with no marker and repaired after routing (``eco-18``)
-     - placed and through the clock-tree stage (``cts-16s``), not routed: its global route overflows
+     - not built with this strip; the earlier runs ``place-16s`` and ``cts-16s`` removed 17 rows (4.590 um,
+       3.85% of the block's height) and did not route: their global route overflows
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
 the other changes of timing repair may differ from that netlist, and the pins keep their edges and order.
 The ``[frozen]`` table of ``signoff/short.toml`` holds both against the base's final DEF (kinds ``logic``
 and ``pin_order``). ``make check-pins`` compares the pins of both outlines' databases and fails when the
 short outline's database is missing. On the short outline's floorplan against the routed base it passed for
-all 440 signal pins. The short outline has been placed and taken through its clock-tree stage (``cts-16s``)
-but not routed.
+all 440 signal pins. That floorplan removed 17 rows, and no short outline with the present strip has been
+checked.
 
 Pins
 ====
@@ -328,11 +329,13 @@ What was run
        with them. The ``route-18`` views read 8.6 and 48.1 ps, the ``route-12`` views 8.8 and 43.7 ps.
    * - pins across outlines
      - short floorplan against ``route-12``
-     - ``make check-pins`` passed on the floorplan. Not yet run on a routed short outline.
+     - ``make check-pins`` passed on the floorplan of 17 rows removed. Not yet run with the present strip
+       or on a routed short outline.
    * - short outline
      - ``place-16s``, ``cts-16s``
      - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that
        moved cells up to 35 um). A trial with the north-west corner at half density (``cts-18s``) still
        needed a legalization that moved cells 50.7 um, and its global route (``route-18s``) did not clear its
        overflow; a second trial that also thins the west strip (``cts-19s``) reads -81.6 ps after the tree
-       but 6,115 of overflow. Not routed or signed off, and no views written.
+       but 6,115 of overflow. All of these removed 17 rows (3.85% of the block's height), fewer than the
+       present strip. Not routed or signed off, and no views written.

@@ -828,10 +828,10 @@ hold buffers that the macro inputs will need. The macros' 50 ps hold with the 10
 4,300 ``BUFx2`` cells (313 um2). The floorplan script prints utilization with this C for both outlines.
 
 The base core area is the macro area plus 2C, for 50% starting utilization. Its height is the nearest whole
-number of 25-row groups (6.75 um) to the height of a rectangle twice as wide as tall, so the 4% strip of
-the short outline is exactly one row per group. The width then makes the area, so utilization stays at 50%
-and the aspect ratio comes as close to 2 as whole row groups allow. The channels absorb the change of
-width. The short outline removes the top 4% of the height and keeps the width.
+number of 25-row groups (6.75 um) to the height of a rectangle twice as wide as tall. The width then makes
+the area, so utilization stays at 50% and the aspect ratio comes as close to 2 as whole row groups allow.
+The channels absorb the change of width. The short outline keeps the width and removes the strip at the
+top, the fewest whole rows (0.27 um) that make at least 4% of the base block's height, margins included.
 
 .. list-table::
    :header-rows: 1
@@ -860,8 +860,9 @@ width. The short outline removes the top 4% of the height and keeps the width.
      - 223 x 107.5 um
 
 The first synthesis replaces the planned C, and the outline follows from it by this method. The short
-outline's utilization is C / (0.96 (12,874 + 2C) - 12,874), which is 54.5% for the planned C and stays
-between 54% and 55% for C from 5,100 to 7,000 um2.
+outline's utilization is close to C / (0.96 (12,874 + 2C) - 12,874), which is 54.5% for the planned C and
+stays between 54% and 55% for C from 5,100 to 7,000 um2. The whole rows and the margins add up to 0.5
+points.
 
 With ``TargetEntries`` at 24, the floorplan of run ``place-6`` measured C = 6,702.8 um2 (scan flops and the
 hold-buffer reserve in). The script rounded the height to 17 row groups, so the core is 229.0 x 114.75 um
@@ -969,12 +970,12 @@ Pins
      - ``dec_*``
      - 101
      - M4
-     - Below the top 4% of the height.
+     - Below the strip that the short outline removes.
    * - west
      - ``be_*``
      - 172
      - M4
-     - Below the top 4% of the height.
+     - Below the strip that the short outline removes.
    * - south
      - ``reg_*``, ``scan_*``, ``clk``, ``rst_n``
      - 104

@@ -122,8 +122,8 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
 }
 
 # Size the core at 50% utilization of the area that the macros leave free
-# The height is the whole number of 25-row groups nearest to a rectangle twice as wide as tall, so the 4% strip
-# of the short outline is one row per group, and the width then makes the area.
+# The height is the whole number of 25-row groups nearest to a rectangle twice as wide as tall, and the width
+# then makes the area.
 set margin 2.16
 set core_area [expr {$macro_area + 2.0 * $cell_area}]
 set group_height [expr {$rows_per_group * $row_height}]
@@ -154,7 +154,11 @@ if {$outline eq "short"} {
     set core_height [dict get $base core_height_um]
     set groups [dict get $base row_groups]
 }
-set strip [expr {$groups * $row_height}]
+
+# Size the strip that the short outline removes
+# It is the fewest whole rows that make at least 4% of the base block's height, margins included.
+set strip_rows [expr {int(ceil(0.04 * ($core_height + 2 * $margin) / $row_height - 1e-6))}]
+set strip [expr {$strip_rows * $row_height}]
 set aspect [expr {($core_width + 2 * $margin) / ($core_height + 2 * $margin)}]
 
 # Give the centre channel the width that the columns and the outer channels leave
@@ -187,7 +191,9 @@ foreach line [list \
     [format "core_width_um %.3f" $core_width] \
     [format "core_height_um %.3f" $core_height] \
     [format "row_groups %d" $groups] \
+    [format "strip_rows %d" $strip_rows] \
     [format "strip_um %.3f" $strip] \
+    [format "strip_pct %.2f" [expr {100.0 * $strip / ($core_height + 2 * $margin)}]] \
     [format "die_aspect %.3f" $aspect] \
     [format "die_width_um %.3f" $die_width] \
     [format "die_height_um %.3f" $die_height] \

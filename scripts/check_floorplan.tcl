@@ -96,21 +96,44 @@ set core_height [um [$core dy]]
 set rows [expr {round($core_height / $row_height)}]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, %d rows" [um [$die dx]] [um [$die dy]] $core_width $core_height $rows]
 
+# Find the strip, the fewest whole rows that make at least 4% of the base block's height
+# The short outline's die plus the strip is the base's die, so its row count is the one that meets both.
+set die_height [um [$die dy]]
+set strip_rows -1
+if {$placed_outline eq "short"} {
+    for {set count 0} {$count < 100} {incr count} {
+        set base_die [expr {$die_height + $count * $row_height}]
+        if {$count == int(ceil(0.04 * $base_die / $row_height - 1e-6))} {
+            set strip_rows $count
+            break
+        }
+    }
+} else {
+    set strip_rows [expr {int(ceil(0.04 * $die_height / $row_height - 1e-6))}]
+}
+if {$strip_rows < 0} {
+    fail "no strip of whole rows fits the short outline's height"
+    set strip_rows 0
+}
+set strip [expr {$strip_rows * $row_height}]
+set base_height [expr {$core_height + ($placed_outline eq "short" ? $strip : 0.0)}]
+set base_die [expr {$die_height + ($placed_outline eq "short" ? $strip : 0.0)}]
+puts [format "Strip of %d rows, %.3f um, %.2f%% of the base block's height of %.3f um" $strip_rows $strip \
+    [expr {100.0 * $strip / $base_die}] $base_die]
+
 # Whole 25-row groups of 6.75 um move the height by up to 3%, so the aspect may miss 2 by up to 6%.
-set base_height [expr {$placed_outline eq "short" ? $core_height * 25.0 / 24.0 : $core_height}]
 set aspect [expr {$core_width / $base_height}]
 if {abs($aspect - 2.0) > 0.13} {
     fail [format "core aspect %.3f, planned 2" $aspect]
 } else {
     pass [format "core aspect %.3f" $aspect]
 }
-set base_rows [expr {$placed_outline eq "short" ? $rows * 25 / 24 : $rows}]
+set base_rows [expr {round($base_height / $row_height)}]
 if {$base_rows % $rows_per_group} {
     fail "core height of $rows rows is not a whole number of $rows_per_group-row groups"
 } else {
     pass "core height of $rows rows"
 }
-set strip [expr {$base_rows / $rows_per_group * $row_height}]
 
 # Utilization by the plan's count
 # Cell area of the netlist entering the floorplan, with the hold-buffer reserve, over the core left free by macros.

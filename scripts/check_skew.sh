@@ -17,6 +17,15 @@ for corner in SS FF TT; do
         -log "$log_dir/check_skew_$corner.log" "$script_dir/check_skew.tcl" > /dev/null
     status=$?
     result=$(grep -E "^check_skew: (PASS|FAIL)" "$log_dir/check_skew_$corner.log" | tail -1)
+
+    # Refuse parasitics that name nets or pins the database does not have
+    unmatched=$(grep -cE "^\[WARNING STA-16(48|50)\]" "$log_dir/check_skew_$corner.log" 2>/dev/null)
+    if [ "${unmatched:-0}" -ne 0 ]; then
+        echo "check_skew: FAIL, the $corner SPEF names $unmatched nets or pins that the database does not have"
+        grep -m3 -E "^\[WARNING STA-16(48|50)\]" "$log_dir/check_skew_$corner.log"
+        cannot=1
+        continue
+    fi
     grep -E "^(Fault|check_skew: $corner)" "$log_dir/check_skew_$corner.log"
     if [ -z "$result" ]; then
         echo "check_skew: FAIL, the $corner session stopped without a result (status $status)"

@@ -15,7 +15,7 @@ SLVT_DB ?= $(FINAL_DB)
 FLOORPLAN_REPORT ?= $(BASE_FLOORPLAN_REPORT)
 BASE_PINS_DB ?= $(BUILD)/final.odb
 SHORT_PINS_DB ?= $(BUILD)/short/final.odb
-SKEW_DB ?= $(CTS_DB)
+SKEW_DB ?= $(FINAL_DB)
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_DB ?= $(FINAL_DB)
 POWER_SPEF ?= $(FINAL_SPEF_TT)
@@ -86,6 +86,14 @@ check-skew-fault:
 	@CHECK_DB=$(SKEW_DB) SKEW_LOG_DIR=$(LOGS)/skew_fault NUM_THREADS=$(CHECK_THREADS) CHECK_FAULT=1 \
 	    SKEW_SPEF_SS=$(FINAL_SPEF_SS) SKEW_SPEF_FF=$(FINAL_SPEF_FF) SKEW_SPEF_TT=$(FINAL_SPEF_TT) \
 	    scripts/check_skew.sh; $(expect_miss)
+	@mkdir -p $(LOGS)/skew_fault_spef
+	@{ cat $(FINAL_SPEF_SS); printf '\n*D_NET no_such_net 1.0\n*CONN\n*I no_such_cell:A I\n*END\n'; } \
+	    > $(LOGS)/skew_fault_spef/unmatched.spef
+	@CHECK_DB=$(SKEW_DB) SKEW_LOG_DIR=$(LOGS)/skew_fault_spef NUM_THREADS=$(CHECK_THREADS) \
+	    SKEW_SPEF_SS=$(LOGS)/skew_fault_spef/unmatched.spef SKEW_SPEF_FF=$(FINAL_SPEF_FF) \
+	    SKEW_SPEF_TT=$(FINAL_SPEF_TT) scripts/check_skew.sh; status=$$?; \
+	if [ $$status -ne 2 ]; then echo "$@: a SPEF with an unknown net gave status $$status, not 2"; exit 1; fi; \
+	echo "$@: the check refused a SPEF with an unknown net, as it should"
 
 # Compare idle and full-load standard-cell power from the testbench's activity
 check-idle-power:

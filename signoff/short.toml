@@ -1,4 +1,4 @@
-# short outline, next stepping: the top 4% of the height is removed
+# short outline, next stepping: a strip of at least 4% of the block's height is removed at the top
 [files]
 odb = "build/flow/short/final.odb"
 gds = "build/flow/short/final.gds"
