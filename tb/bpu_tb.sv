@@ -3955,6 +3955,92 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // A hint transfers at edge h and writes the target register of a self-looping block B at edge h + 1, by rotation
+  // for another branch or in place for B's own. The B that leaves F1 at edge h + 1 must go to B (the entry before
+  // the write) or to B + 1 (the entry after it), never to the hint's target.
+  task automatic case_rewrite_edge();
+    logic [47:0] loop_start = code(1100, 0);
+    logic [47:0] loop_branch = code(1100, 2);
+    logic [47:0] other_branch = code(1200, 1);
+    logic [47:0] hint_target = code(1300, 0);
+    logic [31:0] controls [2] = '{32'h1F, 32'h1D};
+    string       names [4] = '{"jump by rotation", "return by rotation", "not-taken in place", "return in place"};
+    begin_subcase("hint written at the edge that a block hitting the entry leaves F1");
+    fresh_start();
+    foreach (controls[c]) begin
+      write_register(RegControl, controls[c]);
+      for (int variant = 0; variant < 4; variant++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          string       what = $sformatf("CONTROL %02h, %s, hint %0d cycles into the loop", controls[c], names[variant],
+                                        offset + 2);
+          bit          in_place = variant >= 2;
+          logic [47:0] address = in_place ? loop_branch : other_branch;
+          int          class_code = variant == 2 ? ClassStaticNotTaken : variant == 0 ? ClassJump : ClassReturn;
+          logic [47:0] target = class_code == ClassReturn ? '0 : hint_target;
+          longint      edge_cycle;
+          int          shown = -1;
+
+          // load the loop branch into the entry that the rotation names next
+          if (!in_place) begin
+            write_register(RegFlush, 32'h1);
+            hint(loop_branch, loop_start, ClassJump);
+            for (int k = 1; k < target_entries; k++)
+              queue_hint(code(1400 + 4 * k, 1), code(1401 + 4 * k, 0), ClassJump);
+            for (int waited = 0; hint_addr_q.size() != 0 && waited < 4000; waited++) tick();
+            if (hint_addr_q.size() != 0) fail($sformatf("%s: filler hints never accepted", what));
+            ticks(12);
+          end else begin
+            hint(loop_branch, loop_start, ClassJump);
+            // Flush the tables, because a table hit beside the new register target is a legal mix until the prefill
+            // lands.
+            if (controls[c][1]) begin
+              write_register(RegFlush, 32'h2);
+              ticks(SweepCycles + 8);
+            end
+          end
+
+          // run the loop with no bubble and offer the hint inside it
+          restart(loop_start);
+          log_clear();
+          log_on = 1'b1;
+          set_ready(1'b1);
+          ticks(offset + 2);
+          edge_cycle = cycle;
+          hint_now(address, target, class_code);
+          ticks(10);
+          set_ready(1'b0);
+          tick();
+          log_on = 1'b0;
+
+          for (int k = 0; k < log_addr.size(); k++) begin
+            if (log_addr[k][47:5] == hint_target[47:5] || log_addr[k][47:5] == 43'd0)
+              fail($sformatf("%s: request %0d to %s in cycle %0d, hint edge %0d", what, k, hex48(log_addr[k]),
+                             log_cycle[k], edge_cycle));
+            else if (k > 0 && log_taken[k - 1] && log_addr[k] !== loop_start)
+              fail($sformatf("%s: request %0d after a taken loop block is %s, expected %s", what, k,
+                             hex48(log_addr[k]), hex48(loop_start)));
+            if (log_cycle[k] == edge_cycle + 2) shown = k;
+          end
+
+          // check the block that left F1 at the write edge and its successor
+          if (shown < 0 || shown + 1 >= log_addr.size()) begin
+            fail($sformatf("%s: no request in cycle %0d and after it", what, edge_cycle + 2));
+          end else begin
+            if (log_addr[shown] !== loop_start || log_taken[shown] !== 1'b1 || log_slot[shown] != 2)
+              fail($sformatf("%s: request in cycle %0d is %s taken %0d slot %0d, expected the loop block taken at slot 2",
+                             what, edge_cycle + 2, hex48(log_addr[shown]), log_taken[shown], log_slot[shown]));
+            if (log_addr[shown + 1] !== loop_start && log_addr[shown + 1] !== sequential(loop_start))
+              fail($sformatf("%s: request after the block that left F1 at the write edge is %s", what,
+                             hex48(log_addr[shown + 1])));
+          end
+          retire_all();
+        end
+      end
+    end
+    write_register(RegControl, 32'h1F);
+    end_subcase();
+  endtask
+
   // each sub-case runs in its own process, which keeps the simulator's generated functions small
   int directed_now = -1;
 
@@ -4216,6 +4302,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 43);
+    case_rewrite_edge();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4238,6 +4330,7 @@ module bpu_tb;
     directed_step(24);
     directed_step(25);
     for (int step = 26; step < 43; step++) directed_step(step);
+    directed_step(43);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
