@@ -187,8 +187,6 @@ module bpu
   logic [TargetEntries-1:0] tr_target_entries;
   logic [TargetEntries-1:0] f2_entries;
   logic [47:2]       f2_register_target;
-  logic              f2_rewritten;
-  logic [47:2]       rewritten_target;
   logic [3:0]        f2_ways;
   logic [47:2]       f2_way_target;
   logic [47:2]       fetch_successor;
@@ -323,8 +321,6 @@ module bpu
     .target_entries   (tr_target_entries),
     .f2_entries       (f2_entries),
     .f2_target        (f2_register_target),
-    .f2_rewritten     (f2_rewritten),
-    .rewritten_target (rewritten_target),
     .hint_write       (hint_register_write),
     .hint_address     (hint_address),
     .hint_target      (hint_target),
@@ -361,8 +357,6 @@ module bpu
     .f2_entries         (f2_entries),
     .f2_way_target      (f2_way_target),
     .f2_register_target (f2_register_target),
-    .f2_rewritten       (f2_rewritten),
-    .rewritten_target   (rewritten_target),
     .history            (history),
     .redirect_valid     (redirect_valid),
     .redirect_address   (redirect_address),

@@ -36,8 +36,6 @@ module bpu_next_address
   output logic [TargetEntries-1:0] f2_entries,
   input  logic [47:2] f2_way_target,
   input  logic [47:2] f2_register_target,
-  input  logic        f2_rewritten,
-  input  logic [47:2] rewritten_target,
 
   // history before the block in F1
   input  logic [15:0] history,
@@ -134,16 +132,15 @@ module bpu_next_address
 
   // compare with the choice F0 followed
   // Targets can differ only at a slot that both choices take and the target registers hold, so the final target is
-  // the stack top or that entry's target. The entry's target is the fetch address (zero for a return) unless a hint
-  // rewrote the entry at the issue edge, and testing these cases keeps the entry select out of the advance path.
+  // the stack top or that entry's target. F2 reads the target that the entry held in F1, even when a hint rewrote
+  // the entry at the issue edge, so it is the fetch address (zero for a return). Testing these cases keeps the entry
+  // select out of the advance path.
   logic target_differ_first;
   logic target_differ_hold;
 
   always_comb begin
     if (f2_stack) begin
       target_differ_first = f2_stack_top != fetch_address;
-    end else if (f2_rewritten) begin
-      target_differ_first = rewritten_target != fetch_address;
     end else begin
       target_differ_first = f2_choice_stack && fetch_address != '0;
     end

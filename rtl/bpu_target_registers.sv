@@ -32,8 +32,6 @@ module bpu_target_registers
   output logic [Entries-1:0] target_entries,
   input  logic [Entries-1:0] f2_entries,
   output logic [47:2]      f2_target,
-  output logic             f2_rewritten,
-  output logic [47:2]      rewritten_target,
 
   // hint write
   input  logic             hint_write,
@@ -156,10 +154,18 @@ module bpu_target_registers
 
   assign target_entries = target_picked;
 
+  // An entry that a hint wrote at the issue edge gives F2 its old target from the copy, so that the block keeps the
+  // vote, class and target of the entry it hit in F1.
+  logic [Entries-1:0] rewritten;
+  logic [47:2]        replaced_target;
+  logic               f2_rewritten;
+
+  assign f2_rewritten = (f2_entries & rewritten) != '0;
+
   always_comb begin
-    f2_target = '0;
+    f2_target = {46{f2_rewritten}} & replaced_target;
     for (int e = 0; e < Entries; e++) begin
-      f2_target = f2_target | ({46{f2_entries[e]}} & entry_target[e]);
+      f2_target = f2_target | ({46{f2_entries[e] & ~rewritten[e]}} & entry_target[e]);
     end
   end
 
@@ -205,26 +211,31 @@ module bpu_target_registers
   // return hints keep no target
   assign hint_stored_target = hint_class == ClassReturn ? '0 : hint_target;
 
-  // Note the entry and target of the last hint write, so F2 can see a rewrite of its entry at the issue edge
-  logic [Entries-1:0] rewritten;
+  // note the entry that the hint writes and the target it holds until the write
+  logic [Entries-1:0] hint_written;
+  logic [47:2]        held_target;
+
+  always_comb begin
+    held_target = '0;
+    for (int e = 0; e < Entries; e++) begin
+      hint_written[e] = hint_write && IndexWidth'(e) == (hint_hit ? hint_index : rotation);
+      held_target = held_target | ({46{hint_written[e]}} & entry_target[e]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rewritten <= '0;
     end else begin
-      for (int e = 0; e < Entries; e++) begin
-        rewritten[e] <= hint_write && IndexWidth'(e) == (hint_hit ? hint_index : rotation);
-      end
+      rewritten <= hint_written;
     end
   end
 
   always_ff @(posedge clk) begin
     if (hint_write) begin
-      rewritten_target <= hint_stored_target;
+      replaced_target <= held_target;
     end
   end
-
-  assign f2_rewritten = (f2_entries & rewritten) != '0;
 
   // Train first and write the hint after, so a hint that takes the entry by rotation wins. A flush wins over both.
   always_ff @(posedge clk) begin
