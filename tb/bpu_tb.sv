@@ -3955,6 +3955,129 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // Restart at the first jump's block and act as a back end that redirects only on a wrong prediction of the
+  // jumps. Fetch must reach the last target with no gap of FollowLimit cycles.
+  localparam int FollowLimit = 200;
+
+  task automatic follow_jumps(logic [47:0] jumps [2], logic [47:0] targets [2], string what, output int ids [2]);
+    logic [47:0] expected = {jumps[0][47:5], 5'd0};
+    int          step = 0;
+    int          epoch = (epoch_now + 1) % 8;
+    int          next = 0;
+    int          idle = 0;
+    int          awaited = -1;
+    bit          reached = 1'b0;
+
+    ids = '{-1, -1};
+    log_clear();
+    log_on = 1'b1;
+    set_ready(1'b1);
+    redirect(free_identifier(), expected);
+    while (!reached && idle < FollowLimit) begin
+      if (next == log_addr.size()) begin
+        tick();
+        idle++;
+        continue;
+      end
+      next++;
+      if (log_epoch[next - 1] != epoch) continue;
+      idle = 0;
+
+      // repair a wrong target of the awaited jump
+      if (log_addr[next - 1] !== expected && step == 0) begin
+        fail($sformatf("%s: restart fetched %s", what, hex48(log_addr[next - 1])));
+        break;
+      end
+      if (log_addr[next - 1] !== expected) begin
+        $display("directed: %s: %s follows the jump at %s, redirect to %s", what, hex48(log_addr[next - 1]),
+                 hex48(jumps[step - 1]), hex48(expected));
+        redirect(awaited, expected, 1'b1, entry_slot(jumps[step - 1]), 1'b1, ClassJump);
+        epoch = (epoch + 1) % 8;
+        continue;
+      end
+      if (step == 2) begin
+        reached = 1'b1;
+        continue;
+      end
+
+      // repair a wrong exit of this jump's block, or await its target
+      ids[step] = log_id[next - 1];
+      awaited = log_id[next - 1];
+      expected = targets[step];
+      if (!log_taken[next - 1] || int'(log_slot[next - 1]) != entry_slot(jumps[step])) begin
+        $display("directed: %s: block %s exits at taken %0d slot %0d, redirect to %s", what,
+                 hex48(log_addr[next - 1]), log_taken[next - 1], log_slot[next - 1], hex48(expected));
+        redirect(awaited, expected, 1'b1, entry_slot(jumps[step]), 1'b1, ClassJump);
+        epoch = (epoch + 1) % 8;
+      end
+      step++;
+    end
+    set_ready(1'b0);
+    log_on = 1'b0;
+    if (!reached)
+      fail($sformatf("%s: no request for %0d cycles with %s awaited, fetch stopped", what, FollowLimit,
+                     hex48(expected)));
+    ticks(4);
+  endtask
+
+  // A virtual branch lands on the block and slot of a jump that only the target buffer holds. The jump's block
+  // must keep fetching, with no search, before and after the jump retires.
+  task automatic case_virtual_jump();
+    int          slot = 2;
+    logic [42:0] jump_block;
+    logic [47:0] jumps [2];
+    logic [47:0] targets [2];
+    int          ids [2];
+
+    begin_subcase("virtual branch on a jump's block and slot");
+    jump_block = (DirectedBase + 43'h600) ^ 43'h1D8_E4E2_7C47;
+    jumps[0] = code('h640, 0);
+    jumps[1] = slot_in_block(jump_block, slot);
+    targets[0] = slot_in_block(jump_block, 0);
+    targets[1] = code('h680, 0);
+    fresh_start();
+
+    // train the jump, and a jump into its block so that the block is fetched with history 1
+    for (int k = 1; k >= 0; k--) begin
+      restart({jumps[k][47:5], 5'd0});
+      fetch(1);
+      retire(log_id[0], 1'b1, jumps[k], 1'b1, targets[k], ClassJump);
+      ticks(30);
+    end
+    write_register(RegTries, 32'h0);
+    follow_jumps(jumps, targets, "jump block before the walks", ids);
+    expect_register(RegTries, 32'h0, "no search before the walks");
+
+    // train three targets, so that the walks write virtual branch 1 into the jump's set
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < 3; k++) indirect_train('h600, slot, code('h6A0 + 16 * k, 0));
+
+    // reach the jump's block and retire both jumps
+    write_register(RegTries, 32'h0);
+    follow_jumps(jumps, targets, "jump block after the walks", ids);
+    expect_register(RegTries, 32'h0, "no search for the jump block after the walks");
+    for (int k = 0; k < 2; k++)
+      if (ids[k] >= 0) retire(ids[k], 1'b1, jumps[k], 1'b1, targets[k], ClassJump);
+    ticks(30);
+    write_register(RegTries, 32'h0);
+    follow_jumps(jumps, targets, "jump block after its jump retired", ids);
+    expect_register(RegTries, 32'h0, "no search for the jump block after its jump retired");
+
+    // leave a real indirect entry at the jump's slot for the jump's retire to correct
+    restart({jumps[1][47:5], 5'd0});
+    fetch(1);
+    retire(log_id[0], 1'b1, jumps[1], 1'b1, code('h6E0, 0), ClassIndirect);
+    ticks(30);
+    restart({jumps[1][47:5], 5'd0});
+    fetch(1);
+    retire(log_id[0], 1'b1, jumps[1], 1'b1, targets[1], ClassJump);
+    ticks(30);
+    write_register(RegTries, 32'h0);
+    follow_jumps(jumps, targets, "jump block after its jump retired over an indirect entry", ids);
+    expect_register(RegTries, 32'h0, "no search for the jump block after its jump retired over an indirect entry");
+    end_subcase();
+  endtask
+
   // each sub-case runs in its own process, which keeps the simulator's generated functions small
   int directed_now = -1;
 
@@ -4216,6 +4339,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 44);
+    case_virtual_jump();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4238,6 +4367,7 @@ module bpu_tb;
     directed_step(24);
     directed_step(25);
     for (int step = 26; step < 43; step++) directed_step(step);
+    directed_step(44);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
