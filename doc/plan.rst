@@ -414,7 +414,10 @@ Target-buffer word
      - 19
      - chooser (1 global table, 0 bimodal)
    * - lo
-     - 18:0
+     - 18
+     - virtual (1 for virtual branches 1 to 3 of an indirect branch, see Indirect prediction)
+   * - lo
+     - 17:0
      - zero
    * - hi
      - 45:0
@@ -493,13 +496,23 @@ enter at bit 0. Virtual branch 0 is the branch itself.
    * - 3
      - ``43'h6E0_B8A7_D31D``
 
-A virtual branch hits when a valid way holds its tag and slot with class ``INDIRECT`` or
-``INDIRECT_CALL``. An entry with the same tag and slot and another class counts as a miss.
+Virtual branches 1 to 3 are held as virtual entries (virtual bit set), and every other entry is real.
+Virtual branch 0 hits a real entry with its tag and slot and class ``INDIRECT`` or ``INDIRECT_CALL``.
+Virtual branches 1 to 3 hit only a virtual entry with their tag and slot.
+
+A virtual entry can fall on the block and slot of a real branch of any class, ``INDIRECT`` and
+``INDIRECT_CALL`` included. The two are then separate entries and may both be held, in different ways.
+Fetch of a block sees only its real entries, so a virtual entry never makes a slot taken, never starts a
+search and never makes fetch wait. A search starts only from a real ``INDIRECT`` or ``INDIRECT_CALL``
+entry, which a retire or hint of an indirect branch at that block and slot wrote, and the back end's
+redirect ends the wait after it fails (Interface specification, Back end obligations, rule 5). Retire
+training and hint prefill of a real branch never match a virtual entry, and a walk never matches a real
+entry at virtual branches 1 to 3.
 
 Prediction
 ----------
 
-A search runs only when the target buffer holds the indirect branch, no target register holds it, and
+A search runs only when a real entry holds the indirect branch, no target register holds it, and
 ``direction_enable``, ``indirect_enable`` and ``tb_enable`` are all 1. With ``direction_enable`` or
 ``indirect_enable`` at 0 an indirect branch found in the target buffer uses that entry's target, like a
 jump.
@@ -545,8 +558,9 @@ saved in the checkpoint. At each step the block reads the target-buffer set and 
 virtual branch.
 
 * When the virtual branch misses, the resolved target is written there (use 1, the branch's class) and its
-  counter is set to 2, and the walk ends. The write reuses the way whose tag and slot matched with another
-  class, if any, and otherwise the way with the lowest use counter.
+  counter is set to 2, and the walk ends. At virtual branch 0 the write reuses the way of a real entry with
+  the branch's tag and slot and another class, if any. Every other write takes the way with the lowest use
+  counter, like any insert, so a virtual entry may evict a real branch but never takes over its entry.
 * When it hits with the resolved target, its counter moves up, its use counter moves up, and the walk ends.
 * When it hits with another target, its counter moves down, the step remembers it if its use counter is the
   lowest so far (the lowest i on a tie), and the walk goes on.
@@ -643,9 +657,9 @@ trained (``DYNAMIC`` only). The job then has one step, or the walk for ``INDIREC
 
 * The prediction was right when (predicted taken and exit slot equal to the branch's slot) equals the
   resolved direction.
-* In the target buffer, the way holding the branch's tag and slot takes the resolved target if the
-  branch was taken and is not a ``RETURN``, and its use counter moves up when the prediction was right. A
-  missing branch is inserted only when it was taken.
+* In the target buffer, the real entry holding the branch's tag and slot takes the branch's class. It also
+  takes the resolved target if the branch was taken and is not a ``RETURN``, and its use counter moves up
+  when the prediction was right. A missing branch is inserted only when it was taken.
 * For a ``DYNAMIC`` branch, the bimodal counter (indexed by address) and the global counter (index from
   the checkpoint) both move one step toward the resolved direction. When exactly one of them predicted the
   resolved direction, the entry's chooser bit is set to that table.

@@ -167,6 +167,7 @@ class BufferEntry:
     use: int = 0
     chooser: int = 0
     target: int = 0
+    virtual: int = 0
 
     @classmethod
     def decode(cls, word):
@@ -180,11 +181,12 @@ class BufferEntry:
             use=(low >> 20) & 3,
             chooser=(low >> 19) & 1,
             target=(high & ((1 << 46) - 1)) << 2,
+            virtual=(low >> 18) & 1,
         )
 
     def encode(self):
         low = (self.valid << 63) | (self.tag << 28) | (self.slot << 25)
-        low |= (self.branch_class << 22) | (self.use << 20) | (self.chooser << 19)
+        low |= (self.branch_class << 22) | (self.use << 20) | (self.chooser << 19) | (self.virtual << 18)
         high = (self.target & ADDRESS_MASK) >> 2
         return (high << 64) | low
 
@@ -838,13 +840,19 @@ class BpuModel:
                 ):
                     registers[register.slot] = register
 
-        # Find target-buffer ways hitting this block, lowest way first
+        # Find the real target-buffer entries of this block, lowest way first
         buffer = [None] * 6
         tables = self.tables_visible(rows)
         if tables and control & TB_ENABLE:
             for way in range(4):
                 entry = BufferEntry.decode(rows.buffer[way])
-                if entry.valid and entry.tag == tag_of(block) and entry.slot < 6 and buffer[entry.slot] is None:
+                if (
+                    entry.valid
+                    and not entry.virtual
+                    and entry.tag == tag_of(block)
+                    and entry.slot < 6
+                    and buffer[entry.slot] is None
+                ):
                     buffer[entry.slot] = entry
         directions = tables and bool(control & DIRECTION_ENABLE)
         virtual = directions and bool(control & INDIRECT_ENABLE)
@@ -934,12 +942,7 @@ class BpuModel:
         if self.tables_visible(rows) and self.control & TB_ENABLE:
             for way in range(4):
                 entry = BufferEntry.decode(rows.buffer[way])
-                if (
-                    entry.valid
-                    and entry.tag == tag_of(rows.block)
-                    and entry.slot == search.slot
-                    and entry.branch_class in INDIRECTS
-                ):
+                if entry.valid and entry.virtual and entry.tag == tag_of(rows.block) and entry.slot == search.slot:
                     hit = entry
                     break
         counter = counter_of(rows.global_word, rows.index & 7, search.slot) if hit is not None else 0
@@ -1007,11 +1010,11 @@ class BpuModel:
             entry = BufferEntry(1, tag_of(block), slot, hint.branch_class, 1, 0, target)
         yield ("write", way, index, entry.encode())
 
-    def find_way(self, block, slot, indirect_only=False):
+    def find_way(self, block, slot, indirect_only=False, virtual=0):
         index = set_index(block)
         for way in range(4):
             entry = self.buffer_entry(way, index)
-            if not entry.valid or entry.tag != tag_of(block) or entry.slot != slot:
+            if not entry.valid or entry.tag != tag_of(block) or entry.slot != slot or entry.virtual != virtual:
                 continue
             if indirect_only and entry.branch_class not in INDIRECTS:
                 continue
@@ -1065,6 +1068,7 @@ class BpuModel:
         if way is not None:
             old = self.buffer_entry(way, index)
             entry = BufferEntry.decode(old.encode())
+            entry.branch_class = kind
             if taken and kind != RETURN:
                 entry.target = retire.target
             if right:
@@ -1107,13 +1111,14 @@ class BpuModel:
 
             global_word = self.row(group, row_index)
             counter = counter_of(global_word, number_index & 7, slot)
-            way = self.find_way(virtual_block, slot, indirect_only=True)
+            virtual = int(number != 0)
+            way = self.find_way(virtual_block, slot, indirect_only=True, virtual=virtual)
             if way is None:
                 # Insert the target at the first missing virtual branch
-                way = self.find_way(virtual_block, slot)
+                way = self.find_way(virtual_block, slot, virtual=virtual)
                 if way is None:
                     way = self.victim_way(index)
-                entry = BufferEntry(1, tag_of(virtual_block), slot, retire.branch_class, 1, 0, retire.target)
+                entry = BufferEntry(1, tag_of(virtual_block), slot, retire.branch_class, 1, 0, retire.target, virtual)
                 yield ("write", way, index, entry.encode())
                 if counter != 2:
                     yield ("write", group, row_index, with_counter(global_word, number_index & 7, slot, 2))

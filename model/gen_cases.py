@@ -13,6 +13,7 @@ from bpu_model import (  # noqa: E402
     ModelError,
     CALL,
     DYNAMIC,
+    HASH_VALUES,
     INDIRECT,
     INDIRECT_CALL,
     JUMP,
@@ -449,6 +450,44 @@ def case_r04_indirect_tries():
     return case
 
 
+def case_r04_virtual_jump():
+    case = Case("r04_virtual_jump", "A virtual branch on the block and slot of a jump leaves the jump predicted, with no search")
+    branch = 0x70008
+    block = ((branch >> 5) ^ HASH_VALUES[1]) << 5
+    jump = block + 0x08
+    entry = 0x74000
+    target = 0x78000
+    case.note("sequential blocks after reset all carry a cleared history")
+    case.reset()
+    case.accept(6)
+    case.expect(*sequential(RESET_ADDRESS, 0, 0, 6))
+    case.note("a jump, and a jump into its block so that the block is fetched with history 1")
+    case.retire(0, branch=1, address=jump, taken=1, target=target, branch_class=JUMP)
+    case.wait(40)
+    case.retire(1, branch=1, address=entry, taken=1, target=block, branch_class=JUMP)
+    case.wait(40)
+    case.note("three targets, so that the walks write virtual branch 1 into the jump's set")
+    for number, indirect_target in enumerate([0x7C000, 0x7C400, 0x7C800]):
+        case.retire(2 + number, branch=1, address=branch, taken=1, target=indirect_target, branch_class=INDIRECT)
+        case.wait(40)
+    case.redirect(5, entry)
+    case.wait(30)
+    case.accept(3)
+    case.expect((entry, 6, 1, 1, 0), (block, 7, 1, 1, 2), (target, 8, 1, 0, 0))
+    case.regread(REG_TRIES, 0)
+    case.note("an indirect entry left at the jump's slot takes the jump's class when the jump retires")
+    case.retire(6, branch=1, address=jump, taken=1, target=0x7CC00, branch_class=INDIRECT)
+    case.wait(40)
+    case.retire(7, branch=1, address=jump, taken=1, target=target, branch_class=JUMP)
+    case.wait(40)
+    case.redirect(8, entry)
+    case.wait(30)
+    case.accept(3)
+    case.expect((entry, 9, 2, 1, 0), (block, 10, 2, 1, 2), (target, 11, 2, 0, 0))
+    case.regread(REG_TRIES, 0)
+    return case
+
+
 def case_r05_row_merge():
     case = Case("r05_row_merge", "Back-to-back retires to one bimodal row lose no counter update")
     first, second, third = 0x50000, 0x50008, 0x50024
@@ -771,6 +810,7 @@ CASES = [
     case_r02_ras_repair,
     case_r03_mid_bundle,
     case_r04_indirect_tries,
+    case_r04_virtual_jump,
     case_r05_row_merge,
     case_r06_restored_history,
     case_r07_prefill_loop,

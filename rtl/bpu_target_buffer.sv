@@ -96,16 +96,19 @@ module bpu_target_buffer
 
   // tag compare per way on the live read
   logic [3:0]       live_hit;
+  logic [3:0]       live_virtual;
   logic [3:0][2:0]  live_slot;
   logic [3:0][2:0]  live_class;
   logic [3:0]       live_chooser;
   logic [3:0][45:0] live_target;
 
+  // Bit 18 of the low word, the top bit of spare_low, marks a virtual branch of tries 1 to 3.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       buffer_entry_t entry;
       entry = buffer_entry_t'({high_data[w], low_data[w]});
       live_hit[w] = entry.valid && entry.tag == fetch_address[47:13];
+      live_virtual[w] = entry.spare_low[18];
       live_slot[w] = entry.slot;
       live_class[w] = entry.branch_class;
       live_chooser[w] = entry.chooser;
@@ -115,6 +118,7 @@ module bpu_target_buffer
 
   // copies for a held block
   logic [3:0]       copy_hit;
+  logic [3:0]       copy_virtual;
   logic [3:0][2:0]  copy_slot;
   logic [3:0][2:0]  copy_class;
   logic [3:0]       copy_chooser;
@@ -125,6 +129,7 @@ module bpu_target_buffer
       copy_hit <= '0;
     end else if (fetch_live) begin
       copy_hit <= live_hit;
+      copy_virtual <= live_virtual;
       copy_slot <= live_slot;
       copy_class <= live_class;
       copy_chooser <= live_chooser;
@@ -133,6 +138,7 @@ module bpu_target_buffer
   end
 
   logic [3:0]       way_hit;
+  logic [3:0]       way_virtual;
   logic [3:0][2:0]  way_slot;
   logic [3:0][2:0]  way_class;
   logic [3:0]       way_chooser;
@@ -144,6 +150,7 @@ module bpu_target_buffer
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_hit[w] = visible && (fetch_live ? live_hit[w] : copy_hit[w]);
+      way_virtual[w] = fetch_live ? live_virtual[w] : copy_virtual[w];
       way_slot[w] = fetch_live ? live_slot[w] : copy_slot[w];
       way_class[w] = fetch_live ? live_class[w] : copy_class[w];
       way_chooser[w] = fetch_live ? live_chooser[w] : copy_chooser[w];
@@ -151,7 +158,8 @@ module bpu_target_buffer
     end
   end
 
-  // lowest hitting way per slot
+  // Find the lowest real way per slot. A virtual branch written into this block's set belongs to an indirect
+  // branch elsewhere, so it must never make a slot taken or start a search here.
   logic [5:0][3:0] slot_way;
   logic [5:0]      tb_held;
   logic [5:0][2:0] tb_class;
@@ -162,7 +170,7 @@ module bpu_target_buffer
       logic [3:0] at_slot;
       logic [3:0] lowest;
       for (int w = 0; w < 4; w++) begin
-        at_slot[w] = way_hit[w] && way_slot[w] == 3'(s);
+        at_slot[w] = way_hit[w] && !way_virtual[w] && way_slot[w] == 3'(s);
       end
       lowest[0] = at_slot[0];
       lowest[1] = at_slot[1] && !at_slot[0];
@@ -279,13 +287,13 @@ module bpu_target_buffer
     end
   end
 
-  // lowest way holding an indirect branch at the try slot
+  // lowest way holding a virtual branch at the try slot
   always_comb begin
     logic [3:0] try_match;
     logic       found;
 
     for (int w = 0; w < 4; w++) begin
-      try_match[w] = way_hit[w] && way_slot[w] == try_slot && is_indirect(way_class[w]);
+      try_match[w] = way_hit[w] && way_virtual[w] && way_slot[w] == try_slot;
     end
     try_hit = |try_match;
     try_target = '0;

@@ -112,6 +112,7 @@ module bpu_update
   logic [15:0] shifted_history;
   logic [7:0]  job_set;
   logic [34:0] job_tag;
+  logic        job_virtual;
   logic [7:0]  job_bimodal_row;
   logic [2:0]  job_bimodal_field;
   logic [12:0] job_global_index;
@@ -263,7 +264,8 @@ module bpu_update
     end
   end
 
-  // find the way of the branch, else the way to fill
+  // Find the way of the branch, else the way to fill. Real and virtual entries never match each other, and bit 18
+  // of the low word (the top bit of spare_low) tells them apart.
   logic [3:0] match_any;
   logic [3:0] match_hit;
   logic       lookup_hit;
@@ -280,7 +282,8 @@ module bpu_update
     for (int w = 0; w < 4; w++) begin
       buffer_entry_t entry;
       entry = buffer_entry_t'(way_row[w]);
-      match_any[w] = entry.valid && entry.tag == job_tag && entry.slot == job_slot;
+      match_any[w] = entry.valid && entry.tag == job_tag && entry.slot == job_slot
+                  && entry.spare_low[18] == job_virtual;
       match_hit[w] = match_any[w] && (job_kind != JobWalk || is_indirect(entry.branch_class));
       way_use[w] = entry.use_count;
       target_equal[w] = entry.target == job_target;
@@ -390,6 +393,7 @@ module bpu_update
     fresh.branch_class = job_class;
     fresh.use_count = 2'd1;
     fresh.target = stored_target;
+    fresh.spare_low[18] = job_virtual;
 
     predicted = job_checkpoint.taken && job_checkpoint.exit_slot == job_slot;
     right = predicted == job_taken;
@@ -422,6 +426,7 @@ module bpu_update
 
       JobTrain: begin
         if (modify_hit) begin
+          new_entry.branch_class = job_class;
           if (job_taken && job_class != ClassReturn) begin
             new_entry.target = job_target;
           end
@@ -436,7 +441,7 @@ module bpu_update
         end
         if (modify_hit) begin
           entry_write = (job_taken && job_class != ClassReturn && !target_match) || use_up
-                     || (chooser_set && old_entry.chooser != global_right);
+                     || (chooser_set && old_entry.chooser != global_right) || old_entry.branch_class != job_class;
         end else begin
           entry_write = job_taken;
         end
@@ -727,12 +732,15 @@ module bpu_update
     if (start_hint) begin
       job_set <= hint_address[12:5];
       job_tag <= hint_address[47:13];
+      job_virtual <= 1'b0;
     end else if (start_train) begin
       job_set <= train_address[12:5];
       job_tag <= train_address[47:13];
+      job_virtual <= 1'b0;
     end else if (step_up) begin
       job_set <= virtual_block[7:0];
       job_tag <= virtual_block[42:8];
+      job_virtual <= step_number != 2'd0;
     end
   end
 
