@@ -451,6 +451,17 @@ four-state-fault:
 	fi
 	@echo "the four-state run failed as it should with the core reset unknown"
 
+# Follow the assertion of each reset pin through the RTL, and show that the check fails on a synchronizer whose
+# second stage the pin sets at once
+.PHONY: check-reset check-reset-fault
+RESET_CHECK_DIR := build/check_reset
+
+check-reset:
+	$(PYTHON) scripts/check_reset.py --out $(RESET_CHECK_DIR)
+
+check-reset-fault:
+	@$(PYTHON) scripts/check_reset.py --out $(RESET_CHECK_DIR) --fault --paths 2; $(expect_miss)
+
 ci:
 	$(MAKE) -j 3 ci-function ci-layout four-state
 	$(MAKE) four-state-fault
