@@ -464,7 +464,7 @@ check-reset-fault:
 
 ci:
 	$(MAKE) -j 3 ci-function ci-layout four-state
-	$(MAKE) four-state-fault
+	$(MAKE) four-state-fault check-reset check-reset-fault
 
 clean:
 	rm -rf $(BUILD)

@@ -385,6 +385,7 @@ class BpuModel:
         self.cycle = 0
         self.register_writes = []
         self.reset_sync = [1, 1]
+        self.address_sync = [1, 1]
         self.reset_address = DEFAULT_RESET_ADDRESS
         self.reset_state()
 
@@ -462,25 +463,20 @@ class BpuModel:
         if inputs:
             pins.update(inputs)
 
-        # Only the register-port reset returns the reset address to its default
-        if not pins["reg_rst_n"]:
+        # Run the edge, or reset at it while the synchronized core reset is asserted
+        result = self.outputs()
+        if self.in_reset:
+            self.reset_state()
+        else:
+            self.clock(pins)
+
+        # Only the register-port reset returns the reset address to its default, and it wins over a write
+        if self.address_sync[1]:
             self.reset_address = DEFAULT_RESET_ADDRESS
 
-        # Assert reset at once, release through two edges
-        if not pins["rst_n"]:
-            self.reset_sync = [1, 1]
-            self.reset_state()
-            self.cycle += 1
-            return self.outputs()
-        if self.in_reset:
-            result = self.outputs()
-            self.reset_state()
-            self.reset_sync = [0, self.reset_sync[0]]
-            self.cycle += 1
-            return result
-
-        result = self.outputs()
-        self.clock(pins)
+        # Sample both reset pins through two edges, so each asserts and releases at the second
+        self.reset_sync = [int(not pins["rst_n"]), self.reset_sync[0]]
+        self.address_sync = [int(not pins["reg_rst_n"]), self.address_sync[0]]
         self.cycle += 1
         return result
 

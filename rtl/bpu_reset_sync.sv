@@ -7,28 +7,30 @@ module bpu_reset_sync (
   output logic reset
 );
 
+  logic sampled_low;
   logic released;
-  logic asserted;
 
-  // Clear the first stage while the pin is low
+  // Sample the pin
+  // Assertion is synchronized as well as release, because every user of the reset is a synchronous input
+  // that an assertion between clock edges would race.
   DFFASRHQNx1_ASAP7_75t_L u_first (
     .CLK    (clk),
-    .D      (1'b0),
-    .SETN   (reset_n_async),
+    .D      (reset_n_async),
+    .SETN   (1'b1),
+    .RESETN (1'b1),
+    .QN     (sampled_low)
+  );
+
+  // Resolve the sample
+  DFFASRHQNx1_ASAP7_75t_L u_second (
+    .CLK    (clk),
+    .D      (sampled_low),
+    .SETN   (1'b1),
     .RESETN (1'b1),
     .QN     (released)
   );
 
-  // Preset the second stage while the pin is low
-  DFFASRHQNx1_ASAP7_75t_L u_second (
-    .CLK    (clk),
-    .D      (released),
-    .SETN   (1'b1),
-    .RESETN (reset_n_async),
-    .QN     (asserted)
-  );
-
   // Hold reset inactive during scan shift
-  assign reset = asserted & ~scan_en;
+  assign reset = ~released & ~scan_en;
 
 endmodule

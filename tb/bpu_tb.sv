@@ -218,6 +218,7 @@ module bpu_tb;
 
   bit          checks_on = 1'b0;
   bit          core_in_reset = 1'b1;
+  int          core_reset_edges = 0;
   longint      release_cycle = -1;
   bit          first_pending = 1'b0;
   logic [47:0] reset_address = DefaultResetAddress;
@@ -346,8 +347,8 @@ module bpu_tb;
       fail("ic_req_valid or dec_hint_ready unknown");
 
     if (!rst_n || core_in_reset) begin
-      if (ic_req_valid !== 1'b0) fail("request offered during core reset");
-      if (dec_hint_ready !== 1'b0) fail("dec_hint_ready high during core reset");
+      if (core_reset_edges >= 2 && ic_req_valid !== 1'b0) fail("request offered during core reset");
+      if (core_reset_edges >= 2 && dec_hint_ready !== 1'b0) fail("dec_hint_ready high during core reset");
       prev_valid = 1'b0;
       prev_reset = 1'b1;
       return;
@@ -615,10 +616,16 @@ module bpu_tb;
     else reg_reset_edges = 0;
   end
 
+  // count the clk edges that sample rst_n low, since the synchronized reset asserts at the second
+  always @(posedge clk) begin
+    if (!rst_n) core_reset_edges++;
+    else core_reset_edges = 0;
+  end
+
   always @(negedge reg_clk) begin
     if (!rst_n || core_in_reset) reg_core_reset_seen = 1'b1;
     if (!reg_rst_n) begin
-      if (reg_checks_on && reg_ack !== 1'b0 && reg_reset_edges > 0) fail("reg_ack high during register-port reset");
+      if (reg_checks_on && reg_ack !== 1'b0 && reg_reset_edges > 2) fail("reg_ack high during register-port reset");
       reset_address_reg = DefaultResetAddress;
       reg_after_reset = 1'b1;
       reg_busy = 1'b0;
@@ -733,8 +740,8 @@ module bpu_tb;
                            ic_req_taken !== prev_taken || ic_req_exit_slot !== prev_slot))))
       fail($sformatf("an ic_req_* output or dec_hint_ready changed inside a cycle, so it follows an input (valid %0d->%0d ready %0d->%0d)",
                      prev_valid, ic_req_valid, seen_hint_ready, dec_hint_ready));
-    if (checks_on && !rst_n && (ic_req_valid !== 1'b0 || dec_hint_ready !== 1'b0))
-      fail("ic_req_valid or dec_hint_ready still high in the cycle in which rst_n fell");
+    if (checks_on && !rst_n && core_reset_edges >= 2 && (ic_req_valid !== 1'b0 || dec_hint_ready !== 1'b0))
+      fail("ic_req_valid or dec_hint_ready still high after edge 2 of the core reset");
     if (trace)
       $display("trace %0d: valid %0d ready %0d %s id %0d ep %0d t %0d s %0d | hint %0d/%0d | redirect %0d id %0d %s | retire %0d id %0d b %0d last %0d",
                cycle, ic_req_valid, ic_req_ready, hex48(ic_req_addr), ic_req_id, ic_req_epoch, ic_req_taken,
@@ -819,7 +826,7 @@ module bpu_tb;
     tick();
   endtask
 
-  // both resets, as a case file asks
+  // both resets, as a case file asks, reg_rst_n for at least four reg_clk edges
   task automatic full_reset(int cycles);
     reg_rst_n = 1'b0;
     rst_n = 1'b0;
@@ -827,6 +834,7 @@ module bpu_tb;
     checks_on = 1'b1;
     reg_checks_on = 1'b1;
     ticks(cycles);
+    while (reg_reset_edges < 4) tick();
     reg_rst_n = 1'b1;
     rst_n = 1'b1;
     core_released();
@@ -1732,24 +1740,39 @@ module bpu_tb;
     longint hint_cycle;
     longint ready_rise;
     logic [47:0] hint_address;
+    logic [47:0] held_address;
 
     cycle_limit = 15000;
     workload_start();
     workload_run(1500, 8000);
 
+    // stall the cache so that a request is held when rst_n falls
+    workload_on = 1'b0;
+    ready_mode = ReadyLevel;
+    ready_level = 1'b0;
+    ticks(4);
+    if (ic_req_valid !== 1'b1) fail("no request held by the stalled cache before the core reset");
+    held_address = ic_req_addr;
+
     // keep a hint offered across the reset and start a register read inside it
     $display("core_reset: asserting rst_n at cycle %0d", cycle);
     hint_address = {ProgramBase + 43'd300, 5'b00100};
-    workload_on = 1'b0;
     hint_addr_q.delete();
     hint_target_q.delete();
     hint_class_q.delete();
     queue_hint(hint_address, {ProgramBase + 43'd310, 5'd0}, ClassJump);
-    ready_mode = ReadyLevel;
-    ready_level = 1'b1;
     rst_n = 1'b0;
     core_in_reset = 1'b1;
-    ticks(3);
+
+    // the request stays offered until the second edge that samples rst_n low
+    tick();
+    if (ic_req_valid !== 1'b1 || ic_req_addr !== held_address)
+      fail($sformatf("request withdrawn before edge 2 of the core reset (valid %b, address %s)", ic_req_valid,
+                     hex48(ic_req_addr)));
+    tick();
+    if (ic_req_valid !== 1'b0) fail("request still offered after edge 2 of the core reset");
+    ready_level = 1'b1;
+    tick();
     reg_start(1'b0, RegControl, '0);
     ticks(3);
     rst_n = 1'b1;
