@@ -31,9 +31,13 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clo
 # A crossing is sampled by a synchronizer, so it has no hold requirement.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# The reset synchronizer resolves the release, so rst_n has no hold requirement.
-set_false_path -hold -from [interface_ports rst_n]
-# reg_rst_n is asserted asynchronously and released through the register port's reset synchronizer.
-set_max_delay 5000 -ignore_clock_latency -from [interface_ports reg_rst_n]
-# The reset synchronizer resolves the release, so reg_rst_n has no hold requirement.
-set_false_path -hold -from [interface_ports reg_rst_n]
+# Reset pins, asynchronous to both clocks
+# rst_n and reg_rst_n may change at any time. Their only loads are the D pins of the reset synchronizers' first
+# stages, whose second stages resolve a sample taken inside the setup window. The zero input delays only give the
+# timer a start at each pin, since the bound below replaces every setup check from the pins and hold is cut.
+set_input_delay 0 -clock clk [interface_ports rst_n]
+set_input_delay 0 -clock reg_clk [interface_ports reg_rst_n]
+# Bound each pin's wire to one clk period, so that its first stages sample a change within a cycle of the pin.
+set_max_delay 1250 -ignore_clock_latency -from [interface_ports {rst_n reg_rst_n}]
+# A first stage may sample its pin at any time, so the pins have no hold requirement.
+set_false_path -hold -from [interface_ports {rst_n reg_rst_n}]

@@ -38,12 +38,9 @@ set_port_budget clk 500 [interface_ports dec_*]
 set_port_budget clk 650 [interface_ports be_*]
 
 # Register port, south, on reg_clk
-set_port_budget reg_clk 2000 [interface_ports {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata* reg_rst_n}]
+set_port_budget reg_clk 2000 [interface_ports {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}]
 
-# Reset and scan ports, south
-set_port_budget clk 650 [interface_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-# rst_n is asserted asynchronously and released through its own reset synchronizer, so its release only has to
-# reach the first stage within the core clock cycle that its budget starts in.
-set_max_delay 1250 -ignore_clock_latency -from [interface_ports rst_n]
+# Scan ports, south
+set_port_budget clk 650 [interface_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_port_budget clk 650 [interface_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_port_budget reg_clk 650 [interface_ports {scan_in[7] scan_out[7]}]

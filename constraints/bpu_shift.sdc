@@ -21,13 +21,10 @@ set_case_analysis 1 [interface_ports scan_en]
 source [file join [file dirname [info script]] bpu_common.tcl]
 
 # Ports on clk
-set_port_budget clk 2000 [interface_ports {ic_* dec_* be_* rst_n scan_en}]
-# rst_n is released through its own reset synchronizer, so its release only has to reach the first stage within
-# the shift cycle that its 2 ns budget starts in.
-set_max_delay 10000 -ignore_clock_latency -from [interface_ports rst_n]
+set_port_budget clk 2000 [interface_ports {ic_* dec_* be_* scan_en}]
 set_port_budget clk 2000 [interface_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_port_budget clk 2000 [interface_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Ports on reg_clk, with chain 7
-set_port_budget reg_clk 2000 [interface_ports {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata* reg_rst_n}]
+set_port_budget reg_clk 2000 [interface_ports {reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}]
 set_port_budget reg_clk 2000 [interface_ports {scan_in[7] scan_out[7]}]

@@ -80,18 +80,18 @@ scheme = "qualified"
 from = ["u_regs.read_data[*]_reg"]
 reason = "loaded before the acknowledge level rises and held while it is up, and captured on reg_clk only when the synchronized acknowledge first shows"
 
-# resets, released through two-flop reset synchronizers
+# resets, sampled on both edges by two-flop reset synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through their synchronizers, reg_rst_n on both clocks"
+reason = "each reset pin reaches only the D pins of its synchronizers' first stages, which sample both its edges, reg_rst_n on both clocks"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "scan_en holds every synchronized reset inactive during shift, so neither reset pin reaches a flop then"
+reason = "scan_en holds every synchronized reset inactive during shift, so neither reset pin reaches a flop beyond its synchronizers then"
 
 # address bits 1:0 are zero on every output and ignored on every input
 [[allow]]
