@@ -143,7 +143,8 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - Holding registers on ``reg_clk`` feed the core. An access that the core has taken completes exactly
        once with the data it read, and new accesses wait for the end of a core reset.
      - Bench runs ``test=reg_reset`` and ``test=core_reset``, case R14 (each reset stepped across a read
-       and a write).
+       and a write), and the reset-domain check (``make check-reset``, in CI), which fails if the assertion
+       of a reset pin reaches any flop, clock gate or output but its synchronizers' first stages.
      - closed
    * - R15
      - A retire freed its identifier while its checkpoint read waited behind a redirect, and the next

@@ -110,7 +110,9 @@ The external delay is what the chip may spend outside the block, and the minimum
 every port. It is counted from the mean arrival of the port's clock at the block's registers, not from the
 clock pin, so the SDC views name one register clock pin near that mean as the reference. In the routed base
 block (``route-12``) the mean arrival at SS is 392.9 ps for ``clk`` and 116.0 ps for ``reg_clk``. In
-``shift`` every port has 2,000 ps at the 10 ns shift clock.
+``shift`` every port has 2,000 ps at the 10 ns shift clock. ``rst_n`` and ``reg_rst_n`` are the exception in
+both modes. They may change at any time, so they have no external-delay budget, and the block holds only the
+path from each of them to its synchronizers within 1,250 ps.
 
 Clocks and resets
 =================
@@ -136,10 +138,11 @@ The block is timed with 35 ps of setup and 10 ps of hold uncertainty and 5% on-c
 nets. The SRAM macros have typical views only, so their delays and checks are derated by a further 10%
 at every corner.
 
-``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through two-flop
-synchronizers on their own clocks. Hold each reset for at least four cycles of its clock with the clock
-running. At power-up assert both together. ``scan_en`` must be 0 in functional operation. It holds every
-synchronized reset inactive during shift.
+``rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Two-flop synchronizers on
+their own clocks sample both edges, so each synchronized reset rises just after the second clock edge that
+samples its pin low and falls just after the second that samples it high. Hold each reset for at least four
+cycles of its clock with the clock running. At power-up assert both together. ``scan_en`` must be 0 in
+functional operation. It holds every synchronized reset inactive during shift.
 
 .. list-table::
    :header-rows: 1
@@ -148,17 +151,18 @@ synchronized reset inactive during shift.
    * - Reset alone
      - Effect
    * - ``rst_n``
-     - ``ic_req_valid`` and ``dec_hint_ready`` fall in the cycle in which ``rst_n`` falls. Until edge 2
+     - Requests and hints still transfer at the first two ``clk`` edges that sample ``rst_n`` low, and
+       ``ic_req_valid`` and ``dec_hint_ready`` fall just after the second. From the third edge until edge 2
        after the release, ``be_*`` inputs are ignored and every ``clk``-domain state returns to its reset
        value, apart from ``RESET_ADDR_LO`` and ``RESET_ADDR_HI``, which keep theirs. The first request
        after the release is offered in cycle 5 from the reset address, and ``dec_hint_ready`` rises in
-       cycle 259, after the sweep of the tables. A register access that the core side has already taken
-       completes, and a new one waits until the core leaves reset.
+       cycle 259, after the sweep of the tables. A register access that the core side has taken by the second
+       edge completes, and a new one waits until the core leaves reset.
    * - ``reg_rst_n``
-     - The register-port front end returns to idle. ``reg_ack`` falls, ``reg_rdata`` becomes 0, and
-       ``RESET_ADDR_LO`` and ``RESET_ADDR_HI`` return to their reset values, so the next core reset fetches
-       from the default address. Core traffic is unaffected. An access cut by the reset is performed once
-       or not at all and gets no ``reg_ack``.
+     - The register-port front end returns to idle at the third ``reg_clk`` edge that samples ``reg_rst_n``
+       low. ``reg_ack`` falls, ``reg_rdata`` becomes 0, and ``RESET_ADDR_LO`` and ``RESET_ADDR_HI`` return to
+       their reset values, so the next core reset fetches from the default address. Core traffic is
+       unaffected. An access cut by the reset is performed once or not at all and gets no ``reg_ack``.
 
 Power
 =====

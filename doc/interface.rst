@@ -295,7 +295,8 @@ The block offers one request per fetch block on ``ic_req_*``, in program order a
 Every output comes from the two-entry request buffer's registers. Once ``ic_req_valid`` is high, it stays
 high and every ``ic_req_*`` field stays unchanged until the transfer. Only a redirect, which flushes the
 buffer at edge 1 of its timeline (so ``ic_req_valid`` can fall in cycle 2), and a core reset, which drops
-``ic_req_valid`` at once, withdraw a request. ``ic_req_ready`` may be high without ``ic_req_valid``.
+``ic_req_valid`` two edges after ``rst_n`` falls, withdraw a request. ``ic_req_ready`` may be high without
+``ic_req_valid``.
 
 ``ic_req_taken`` and ``ic_req_exit_slot`` give the predicted exit of the block. The next request is the
 exit's target when taken and the sequential successor otherwise, unless a redirect intervenes. Identifiers
@@ -484,24 +485,31 @@ Resets
 ======
 
 At power-up both resets are asserted together, each for at least four cycles of its running clock. Each
-reset can also be asserted alone, at any time.
+reset can also be asserted alone, at any time. The block samples each reset pin on each clock that it
+resets, through two flops, so the synchronized reset rises just after the second edge that samples the pin
+low and falls just after the second edge that samples it high. Until it rises, that clock's logic runs on
+as usual.
 
 ``rst_n`` alone
-   ``ic_req_valid`` and ``dec_hint_ready`` fall in the cycle in which ``rst_n`` falls. While the
-   synchronized reset is asserted (until edge 2 after the release), ``be_*`` inputs are ignored and every
-   ``clk``-domain state returns to its reset value: no block in flight, every identifier free, epoch 0,
-   history 0, return stack empty, target registers invalid with rotation at 0, write buffer and retire
-   queue empty, registers and counters at their reset values (``RESET_ADDR_LO`` and ``RESET_ADDR_HI``
-   aside, which keep their value). Macro contents stay until the sweep that
-   follows. A register access that the core side has already taken completes with ``reg_ack``. Its read
-   data is what the register held when it was read, and a write that lands during the reset is undone
-   by it. A new access waits without ``reg_ack`` until the core leaves reset and is then performed.
+   Edge 1 is the first ``clk`` edge that samples ``rst_n`` low. Requests and hints still transfer at
+   edges 1 and 2. ``ic_req_valid`` and ``dec_hint_ready`` fall just after edge 2, so they are low from
+   cycle 3 (the cycle that ends with edge 3). From edge 3 until edge 2 after the release, ``be_*`` inputs
+   are ignored and every ``clk``-domain state returns to its reset value: no block in flight, every
+   identifier free, epoch 0, history 0, return stack empty, target registers invalid with rotation at 0,
+   write buffer and retire queue empty, registers and counters at their reset values (``RESET_ADDR_LO``
+   and ``RESET_ADDR_HI`` aside, which keep their value). Macro contents stay until the sweep that
+   follows. A register access that the core side has taken by edge 2 completes with ``reg_ack``. Its read
+   data is what the register held when it was read. A write performed at edge 2 or earlier lands, and a
+   register that the reset clears returns to its reset value at edge 3. A write to ``RESET_ADDR_LO`` or
+   ``RESET_ADDR_HI`` that lands by edge 2 is kept across the reset, and one performed later is dropped.
+   A new access waits without ``reg_ack`` until the core leaves reset and is then performed.
 ``reg_rst_n`` alone
-   The front end returns to idle. ``reg_ack`` falls, ``reg_rdata`` becomes 0, and the request level
-   falls. ``RESET_ADDR_LO`` and ``RESET_ADDR_HI`` return to their reset values at the first ``clk`` edges
-   after ``reg_rst_n`` falls, and the next core reset fetches from the default address. Other registers and
-   all core traffic are unaffected. An access cut by the reset is performed once or
-   not at all and gets no ``reg_ack``. A new access after the release waits until the core side has
+   The front end returns to idle at the third ``reg_clk`` edge that samples ``reg_rst_n`` low: ``reg_ack``
+   falls, ``reg_rdata`` becomes 0, and the request level falls. ``RESET_ADDR_LO`` and ``RESET_ADDR_HI``
+   return to their reset values at the third ``clk`` edge that samples ``reg_rst_n`` low, which also
+   overrides a write that landed at the two edges before, and the next core reset fetches from the default
+   address. Other registers and all core traffic are unaffected. An access cut by the reset is performed
+   once or not at all and gets no ``reg_ack``. A new access after the release waits until the core side has
    finished its half of the earlier handshake.
 
 No port accepts a transfer while the logic behind it is in reset. ``ic_req_valid`` and
@@ -607,7 +615,8 @@ that samples ``rst_n`` high (the release cycle), and cycle 0 of a redirect is th
    * - Rule
      - Value
    * - ``ic_req_valid``, ``dec_hint_ready`` during core reset
-     - 0, from the cycle in which ``rst_n`` falls until cycle 4 after the release.
+     - 0 from cycle 3 after ``rst_n`` falls (cycle 1 ends with the first edge that samples it low) until
+       cycle 4 after the release.
    * - First request after core reset
      - ``ic_req_valid`` first high in cycle 5 with address 0x0000_0001_0000, identifier 0, epoch 0, not
        taken, unless a redirect arrives in cycle 3.

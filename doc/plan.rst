@@ -1063,16 +1063,17 @@ SDFH cells off the kit's default don't-use list.
 Resets
 ======
 
-Each reset is asserted asynchronously at its pin and released through ``bpu_reset_sync``, two
-``DFFASRHQNx1_ASAP7_75t_L`` flops clocked by its own clock. The synchronized reset (``core_reset`` on
-``clk``, ``reg_reset`` on ``reg_clk``, active high) asserts at once and releases after two edges. A third
-synchronizer releases ``reg_rst_n`` on ``clk`` for the reset-address registers, which live on ``clk`` but
-return to their defaults only with the register-port reset.
-``ic_req_valid`` and ``dec_hint_ready`` are gated with ``core_reset``, so they fall in the cycle in which
-``rst_n`` falls. Every other flop sees it synchronously, because ASAP7 scan
-flops have no asynchronous reset. ``scan_en`` holds every synchronizer output inactive during shift. A
-reset must be held for at least four cycles of its clock. The effect of each reset alone is specified in
-the Interface specification.
+Each reset may be asserted asynchronously at its pin and is sampled by ``bpu_reset_sync``, two
+``DFFASRHQNx1_ASAP7_75t_L`` flops clocked by its own clock, with their set and reset pins tied off. The
+synchronized reset (``core_reset`` on ``clk``, ``reg_reset`` on ``reg_clk``, active high) rises after the
+second edge that samples the pin low and falls after the second that samples it high. Assertion is
+synchronized as well as release because every flop sees the reset synchronously (ASAP7 scan flops have no
+asynchronous reset), and a reset that rose between edges could reach their data and enable inputs and the
+clock-gate enables inside their setup windows. A third synchronizer samples ``reg_rst_n`` on ``clk`` for the
+reset-address registers, which live on ``clk`` but return to their defaults only with the register-port
+reset. ``ic_req_valid`` and ``dec_hint_ready`` are gated with ``core_reset``, so they fall just after the
+second edge. ``scan_en`` holds every synchronizer output inactive during shift. A reset must be held for at
+least four cycles of its clock. The effect of each reset alone is specified in the Interface specification.
 
 The core side of the register handshake (acknowledge level and read data) has no core reset, so an access
 that the core has taken still completes. It returns to idle whenever the synchronized request level is
