@@ -141,7 +141,8 @@ at every corner.
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Two-flop synchronizers on
 their own clocks sample both edges, so each synchronized reset rises just after the second clock edge that
 samples its pin low and falls just after the second that samples it high. Hold each reset for at least four
-cycles of its clock with the clock running. At power-up assert both together. ``scan_en`` must be 0 in
+cycles of its clock with the clock running. At power-up assert both together, and ignore the block's
+outputs until the resets have acted (two ``clk`` and three ``reg_clk`` edges). ``scan_en`` must be 0 in
 functional operation. It holds every synchronized reset inactive during shift.
 
 .. list-table::

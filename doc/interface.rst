@@ -488,7 +488,9 @@ At power-up both resets are asserted together, each for at least four cycles of 
 reset can also be asserted alone, at any time. The block samples each reset pin on each clock that it
 resets, through two flops, so the synchronized reset rises just after the second edge that samples the pin
 low and falls just after the second edge that samples it high. Until it rises, that clock's logic runs on
-as usual.
+as usual, so at power-up the outputs are unknown until then: ``ic_req_valid`` and ``dec_hint_ready`` until
+just after the second ``clk`` edge that samples ``rst_n`` low, and ``reg_ack`` and ``reg_rdata`` until the
+third ``reg_clk`` edge that samples ``reg_rst_n`` low.
 
 ``rst_n`` alone
    Edge 1 is the first ``clk`` edge that samples ``rst_n`` low. Requests and hints still transfer at

@@ -5,7 +5,7 @@ module bpu_reset_tb;
 
   localparam real ClkPeriod = 1.25;
   localparam real RegClkPeriod = 5.0;
-  localparam int  ResetCycles = 8;
+  localparam int  ResetCycles = 4;
   localparam int  IdleCycles = 320;
   localparam int  ErrorLimit = 20;
 
@@ -251,18 +251,22 @@ module bpu_reset_tb;
     $display("four_state: every input unknown for 4 cycles");
     repeat (4) @(negedge clk);
 
-    // assert both resets, inputs still unknown, unless a fault leaves one pin unknown
+    // assert both resets for the least time allowed, with scan_en low and other inputs still unknown, unless a
+    // fault leaves one pin unknown
     if (fault == "core_reset") $display("four_state: reg_rst_n low for %0d reg_clk cycles, rst_n left unknown", ResetCycles);
     else if (fault == "reg_reset") $display("four_state: rst_n low for %0d reg_clk cycles, reg_rst_n left unknown", ResetCycles);
     else $display("four_state: rst_n and reg_rst_n low for %0d reg_clk cycles", ResetCycles);
     if (fault != "core_reset") rst_n = 1'b0;
     if (fault != "reg_reset") reg_rst_n = 1'b0;
-    repeat (ResetCycles / 2) @(negedge reg_clk);
+    scan_en = 1'b0;
+
+    // check the outputs from the third reg_clk edge, after which both synchronized resets have acted
+    repeat (3) @(posedge reg_clk);
     drive_idle();
     reg_write = 1'b0;
     core_held = fault != "core_reset";
     reg_held = fault != "reg_reset";
-    repeat (ResetCycles / 2) @(negedge reg_clk);
+    repeat (ResetCycles - 2) @(negedge reg_clk);
 
     // release both, data inputs stay unknown
     @(negedge clk);
