@@ -628,12 +628,14 @@ Update path
 ===========
 
 The update path (``bpu_update``) runs one job at a time. A job is either a hint prefill or the training of
-one retire. When a hint and a retire are both ready, the older one starts first, the retire on a tie. A job
-is a list of steps. Each step needs one macro read cycle, which is skipped when every row it needs is
-already in the write buffer, and in the cycle after the read it merges its changed rows into the write
-buffer. The read cycle reads every row the step needs at once: all four ways of one target-buffer set,
-plus the bimodal and global-history rows for a ``DYNAMIC`` retire, plus one global-history row for a walk
-step. A row in the write buffer replaces the macro's data for that row.
+one retire. A hint's prefill and a retire's training start in the order in which the two were captured,
+the retire first when both were captured at one edge. A prefill therefore also waits for an older retire
+whose checkpoint read is held back by redirects. A job is a list of steps. Each step needs one macro read
+cycle, which is skipped when every row it needs is already in the write buffer, and in the cycle after the
+read it merges its changed rows into the write buffer. The read cycle reads every row the step needs at
+once: all four ways of one target-buffer set, plus the bimodal and global-history rows for a ``DYNAMIC``
+retire, plus one global-history row for a walk step. A row in the write buffer replaces the macro's data
+for that row.
 
 Retire training
 ---------------
@@ -678,8 +680,9 @@ Hint intake
 -----------
 
 ``bpu_hint`` accepts a hint at edge h, writes the target register at edge h + 1, and starts the prefill job
-at the first later edge at which the update path is free. ``dec_hint_ready`` is registered and is high when
-no hint is held, the write buffer has a free entry, and neither a sweep nor a core reset is in progress.
+at the first later edge at which the update path is free and every retire with training captured up to
+edge h has started its training. ``dec_hint_ready`` is registered and is high when no hint is held, the
+write buffer has a free entry, and neither a sweep nor a core reset is in progress.
 The prefill reads the set, updates the way holding the branch's tag and slot (target and class, counters
 kept), or inserts it. Prefill and training thus keep one branch in one way.
 

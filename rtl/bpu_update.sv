@@ -608,7 +608,7 @@ module bpu_update
   logic start_hint;
   logic start_train;
 
-  assign start_hint = !job_valid && !sweep_busy && !flush_tables && hint_pending && (hint_first || !train_valid);
+  assign start_hint = !job_valid && !sweep_busy && !flush_tables && hint_pending && hint_first;
   assign start_train = !job_valid && !sweep_busy && !flush_tables && train_valid && !start_hint;
   assign hint_take = start_hint;
   assign train_take = start_train;

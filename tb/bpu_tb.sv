@@ -3680,7 +3680,7 @@ module bpu_tb;
     end
     expect_register(RegDropped, 32'd0, "merged rows drop nothing");
 
-    // a hint that is ready while an older retire waits behind redirects starts first
+    // a hint that is ready while an older retire waits behind redirects starts after it
     restart(code(40, 0));
     fetch(2);
     redirect_now(log_id[1], code(60, 0));
@@ -3694,8 +3694,8 @@ module bpu_tb;
     write_register(RegFlush, 32'h1);
     restart(code(40, 0));
     fetch(2);
-    expect_request(0, code(40, 0), 1'b1, 1, "hint prefill ahead of a retire waiting for its checkpoint");
-    expect_request(1, code(44, 0), 1'b0, 0, "hint prefill ahead of a retire waiting for its checkpoint");
+    expect_request(0, code(40, 0), 1'b1, 1, "hint prefill after a retire waiting for its checkpoint");
+    expect_request(1, code(48, 0), 1'b0, 0, "hint prefill after a retire waiting for its checkpoint");
     end_subcase();
   endtask
 
@@ -3952,6 +3952,59 @@ module bpu_tb;
     for (int round = 0; round < 2; round++) dynamic_train('hA00, 1, code('h660, 0));
     dynamic_train('h201, 2, code('h670, 0));
     indirect_expect('h200, 1, code('h650, 0), "try 0 counter kept beside a bimodal row write");
+    end_subcase();
+  endtask
+
+  // A retire trains a jump in cycle 0 and a hint for the same jump follows in cycle 0, 1 or 2. Redirects right after
+  // the retire hold its checkpoint read, and the hint's target must still be the one that stays.
+  task automatic case_hint_after_retire();
+    begin_subcase("hint prefill after an older retire held by redirects");
+    fresh_start();
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int redirects = 0; redirects < 4; redirects++) begin
+        int block = 'h180 + 8 * (4 * delay + redirects);
+        logic [47:0] first_target = code('h400 + 4 * (4 * delay + redirects), 0);
+        logic [47:0] second_target = code('h480 + 4 * (4 * delay + redirects), 0);
+        string what = $sformatf("hint at cycle %0d, %0d redirects", delay, redirects);
+        if (redirects != 0 && redirects <= delay) continue;
+        restart(code(block, 0));
+        fetch(2);
+
+        // drive the retire, the hint and the redirects cycle by cycle
+        for (int k = 0; k < 4; k++) begin
+          if (k == 0) begin
+            be_retire_valid = 1'b1;
+            be_retire_id = 6'(log_id[0]);
+            be_retire_branch = 1'b1;
+            be_retire_addr = code(block, 5);
+            be_retire_taken = 1'b1;
+            be_retire_target = first_target;
+            be_retire_class = 3'(ClassJump);
+            be_retire_last = 1'b1;
+          end
+          if (k == delay) begin
+            if (dec_hint_ready !== 1'b1) fail($sformatf("%s: dec_hint_ready low", what));
+            queue_hint(code(block, 5), second_target, ClassJump);
+            dec_hint_valid = 1'b1;
+            dec_hint_addr = code(block, 5);
+            dec_hint_target = second_target;
+            dec_hint_class = 3'(ClassJump);
+          end
+          if (k >= 1 && k <= redirects) redirect_now(log_id[1], code(block + 64, 0));
+          tick();
+        end
+        ticks(40);
+        retire(log_id[1]);
+        ticks(10);
+
+        // leave the jump to the target buffer alone
+        write_register(RegFlush, 32'h1);
+        restart(code(block, 0));
+        fetch(2);
+        expect_request(0, code(block, 0), 1'b1, 5, what);
+        expect_request(1, second_target, 1'b0, 0, what);
+      end
+    end
     end_subcase();
   endtask
 
@@ -4216,6 +4269,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 45);
+    case_hint_after_retire();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4238,6 +4297,7 @@ module bpu_tb;
     directed_step(24);
     directed_step(25);
     for (int step = 26; step < 43; step++) directed_step(step);
+    directed_step(45);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
