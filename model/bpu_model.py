@@ -1201,7 +1201,10 @@ class BpuModel:
             candidate = self.retire_queue[0]
             if candidate.training and candidate.data is not None and candidate.read_cycle < self.cycle:
                 retire = candidate
-        if hint is not None and (retire is None or hint.stamp < retire.stamp):
+        # Hold the hint behind every retire with training from its cycle or before, checkpoint read or not
+        if hint is not None and any(entry.training and entry.stamp <= hint.stamp for entry in self.retire_queue):
+            hint = None
+        if hint is not None:
             self.hint_capture = None
             self.job = Job(self.prefill(hint), hint=True, resume_cycle=self.cycle)
         elif retire is not None:
