@@ -653,6 +653,7 @@ module bpu
     .train_count     (train_count),
     .train_arriving  (train_arriving),
     .train_take      (train_take),
+    .retire_dropped  (retire_dropped),
     .hint_address    (hint_address),
     .hint_target     (hint_target),
     .hint_class      (hint_class),

@@ -29,6 +29,7 @@ module bpu_hint
   input  logic [2:0]  train_count,
   input  logic        train_arriving,
   input  logic        train_take,
+  input  logic        retire_dropped,
 
   output logic [47:2] hint_address,
   output logic [47:2] hint_target,
@@ -40,12 +41,31 @@ module bpu_hint
   logic       written;
   logic       prefill;
   logic [2:0] ahead;
+  logic [2:0] staying_kept;
+  logic [2:0] staying_dropped;
+  logic [2:0] ahead_kept;
+  logic [2:0] ahead_dropped;
   logic       next_valid;
 
   assign accepted = dec_hint_ready && dec_hint_valid;
   assign register_write = hint_valid && !written;
   assign prefill_pending = hint_valid && written && prefill;
   assign prefill_first = ahead == 3'd0;
+
+  // count older training left after this edge
+  // A push-out removes the head's training as a take does. The count is formed for both outcomes, because the
+  // push-out is known late from the retire pins.
+  function automatic logic [2:0] left_ahead(input logic [2:0] count, input logic [2:0] leaving,
+                                           input logic [2:0] staying);
+    logic [2:0] left;
+    left = count > leaving ? count - leaving : 3'd0;
+    return left > staying ? staying : left;
+  endfunction
+
+  assign staying_kept = train_count - 3'(train_take);
+  assign staying_dropped = staying_kept - 3'd1;
+  assign ahead_kept = left_ahead(ahead, 3'(train_take), staying_kept);
+  assign ahead_dropped = left_ahead(ahead, 3'(train_take) + 3'd1, staying_dropped);
 
   // release the hint
   always_comb begin
@@ -79,7 +99,7 @@ module bpu_hint
         written <= 1'b0;
         prefill <= 1'b1;
         // A retire captured at the same edge is older by the tie rule
-        ahead <= train_count + 3'(train_arriving);
+        ahead <= (retire_dropped ? staying_dropped : staying_kept) + 3'(train_arriving);
       end else begin
         if (register_done) begin
           written <= 1'b1;
@@ -87,11 +107,7 @@ module bpu_hint
         if (flush_tables) begin
           prefill <= 1'b0;
         end
-        if (train_take && ahead != 3'd0) begin
-          ahead <= ahead - 3'd1 > train_count ? train_count : ahead - 3'd1;
-        end else if (ahead > train_count) begin
-          ahead <= train_count;
-        end
+        ahead <= retire_dropped ? ahead_dropped : ahead_kept;
       end
     end
   end

@@ -4008,6 +4008,126 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // Five blocks retire in consecutive cycles while redirects hold the retire queue, so the fifth retire pushes the
+  // first out. The block at shared_at retires a jump at slot 5 that a hint offered at hint_at also names, and the
+  // older of the two must run first, the retire on a tie.
+  task automatic pushed_out_round(int trial, bit first_trains, int hint_at, int shared_at);
+    int block = 'h200 + 8 * trial;
+    logic [47:0] retire_target = code('h500 + 4 * trial, 0);
+    logic [47:0] hint_target = code('h580 + 4 * trial, 0);
+    logic [47:0] expected = shared_at > hint_at ? retire_target : hint_target;
+    string first = "without branch";
+    string what;
+    if (first_trains) first = "with training";
+    what = $sformatf("first retire %s, hint at cycle %0d, jump retired at cycle %0d", first, hint_at, shared_at);
+    restart(code(block, 0));
+    fetch(5);
+    for (int k = 0; k < 5; k++) expect_request(k, code(block + k, 0), 1'b0, 0, {what, ": fetched path"});
+    write_register(RegDropped, 32'h0);
+
+    // drive the retires, the hint and the redirects cycle by cycle
+    for (int k = 0; k < 5; k++) begin
+      be_retire_valid = 1'b1;
+      be_retire_id = 6'(log_id[k]);
+      be_retire_branch = k != 0 || first_trains;
+      be_retire_addr = code(block + k, 0);
+      be_retire_taken = 1'b0;
+      be_retire_target = '0;
+      be_retire_class = 3'(ClassDynamic);
+      be_retire_last = 1'b1;
+      if (k == shared_at) begin
+        be_retire_branch = 1'b1;
+        be_retire_addr = code(block + k, 5);
+        be_retire_taken = 1'b1;
+        be_retire_target = retire_target;
+        be_retire_class = 3'(ClassJump);
+      end
+      if (k == hint_at) begin
+        if (dec_hint_ready !== 1'b1) fail($sformatf("%s: dec_hint_ready low", what));
+        queue_hint(code(block + shared_at, 5), hint_target, ClassJump);
+        dec_hint_valid = 1'b1;
+        dec_hint_addr = code(block + shared_at, 5);
+        dec_hint_target = hint_target;
+        dec_hint_class = 3'(ClassJump);
+      end
+      if (k < 4) redirect_now(log_id[4], code(block + 64, 0));
+      tick();
+    end
+    ticks(60);
+    expect_register(RegDropped, 32'(first_trains), {what, ": training dropped"});
+
+    // leave the jump to the target buffer alone
+    write_register(RegFlush, 32'h1);
+    restart(code(block + shared_at, 0));
+    fetch(2);
+    expect_request(0, code(block + shared_at, 0), 1'b1, 5, what);
+    expect_request(1, expected, 1'b0, 0, what);
+  endtask
+
+  // Four retires wait behind redirects when a hint for the jump of the fourth arrives, and a redirect naming a free
+  // identifier then discards them. The hint must not wait for training that never starts.
+  task automatic discarded_round(int trial);
+    int block = 'h200 + 8 * trial;
+    logic [47:0] retire_target = code('h500 + 4 * trial, 0);
+    logic [47:0] hint_target = code('h580 + 4 * trial, 0);
+    string what = "queued retires discarded by a restart while the hint waits";
+    restart(code(block, 0));
+    fetch(4);
+    for (int k = 0; k < 4; k++) expect_request(k, code(block + k, 0), 1'b0, 0, {what, ": fetched path"});
+
+    // drive the retires, the hint and the redirects cycle by cycle
+    for (int k = 0; k < 5; k++) begin
+      if (k < 4) begin
+        be_retire_valid = 1'b1;
+        be_retire_id = 6'(log_id[k]);
+        be_retire_branch = 1'b1;
+        be_retire_addr = code(block + k, 0);
+        be_retire_taken = 1'b0;
+        be_retire_target = '0;
+        be_retire_class = 3'(ClassDynamic);
+        be_retire_last = 1'b1;
+        redirect_now(log_id[3], code(block + 64, 0));
+      end else begin
+        redirect_now(free_identifier(), code(block + 64, 0));
+      end
+      if (k == 3) begin
+        be_retire_addr = code(block + k, 5);
+        be_retire_taken = 1'b1;
+        be_retire_target = retire_target;
+        be_retire_class = 3'(ClassJump);
+        if (dec_hint_ready !== 1'b1) fail($sformatf("%s: dec_hint_ready low", what));
+        queue_hint(code(block + k, 5), hint_target, ClassJump);
+        dec_hint_valid = 1'b1;
+        dec_hint_addr = code(block + k, 5);
+        dec_hint_target = hint_target;
+        dec_hint_class = 3'(ClassJump);
+      end
+      tick();
+    end
+    ticks(60);
+    if (dec_hint_ready !== 1'b1) fail($sformatf("%s: dec_hint_ready still low", what));
+
+    // leave the jump to the target buffer alone
+    write_register(RegFlush, 32'h1);
+    restart(code(block + 3, 0));
+    fetch(2);
+    expect_request(0, code(block + 3, 0), 1'b1, 5, what);
+    expect_request(1, hint_target, 1'b0, 0, what);
+  endtask
+
+  task automatic case_hint_after_push_out();
+    begin_subcase("hint prefill after older retires leave the queue untrained");
+    fresh_start();
+    pushed_out_round(0, 1'b1, 3, 4);
+    pushed_out_round(1, 1'b1, 2, 3);
+    pushed_out_round(2, 1'b1, 3, 3);
+    pushed_out_round(3, 1'b1, 4, 4);
+    pushed_out_round(4, 1'b0, 3, 3);
+    pushed_out_round(5, 1'b0, 2, 3);
+    discarded_round(6);
+    end_subcase();
+  endtask
+
   // each sub-case runs in its own process, which keeps the simulator's generated functions small
   int directed_now = -1;
 
@@ -4275,6 +4395,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 46);
+    case_hint_after_push_out();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4298,6 +4424,7 @@ module bpu_tb;
     directed_step(25);
     for (int step = 26; step < 43; step++) directed_step(step);
     directed_step(45);
+    directed_step(46);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
