@@ -3703,7 +3703,7 @@ module bpu_tb;
     end
     expect_register(RegDropped, 32'd0, "merged rows drop nothing");
 
-    // a hint that is ready while an older retire waits behind redirects starts first
+    // a hint that is ready while an older retire waits behind redirects starts after it
     restart(code(40, 0));
     fetch(2);
     redirect_now(log_id[1], code(60, 0));
@@ -3717,8 +3717,8 @@ module bpu_tb;
     write_register(RegFlush, 32'h1);
     restart(code(40, 0));
     fetch(2);
-    expect_request(0, code(40, 0), 1'b1, 1, "hint prefill ahead of a retire waiting for its checkpoint");
-    expect_request(1, code(44, 0), 1'b0, 0, "hint prefill ahead of a retire waiting for its checkpoint");
+    expect_request(0, code(40, 0), 1'b1, 1, "hint prefill after a retire waiting for its checkpoint");
+    expect_request(1, code(48, 0), 1'b0, 0, "hint prefill after a retire waiting for its checkpoint");
     end_subcase();
   endtask
 
@@ -4187,6 +4187,179 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // A retire trains a jump in cycle 0 and a hint for the same jump follows in cycle 0, 1 or 2. Redirects right after
+  // the retire hold its checkpoint read, and the hint's target must still be the one that stays.
+  task automatic case_hint_after_retire();
+    begin_subcase("hint prefill after an older retire held by redirects");
+    fresh_start();
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int redirects = 0; redirects < 4; redirects++) begin
+        int block = 'h180 + 8 * (4 * delay + redirects);
+        logic [47:0] first_target = code('h400 + 4 * (4 * delay + redirects), 0);
+        logic [47:0] second_target = code('h480 + 4 * (4 * delay + redirects), 0);
+        string what = $sformatf("hint at cycle %0d, %0d redirects", delay, redirects);
+        if (redirects != 0 && redirects <= delay) continue;
+        restart(code(block, 0));
+        fetch(2);
+
+        // drive the retire, the hint and the redirects cycle by cycle
+        for (int k = 0; k < 4; k++) begin
+          if (k == 0) begin
+            be_retire_valid = 1'b1;
+            be_retire_id = 6'(log_id[0]);
+            be_retire_branch = 1'b1;
+            be_retire_addr = code(block, 5);
+            be_retire_taken = 1'b1;
+            be_retire_target = first_target;
+            be_retire_class = 3'(ClassJump);
+            be_retire_last = 1'b1;
+          end
+          if (k == delay) begin
+            if (dec_hint_ready !== 1'b1) fail($sformatf("%s: dec_hint_ready low", what));
+            queue_hint(code(block, 5), second_target, ClassJump);
+            dec_hint_valid = 1'b1;
+            dec_hint_addr = code(block, 5);
+            dec_hint_target = second_target;
+            dec_hint_class = 3'(ClassJump);
+          end
+          if (k >= 1 && k <= redirects) redirect_now(log_id[1], code(block + 64, 0));
+          tick();
+        end
+        ticks(40);
+        retire(log_id[1]);
+        ticks(10);
+
+        // leave the jump to the target buffer alone
+        write_register(RegFlush, 32'h1);
+        restart(code(block, 0));
+        fetch(2);
+        expect_request(0, code(block, 0), 1'b1, 5, what);
+        expect_request(1, second_target, 1'b0, 0, what);
+      end
+    end
+    end_subcase();
+  endtask
+
+  // Five blocks retire in consecutive cycles while redirects hold the retire queue, so the fifth retire pushes the
+  // first out. The block at shared_at retires a jump at slot 5 that a hint offered at hint_at also names, and the
+  // older of the two must run first, the retire on a tie.
+  task automatic pushed_out_round(int trial, bit first_trains, int hint_at, int shared_at);
+    int block = 'h200 + 8 * trial;
+    logic [47:0] retire_target = code('h500 + 4 * trial, 0);
+    logic [47:0] hint_target = code('h580 + 4 * trial, 0);
+    logic [47:0] expected = shared_at > hint_at ? retire_target : hint_target;
+    string first = "without branch";
+    string what;
+    if (first_trains) first = "with training";
+    what = $sformatf("first retire %s, hint at cycle %0d, jump retired at cycle %0d", first, hint_at, shared_at);
+    restart(code(block, 0));
+    fetch(5);
+    for (int k = 0; k < 5; k++) expect_request(k, code(block + k, 0), 1'b0, 0, {what, ": fetched path"});
+    write_register(RegDropped, 32'h0);
+
+    // drive the retires, the hint and the redirects cycle by cycle
+    for (int k = 0; k < 5; k++) begin
+      be_retire_valid = 1'b1;
+      be_retire_id = 6'(log_id[k]);
+      be_retire_branch = k != 0 || first_trains;
+      be_retire_addr = code(block + k, 0);
+      be_retire_taken = 1'b0;
+      be_retire_target = '0;
+      be_retire_class = 3'(ClassDynamic);
+      be_retire_last = 1'b1;
+      if (k == shared_at) begin
+        be_retire_branch = 1'b1;
+        be_retire_addr = code(block + k, 5);
+        be_retire_taken = 1'b1;
+        be_retire_target = retire_target;
+        be_retire_class = 3'(ClassJump);
+      end
+      if (k == hint_at) begin
+        if (dec_hint_ready !== 1'b1) fail($sformatf("%s: dec_hint_ready low", what));
+        queue_hint(code(block + shared_at, 5), hint_target, ClassJump);
+        dec_hint_valid = 1'b1;
+        dec_hint_addr = code(block + shared_at, 5);
+        dec_hint_target = hint_target;
+        dec_hint_class = 3'(ClassJump);
+      end
+      if (k < 4) redirect_now(log_id[4], code(block + 64, 0));
+      tick();
+    end
+    ticks(60);
+    expect_register(RegDropped, 32'(first_trains), {what, ": training dropped"});
+
+    // leave the jump to the target buffer alone
+    write_register(RegFlush, 32'h1);
+    restart(code(block + shared_at, 0));
+    fetch(2);
+    expect_request(0, code(block + shared_at, 0), 1'b1, 5, what);
+    expect_request(1, expected, 1'b0, 0, what);
+  endtask
+
+  // Four retires wait behind redirects when a hint for the jump of the fourth arrives, and a redirect naming a free
+  // identifier then discards them. The hint must not wait for training that never starts.
+  task automatic discarded_round(int trial);
+    int block = 'h200 + 8 * trial;
+    logic [47:0] retire_target = code('h500 + 4 * trial, 0);
+    logic [47:0] hint_target = code('h580 + 4 * trial, 0);
+    string what = "queued retires discarded by a restart while the hint waits";
+    restart(code(block, 0));
+    fetch(4);
+    for (int k = 0; k < 4; k++) expect_request(k, code(block + k, 0), 1'b0, 0, {what, ": fetched path"});
+
+    // drive the retires, the hint and the redirects cycle by cycle
+    for (int k = 0; k < 5; k++) begin
+      if (k < 4) begin
+        be_retire_valid = 1'b1;
+        be_retire_id = 6'(log_id[k]);
+        be_retire_branch = 1'b1;
+        be_retire_addr = code(block + k, 0);
+        be_retire_taken = 1'b0;
+        be_retire_target = '0;
+        be_retire_class = 3'(ClassDynamic);
+        be_retire_last = 1'b1;
+        redirect_now(log_id[3], code(block + 64, 0));
+      end else begin
+        redirect_now(free_identifier(), code(block + 64, 0));
+      end
+      if (k == 3) begin
+        be_retire_addr = code(block + k, 5);
+        be_retire_taken = 1'b1;
+        be_retire_target = retire_target;
+        be_retire_class = 3'(ClassJump);
+        if (dec_hint_ready !== 1'b1) fail($sformatf("%s: dec_hint_ready low", what));
+        queue_hint(code(block + k, 5), hint_target, ClassJump);
+        dec_hint_valid = 1'b1;
+        dec_hint_addr = code(block + k, 5);
+        dec_hint_target = hint_target;
+        dec_hint_class = 3'(ClassJump);
+      end
+      tick();
+    end
+    ticks(60);
+    if (dec_hint_ready !== 1'b1) fail($sformatf("%s: dec_hint_ready still low", what));
+
+    // leave the jump to the target buffer alone
+    write_register(RegFlush, 32'h1);
+    restart(code(block + 3, 0));
+    fetch(2);
+    expect_request(0, code(block + 3, 0), 1'b1, 5, what);
+    expect_request(1, hint_target, 1'b0, 0, what);
+  endtask
+
+  task automatic case_hint_after_push_out();
+    begin_subcase("hint prefill after older retires leave the queue untrained");
+    fresh_start();
+    pushed_out_round(0, 1'b1, 3, 4);
+    pushed_out_round(1, 1'b1, 2, 3);
+    pushed_out_round(2, 1'b1, 3, 3);
+    pushed_out_round(3, 1'b1, 4, 4);
+    pushed_out_round(4, 1'b0, 3, 3);
+    pushed_out_round(5, 1'b0, 2, 3);
+    discarded_round(6);
+    end_subcase();
+  endtask
+
   // each sub-case runs in its own process, which keeps the simulator's generated functions small
   int directed_now = -1;
 
@@ -4455,8 +4628,20 @@ module bpu_tb;
   end
 
   initial begin
+    wait (directed_now == 45);
+    case_hint_after_retire();
+    directed_now = -1;
+  end
+
+  initial begin
     wait (directed_now == 44);
     case_virtual_jump();
+    directed_now = -1;
+  end
+
+  initial begin
+    wait (directed_now == 46);
+    case_hint_after_push_out();
     directed_now = -1;
   end
 
@@ -4484,6 +4669,8 @@ module bpu_tb;
     for (int step = 26; step < 43; step++) directed_step(step);
     directed_step(43);
     directed_step(44);
+    directed_step(45);
+    directed_step(46);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
