@@ -376,7 +376,7 @@ export CHECK_STAGE
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) PIN_TABLE=$(BASE_PIN_TABLE) $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
 	    || { grep -E "^(FAIL|check_floorplan)" $(LOGS)/check_floorplan.log; exit 1; }
-	@grep -E "^(PASS|NOTE|Chain|Utilization|check_floorplan)" $(LOGS)/check_floorplan.log
+	@grep -E "^(PASS|MISS|NOTE|Chain|Utilization|check_floorplan)" $(LOGS)/check_floorplan.log
 
 # Show that the check fails on a broken database
 check-floorplan-fault: $(CHECK_DB)

@@ -123,25 +123,37 @@ module bpu_target_registers
   );
 
   // select the target of the winning entry, or the stack top for a return
+  // An entry that a hint wrote at the last edge still stores its old target, so F1 takes the new one from the copy.
+  logic [Entries-1:0] rewritten;
+  logic [47:2]        written_target;
+  logic               picked_rewritten;
+
   always_comb begin
     choice_target = '0;
     choice_stack = 1'b0;
+    picked_rewritten = 1'b0;
     for (int e = 0; e < Entries; e++) begin
       picked[e] = voting[e] && (entry_onehot[e] & choice_select) != 6'd0;
-      choice_target = choice_target | ({46{picked[e] & ~returning[e]}} & entry_target[e]);
+      choice_target = choice_target | ({46{picked[e] & ~returning[e] & ~rewritten[e]}} & entry_target[e]);
+      picked_rewritten = picked_rewritten | (picked[e] & ~returning[e] & rewritten[e]);
       choice_stack = choice_stack | (picked[e] & returning[e]);
     end
-    choice_target = choice_target | ({46{choice_stack}} & stack_top);
+    choice_target = choice_target | ({46{picked_rewritten}} & written_target) | ({46{choice_stack}} & stack_top);
   end
 
   // Select the macro index bits of the target per slot beside the resolver, so that F0 needs only a six-way select.
   always_comb begin
     for (int s = 0; s < 6; s++) begin
+      logic voted_rewritten;
+      voted_rewritten = 1'b0;
       slot_row_index[s] = {13{return_held[s] & stack_valid}} & stack_top[17:5];
       for (int e = 0; e < Entries; e++) begin
         slot_row_index[s] = slot_row_index[s]
-                          | ({13{block_match[e] & static_vote[e] & entry_onehot[e][s]}} & entry_target[e][17:5]);
+                          | ({13{block_match[e] & static_vote[e] & entry_onehot[e][s] & ~rewritten[e]}}
+                             & entry_target[e][17:5]);
+        voted_rewritten = voted_rewritten | (block_match[e] & static_vote[e] & entry_onehot[e][s] & rewritten[e]);
       end
+      slot_row_index[s] = slot_row_index[s] | ({13{voted_rewritten}} & written_target[17:5]);
     end
   end
 
@@ -154,18 +166,12 @@ module bpu_target_registers
 
   assign target_entries = target_picked;
 
-  // An entry that a hint wrote at the issue edge gives F2 its old target from the copy, so that the block keeps the
-  // vote, class and target of the entry it hit in F1.
-  logic [Entries-1:0] rewritten;
-  logic [47:2]        replaced_target;
-  logic               f2_rewritten;
-
-  assign f2_rewritten = (f2_entries & rewritten) != '0;
-
+  // A block that leaves F1 at the edge of a hint write reads the old target of the written entry here, because the
+  // new target reaches the entry one edge later.
   always_comb begin
-    f2_target = {46{f2_rewritten}} & replaced_target;
+    f2_target = '0;
     for (int e = 0; e < Entries; e++) begin
-      f2_target = f2_target | ({46{f2_entries[e] & ~rewritten[e]}} & entry_target[e]);
+      f2_target = f2_target | ({46{f2_entries[e]}} & entry_target[e]);
     end
   end
 
@@ -211,15 +217,12 @@ module bpu_target_registers
   // return hints keep no target
   assign hint_stored_target = hint_class == ClassReturn ? '0 : hint_target;
 
-  // note the entry that the hint writes and the target it holds until the write
+  // note the entry that the hint writes and its new target
   logic [Entries-1:0] hint_written;
-  logic [47:2]        held_target;
 
   always_comb begin
-    held_target = '0;
     for (int e = 0; e < Entries; e++) begin
       hint_written[e] = hint_write && IndexWidth'(e) == (hint_hit ? hint_index : rotation);
-      held_target = held_target | ({46{hint_written[e]}} & entry_target[e]);
     end
   end
 
@@ -233,7 +236,7 @@ module bpu_target_registers
 
   always_ff @(posedge clk) begin
     if (hint_write) begin
-      replaced_target <= held_target;
+      written_target <= hint_stored_target;
     end
   end
 
@@ -249,8 +252,14 @@ module bpu_target_registers
         end
       end
 
+      // store the target of the last edge's hint write
+      for (int e = 0; e < Entries; e++) begin
+        if (rewritten[e]) begin
+          entry_target[e] <= written_target;
+        end
+      end
+
       if (hint_write && hint_hit) begin
-        entry_target[hint_index] <= hint_stored_target;
         entry_class[hint_index] <= hint_class;
       end
 
@@ -258,7 +267,6 @@ module bpu_target_registers
         entry_valid[rotation] <= 1'b1;
         entry_block[rotation] <= hint_address[47:5];
         entry_slot[rotation] <= hint_slot;
-        entry_target[rotation] <= hint_stored_target;
         entry_class[rotation] <= hint_class;
         entry_counter[rotation] <= hint_class == ClassDynamic ? 2'd2 : 2'd3;
         rotation <= rotation == IndexWidth'(Entries - 1) ? '0 : rotation + 1'b1;
