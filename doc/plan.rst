@@ -698,8 +698,9 @@ Hint intake
 
 ``bpu_hint`` accepts a hint at edge h, writes the target register at edge h + 1, and starts the prefill job
 at the first later edge at which the update path is free and every retire with training captured up to
-edge h has started its training or been pushed out of the retire queue. ``dec_hint_ready`` is registered and is high when no hint is held, the
-write buffer has a free entry, and neither a sweep nor a core reset is in progress.
+edge h has started its training or been pushed out of the retire queue. ``dec_hint_ready`` is registered
+and is high when no hint is held, the write buffer has a free entry, and neither a sweep nor a core reset
+is in progress.
 The prefill reads the set, updates the way holding the branch's tag and slot (target and class, counters
 kept), or inserts it. Prefill and training thus keep one branch in one way.
 
