@@ -4360,6 +4360,56 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // Drop reg_rst_n a number of quarter clk periods from the core reset release, which the bench makes at a
+  // negedge, so that edge 3 of the release either reads the written address or the default.
+  task automatic address_reset_round(int quarters, logic [47:0] address, logic [47:0] expected, string what);
+    longint release_at;
+
+    // set the address and hold the core reset
+    write_register(RegResetLo, address[31:0]);
+    write_register(RegResetHi, {16'h0, address[47:32]});
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    ticks(4);
+    release_at = cycle + 2;
+
+    // drop reg_rst_n around the release
+    if (quarters < 0) begin
+      #((8 + quarters) * period_ns / 4.0);
+      reg_rst_n = 1'b0;
+    end
+    while (cycle < release_at) tick();
+    rst_n = 1'b1;
+    reset_address_reg = expected;
+    core_released();
+    reset_address_reg = DefaultResetAddress;
+    if (quarters > 0) begin
+      #(quarters * period_ns / 4.0);
+      reg_rst_n = 1'b0;
+    end
+    $display("directed: reg_rst_n %0d quarter periods from the release, first fetch expected at %s", quarters,
+             hex48(expected));
+
+    fetch(1);
+    expect_request(0, expected, 1'b0, 0, what);
+    ticks(24);
+    reg_rst_n = 1'b1;
+    ticks(4);
+    expect_register(RegResetLo, DefaultResetAddress[31:0], what);
+  endtask
+
+  // The third clk edge that samples reg_rst_n low meets edge 3 of the release only when reg_rst_n falls in the
+  // high phase just before the release, where a first synchronizer stage on the falling edge is one edge early.
+  task automatic case_address_reset_edge();
+    logic [47:0] address = 48'h0034_5678_9AB0;
+    begin_subcase("reset address returns at the third clk edge that samples reg_rst_n low");
+    fresh_start();
+    address_reset_round(-5, address, DefaultResetAddress, "reg_rst_n low from edge 0, default at edge 2");
+    address_reset_round(-1, address + 48'h40, address + 48'h40, "reg_rst_n low from edge 1 in the high phase");
+    address_reset_round(1, address + 48'h80, address + 48'h80, "reg_rst_n low from edge 1 in the low phase");
+    end_subcase();
+  endtask
+
   // each sub-case runs in its own process, which keeps the simulator's generated functions small
   int directed_now = -1;
 
@@ -4645,6 +4695,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 47);
+    case_address_reset_edge();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4671,6 +4727,7 @@ module bpu_tb;
     directed_step(44);
     directed_step(45);
     directed_step(46);
+    directed_step(47);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
