@@ -38,7 +38,8 @@ at the top and keeps everything else that you see from outside.
      - as built
      - same layer, x, size and order, on the lowered edge
    * - implementation
-     - routed with no marker and repaired after routing (``eco-18``)
+     - on the RTL before its mends, routed with no marker and repaired after routing (``eco-18``); the
+       present RTL is placed and through its clock-tree stage (``cts-29``), not routed
      - not built with this strip; the earlier runs ``place-16s`` and ``cts-16s`` removed 17 rows (4.590 um,
        3.85% of the block's height) and did not route: their global route overflows
 
@@ -306,6 +307,12 @@ arrival at the pin that just meets setup and hold. The full table of 20 ports is
 
 What was run
 ============
+
+The rows below name their runs. Every run before ``place-29`` was made on the RTL before its mends
+(commits ``14c9462`` to ``fbfe8f9``), so its layout, timing, drop and views figures, the port timing above
+included, are not figures of the present block. The present RTL has been placed and taken through its
+clock-tree stage in both outlines (``place-29``, ``cts-29``, ``place-29s``, ``cts-29s``); its global route
+left overflow in both, and it has no routed layout, no sign-off run and no views.
 
 .. list-table::
    :header-rows: 1

@@ -662,6 +662,50 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted
      - not counted
+   * - ``synth-29``
+     - 24
+     - synthesis of the mended RTL (commit ``e5d0f00``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,304.0
+     - 47,739
+     - not counted
+   * - ``place-29``
+     - 24
+     - detailed placement
+     - +1.9
+     - 0
+     - not counted
+     - not run
+     - not run
+     - 7,304.4
+     - 51,385
+     - 5.78%
+   * - ``cts-29``
+     - 24
+     - clock tree and repair (SLVT tree buffers)
+     - -106.6
+     - -4,101.4
+     - -8.4 (FF), +11.4 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,486 cells from hold repair)
+     - not counted
+   * - ``place-29s``
+     - 24
+     - detailed placement, short outline (18 rows removed)
+     - -1.8
+     - -2.0
+     - not counted
+     - not run
+     - not run
+     - 7,327.7
+     - 51,582
+     - 6.04%
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
