@@ -41,31 +41,40 @@ module bpu_hint
   logic       written;
   logic       prefill;
   logic [2:0] ahead;
-  logic [2:0] staying_kept;
-  logic [2:0] staying_dropped;
-  logic [2:0] ahead_kept;
-  logic [2:0] ahead_dropped;
+  logic [2:0] ahead_base;
+  logic       ahead_arrived;
+  logic       ahead_dropped;
+  logic       ahead_none;
+  logic [2:0] staying;
+  logic [2:0] ahead_next;
   logic       next_valid;
 
   assign accepted = dec_hint_ready && dec_hint_valid;
   assign register_write = hint_valid && !written;
   assign prefill_pending = hint_valid && written && prefill;
-  assign prefill_first = ahead == 3'd0;
+  assign prefill_first = ahead_none;
 
   // count older training left after this edge
-  // A push-out removes the head's training as a take does. The count is formed for both outcomes, because the
-  // push-out is known late from the retire pins.
-  function automatic logic [2:0] left_ahead(input logic [2:0] count, input logic [2:0] leaving,
-                                           input logic [2:0] staying);
-    logic [2:0] left;
-    left = count > leaving ? count - leaving : 3'd0;
-    return left > staying ? staying : left;
-  endfunction
+  // A same-edge arrival and a push-out come late from the retire pins, so they are kept as flags beside the count
+  // and applied one cycle later; a push-out removes the head's training as a take does.
+  always_comb begin
+    ahead = ahead_base + 3'(ahead_arrived);
+    if (ahead_dropped && ahead != 3'd0) begin
+      ahead = ahead - 3'd1;
+    end
+  end
 
-  assign staying_kept = train_count - 3'(train_take);
-  assign staying_dropped = staying_kept - 3'd1;
-  assign ahead_kept = left_ahead(ahead, 3'(train_take), staying_kept);
-  assign ahead_dropped = left_ahead(ahead, 3'(train_take) + 3'd1, staying_dropped);
+  assign staying = train_count - 3'(train_take);
+
+  always_comb begin
+    ahead_next = ahead > 3'(train_take) ? ahead - 3'(train_take) : 3'd0;
+    if (ahead_next > staying) begin
+      ahead_next = staying;
+    end
+    if (accepted) begin
+      ahead_next = staying;
+    end
+  end
 
   // release the hint
   always_comb begin
@@ -90,16 +99,24 @@ module bpu_hint
       dec_hint_ready <= 1'b0;
       written <= 1'b0;
       prefill <= 1'b0;
-      ahead <= '0;
+      ahead_base <= '0;
+      ahead_arrived <= 1'b0;
+      ahead_dropped <= 1'b0;
+      ahead_none <= 1'b1;
     end else begin
       hint_valid <= next_valid;
       dec_hint_ready <= !sweep_next && !next_valid && buffer_room;
 
+      // A retire captured at the same edge as the hint is older by the tie rule
+      ahead_base <= ahead_next;
+      ahead_arrived <= accepted && train_arriving;
+      ahead_dropped <= retire_dropped;
+      ahead_none <= ahead_next == 3'd0 && !(accepted && train_arriving)
+                 || retire_dropped && (ahead_next == 3'd0 || ahead_next == 3'd1 && !(accepted && train_arriving));
+
       if (accepted) begin
         written <= 1'b0;
         prefill <= 1'b1;
-        // A retire captured at the same edge is older by the tie rule
-        ahead <= (retire_dropped ? staying_dropped : staying_kept) + 3'(train_arriving);
       end else begin
         if (register_done) begin
           written <= 1'b1;
@@ -107,7 +124,6 @@ module bpu_hint
         if (flush_tables) begin
           prefill <= 1'b0;
         end
-        ahead <= retire_dropped ? ahead_dropped : ahead_kept;
       end
     end
   end
