@@ -39,17 +39,18 @@ at the top and keeps everything else that you see from outside.
      - same layer, x, size and order, on the lowered edge
    * - implementation
      - on the RTL before its mends, routed with no marker and repaired after routing (``eco-18``); the
-       present RTL is placed and through its clock-tree stage (``cts-29``), not routed
-     - not built with this strip; the earlier runs ``place-16s`` and ``cts-16s`` removed 17 rows (4.590 um,
-       3.85% of the block's height) and did not route: their global route overflows
+       present RTL is placed and through its clock-tree stage (``cts-30``), not routed
+     - placed and through the clock-tree stage with this strip (``place-29s``, ``cts-29s``), not routed: its
+       global route overflows, as did that of the earlier runs with 17 rows removed
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
 the other changes of timing repair may differ from that netlist, and the pins keep their edges and order.
 The ``[frozen]`` table of ``signoff/short.toml`` holds both against the base's final DEF (kinds ``logic``
 and ``pin_order``). ``make check-pins`` compares the pins of both outlines' databases and fails when the
 short outline's database is missing. On the short outline's floorplan against the routed base it passed for
-all 440 signal pins. That floorplan removed 17 rows, and no short outline with the present strip has been
-checked.
+all 440 signal pins. That floorplan removed 17 rows. With the present strip, ``make check-floorplan`` finds
+the 440 pins of the short floorplan at the base's recorded places, and ``make check-pins`` has not run,
+since neither outline of the present RTL has a final database.
 
 Pins
 ====
@@ -309,10 +310,11 @@ What was run
 ============
 
 The rows below name their runs. Every run before ``place-29`` was made on the RTL before its mends
-(commits ``14c9462`` to ``fbfe8f9``), so its layout, timing, drop and views figures, the port timing above
-included, are not figures of the present block. The present RTL has been placed and taken through its
-clock-tree stage in both outlines (``place-29``, ``cts-29``, ``place-29s``, ``cts-29s``); its global route
-left overflow in both, and it has no routed layout, no sign-off run and no views.
+(commits ``14c9462`` to ``6882b03``), so its layout, timing, drop and views figures, the port timing above
+included, are not figures of the present block. The mended RTL has been placed and taken through its
+clock-tree stage (``place-30`` and ``cts-30`` on the present RTL; ``place-29s`` and ``cts-29s`` for the short
+outline on the RTL of commit ``e5d0f00``, which differs only in the timing of one count); its global route
+left overflow in both outlines, and it has no routed layout, no sign-off run and no views.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +344,7 @@ left overflow in both, and it has no routed layout, no sign-off run and no views
    * - pins across outlines
      - short floorplan against ``route-12``
      - ``make check-pins`` passed on the floorplan of 17 rows removed. Not yet run with the present strip
-       or on a routed short outline.
+       or on a routed short outline; ``make check-floorplan`` passes on the short floorplan of ``place-29s``.
    * - short outline
      - ``place-16s``, ``cts-16s``
      - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that

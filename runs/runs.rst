@@ -695,6 +695,28 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted (4,486 cells from hold repair)
      - not counted
+   * - ``route-29``
+     - 24
+     - global route, stopped while dropping clock non-default rules after 114 rip-up rounds
+     - not reached
+     - not reached
+     - not reached
+     - not cleared
+     - not run
+     - not counted
+     - not counted
+     - not counted
+   * - ``route-29t``
+     - 24
+     - global route and repair, trial with overflow kept and the rules taken off
+     - -386.8 (second global route)
+     - -47,977.2
+     - -205.6 (FF), -164.0 (SS)
+     - 155 in 148 cells (35 before repair)
+     - not run
+     - not counted
+     - not counted
+     - not counted
    * - ``place-29s``
      - 24
      - detailed placement, short outline (18 rows removed)
@@ -706,6 +728,83 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - 7,327.7
      - 51,582
      - 6.04%
+   * - ``cts-29s``
+     - 24
+     - clock tree and repair, short outline
+     - -67.6
+     - -715.1
+     - +5.0 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted (3,874 cells from hold repair)
+     - not counted
+   * - ``route-29s``
+     - 24
+     - global route, short outline, stopped while dropping clock non-default rules after 51 rip-up rounds
+     - not reached
+     - not reached
+     - not reached
+     - not cleared
+     - not run
+     - not counted
+     - not counted
+     - not counted
+   * - ``route-29st``
+     - 24
+     - global route, short outline, trial with overflow kept and the rules taken off
+     - -154.0 (first global route)
+     - -24,662.5
+     - -252.7 (FF)
+     - 503 in 469 cells (first global route)
+     - not run
+     - not counted
+     - not counted
+     - not counted
+   * - ``synth-30``
+     - 24
+     - synthesis of the present RTL (commit ``6882b03``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,346.6
+     - 48,293
+     - not counted
+   * - ``place-30``
+     - 24
+     - detailed placement
+     - +1.5
+     - 0
+     - not counted
+     - not run
+     - not run
+     - 7,366.9
+     - 52,240
+     - 6.42%
+   * - ``cts-30``
+     - 24
+     - clock tree and repair (SLVT tree buffers)
+     - -178.2
+     - -6,115.7
+     - -18.2 (FF), +10.0 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,486 cells from hold repair)
+     - not counted
+   * - ``route-30t``
+     - 24
+     - global route and repair, trial with overflow kept and the rules taken off
+     - -237.7 (second global route)
+     - -30,968.8
+     - -73.1 (FF), -129.4 (SS)
+     - 111 (79 before repair)
+     - not run
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -770,3 +869,13 @@ fourteen threads from ``route-26``'s snapshot after its tenth iteration; ``route
 ``15d79f1`` (the resume in the router's single steps, ``ROUTE_RESUME_MINUTES=180``), whose timing columns are
 ``scripts/snapshot_timing.tcl`` on its snapshot after iteration 12 (97 markers), not a finished route (closure
 record, step 9).
+
+``synth-29`` to ``cts-29`` are ``make route-global`` on commit ``30119a1`` (the mended RTL, whose last RTL
+change is commit ``e5d0f00``) at ten threads from an empty build folder, with ``ROUTE_TIMING_GATE=0``;
+``place-29s`` and ``cts-29s`` are ``make OUTLINE=short cts`` on the same commit at four threads, with 18 rows
+removed. Both global routes (``route-29`` and ``route-29s``) left overflow after the stage's 30 rip-up
+rounds and went on dropping the clock nets' non-default rules one net at a time, and were stopped; the
+trials ``route-29t`` and ``route-29st`` are the same stage with ``ROUTE_ALLOW_VIOLATIONS=1`` (the rules taken
+off first, overflow kept) on commit ``487da7a`` (closure record, step 10). ``synth-30`` to ``route-30t`` are
+``make route-global ROUTE_ALLOW_VIOLATIONS=1`` on commit ``6882b03`` (the present RTL) at eight threads in a
+separate build folder.

@@ -13,14 +13,16 @@ built for 1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C).
 The picture is the routed base outline of run `eco2-18` (`route-18` through both post-route repair rounds), on
 the RTL before its mends, its signal wires from M2 (blue) to M7 (red), drawn from the final DEF by
 `scripts/layout_picture.py --wires`. The present RTL has no routed layout; its placed base outline (run
-`place-29`, drawn by `make picture`) is in `runs/place_base.png`.
+`place-30`, drawn by `make picture`) is in `runs/place_base.png`.
 
 ## Targets and results
 
 Release 1.0 has not been cut: neither outline is signed off (see State). The RTL was frozen at commit
-`b7c4685` and mended after that, in commits `14c9462` to `fbfe8f9`. The function and CI figures come from
-the present RTL, and so do the layout figures of the runs whose names end in `-29` or `-29s`. Every other
-layout figure, each routed one included, is of the earlier RTL and is kept as the best that the flow has
+`b7c4685` and mended after that, in commits `14c9462` to `6882b03`. The function and CI figures come from
+the present RTL, and so do the layout figures of the runs whose names end in `-30`. Runs ending in `-29`,
+`-29t`, `-29s` and `-29st` are of the RTL of commit `e5d0f00`, which differs from the present one only in
+the timing of the hint intake's count of older retires (proved equal at its outputs). Every other layout
+figure, each routed one included, is of the RTL before the mends and is kept as the best that the flow has
 reached, not as a figure of the present block. The run table (`runs/runs.rst`) and the closure record
 (`runs/closure.rst`) give each run's commit and settings. Timing figures rest on typical-only SRAM views
 derated by 10%, so they are estimates.
@@ -29,26 +31,26 @@ derated by 10%, so they are estimates.
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 (bench on RTL, CI) | same netlist |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 (bench on RTL, CI) | same netlist |
-| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 47,739 (synthesis of commit `e5d0f00` onwards); 51,385 placed (`place-29`); earlier RTL: 46,864, 58,346 routed (`eco2-18`, `make check-slvt`) | same netlist; 51,582 placed (`place-29s`) |
-| Starting utilization | 50% base, about 55% short | 50.75% by the plan's count on the frozen core (die 239.112 x 119.070 um, 28,471.1 um2), missed: the die-area goal keeps the die of the earlier netlist (`utilization_frozen_die`); 51.92% of placed cells (`place-29`) | 55.23% by the plan's count (die 239.112 x 114.210 um, 27,309.0 um2, 18 rows or 4.08% of the block's height removed); 56.69% of placed cells (`place-29s`) |
-| Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (floorplan of `place-29`; the `goals` item passed in the `route-15` sign-off) | 27,309.0 um2 (floorplan of `place-29s`; no sign-off run) |
-| Placed worst setup slack at SS | no worse than -62 ps | +1.9 ps (`place-29`); +2.6 ps on the earlier RTL (`place-18`) | -1.8 ps (`place-29s`); -22.3 ps on the earlier RTL with 17 rows removed (`place-16s`) |
-| Setup slack after the clock tree and repair, SS | 0 | -106.6 ps, placement parasitics (`cts-29`, missed: the return stack's base and below addresses, the hint's count of older retires and four clock-gate enables); earlier RTL: -31.2 ps (`cts-24`) | not yet run on the present RTL; earlier RTL with 17 rows removed: -199.4 ps (`cts-16s`), -81.6 ps in the trial `cts-19s` |
-| SLVT share of cells | at most 35% | 5.78% placed (`place-29`); earlier RTL: 7.08% routed (`eco2-18`, `make check-slvt`) | 6.04% placed (`place-29s`) |
-| Clock skew at every corner | at most 80 ps | 70.3 ps SS, 69.0 ps FF on placement parasitics (`cts-29`); earlier RTL routed: 274.0 ps SS, 205.1 ps FF, 229.5 ps TT in `eco2-18` by `make check-skew` on the tree stage's database with the final SPEF (missed) | not yet run on the present RTL; earlier RTL: 73.9 ps SS, 56.7 ps FF on placement parasitics (`cts-16s`) |
-| Global-route overflow | 0 | not yet run on the present RTL; earlier RTL: 0 (`route-18`) | earlier RTL with 17 rows removed: 4,215 after two rip-up rounds (`cts-18s`, diagnostic; `route-18s` stopped after 30 rounds), 6,115 in the trial `cts-19s` (missed) |
-| Global-route timing before detailed routing | setup within 62.5 ps, hold met | earlier RTL: setup -126.7 ps SS, hold -35.6 ps FF after repair (`route-24`, missed); -118.5 ps and -176.0 ps in `route-18`; both routed in detail as trials past the gate | not run |
-| Detailed-route markers | 0 | earlier RTL: 0 after 14 iterations (`route-18`), 0 after the first post-route round's 15 (`eco-18`) and after the second round's 22 (`eco2-18`, met; `routing` check passes); the SLVT tree's `route-25` stopped at 242 after ten iterations | not run |
-| Routed setup / hold slack | 0 / 0 | earlier RTL: -158.2 ps SS / -71.3 ps FF in the `eco2-18` sign-off (missed); -124.9 ps / -51.9 ps in `eco-18`'s; best setup -94.8 ps in `route-18`, before the repair | not run |
-| DRC, LVS | clean | earlier RTL: both pass in the `eco2-18` sign-off, as in `eco-18`'s and `route-18`'s: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
-| Static IR drop per rail | at most 3% | earlier RTL: `ir` passes in the `eco2-18` and `eco-18` sign-offs; 1.87% VSS, 1.58% VDD in `route-18`'s (met) | not run |
-| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | earlier RTL: pass (`eco2-18` sign-off) | not run |
-| Idle against full-load standard-cell power | at most 15% | earlier RTL: 11.8% (1.138 of 9.614 mW, `eco2-18`, `make check-idle-power`) | not run |
+| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 48,293 (synthesis of commit `6882b03`); 52,240 placed (`place-30`); before the mends: 46,864, 58,346 routed (`eco2-18`, `make check-slvt`) | same netlist; 51,582 placed (`place-29s`) |
+| Starting utilization | 50% base, about 55% short | 51.06% by the plan's count on the frozen core (die 239.112 x 119.070 um, 28,471.1 um2), missed: the die-area goal keeps the die of the netlist before the mends (`utilization_frozen_die`); 52.37% of placed cells (`place-30`) | 55.56% by the plan's count (die 239.112 x 114.210 um, 27,309.0 um2, 18 rows or 4.08% of the block's height removed); 56.69% of placed cells (`place-29s`) |
+| Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (floorplan of `place-30`; the `goals` item passed in the `route-15` sign-off) | 27,309.0 um2 (floorplan of `place-29s`; no sign-off run) |
+| Placed worst setup slack at SS | no worse than -62 ps | +1.5 ps (`place-30`), +1.9 ps (`place-29`); +2.6 ps before the mends (`place-18`) | -1.8 ps (`place-29s`); -22.3 ps before the mends with 17 rows removed (`place-16s`) |
+| Setup slack after the clock tree and repair, SS | 0 | -178.2 ps, placement parasitics (`cts-30`, missed: all of the 30 worst endpoints are the return stack's restore from the checkpoint macro), -106.6 ps in `cts-29`; before the mends: -31.2 ps (`cts-24`) | -67.6 ps (`cts-29s`, missed); before the mends with 17 rows removed: -199.4 ps (`cts-16s`) |
+| SLVT share of cells | at most 35% | 6.42% placed (`place-30`); before the mends: 7.08% routed (`eco2-18`, `make check-slvt`) | 6.04% placed (`place-29s`) |
+| Clock skew at every corner | at most 80 ps | 69.1 ps SS, 65.4 ps FF on placement parasitics (`cts-30`; 70.3 and 69.0 ps in `cts-29`); before the mends, routed: 274.0 ps SS, 205.1 ps FF, 229.5 ps TT in `eco2-18` by `make check-skew` on the tree stage's database with the final SPEF (missed) | 62.6 ps SS, 63.2 ps FF on placement parasitics (`cts-29s`); not routed |
+| Global-route overflow | 0 | `route-30t` (the present RTL, rules taken off, overflow kept): 111 after repair, 79 after its first global route; `route-29` did not clear its overflow in 30 rounds and was stopped while the router dropped the clock nets' non-default rules, and its trial without them (`route-29t`) kept 35 (155 after repair); before the mends: 0 (`route-18`, `route-24`) | `route-29s` did not clear its overflow and was stopped; its trial without the rules (`route-29st`) kept 503 after its first global route, and it was stopped in its repair |
+| Global-route timing before detailed routing | setup within 62.5 ps, hold met | `route-30t` (overflow kept): setup -237.7 ps SS, hold -129.4 ps SS and -73.1 ps FF after repair (missed), -592.7 ps and -267.9 ps on its first global route; `route-29t` (overflow kept): setup -386.8 ps SS, hold -205.6 ps FF after repair (missed); before the mends: setup -126.7 ps SS, hold -35.6 ps FF (`route-24`, missed) | `route-29st` (overflow kept): setup -154.0 ps SS, hold -252.7 ps FF on its first global route, stopped in its repair |
+| Detailed-route markers | 0 | before the mends: 0 after 14 iterations (`route-18`), 0 after the first post-route round's 15 (`eco-18`) and after the second round's 22 (`eco2-18`, met; `routing` check passes); the SLVT tree's `route-25` stopped at 242 after ten iterations | not run |
+| Routed setup / hold slack | 0 / 0 | before the mends: -158.2 ps SS / -71.3 ps FF in the `eco2-18` sign-off (missed); -124.9 ps / -51.9 ps in `eco-18`'s; best setup -94.8 ps in `route-18`, before the repair | not run |
+| DRC, LVS | clean | before the mends: both pass in the `eco2-18` sign-off, as in `eco-18`'s and `route-18`'s: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
+| Static IR drop per rail | at most 3% | before the mends: `ir` passes in the `eco2-18` and `eco-18` sign-offs; 1.87% VSS, 1.58% VDD in `route-18`'s (met) | not run |
+| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | gate simulation of the synthesized netlist of commit `e5d0f00` passes every bench run from four initial states (`signoff run --only gatesim`; its final-netlist item needs a final database); before the mends: all three pass (`eco2-18` sign-off) | not run |
+| Idle against full-load standard-cell power | at most 15% | before the mends: 11.8% (1.138 of 9.614 mW, `eco2-18`, `make check-idle-power`) | not run |
 | Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan of `place-29` (`make check-floorplan`); `make check-pins` needs both outlines' final databases and has not run on the present RTL | the short floorplan of `place-29s` keeps the base's 440 pin places (`make check-floorplan`); not routed |
-| Scan chains shift end to end | every chain | earlier RTL: 8 chains, 7,160 flops, on the final netlist of `eco2-18` (`make check-scan`) | not run |
+| Scan chains shift end to end | every chain | before the mends: 8 chains, 7,160 flops, on the final netlist of `eco2-18` (`make check-scan`) | not run |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`signoff run --only mutants`, CI) | same RTL |
 | Coverage of lines and branches | 90% | 98.8% / 98.6%, no exclusion (CI) | same RTL |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | no run on the present RTL; earlier RTL: SIGNOFF OPEN, not signed off (`eco2-18`): 25 checks pass; open: slack (setup -158.2 ps SS, hold -71.3 ps FF), clocks (port skew 187.5 ps SS), electrical (12 to 14 pins over 320 ps, one output over its capacitance limit) | no sign-off run |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | no run on the present RTL; before the mends: SIGNOFF OPEN, not signed off (`eco2-18`): 25 checks pass; open: slack (setup -158.2 ps SS, hold -71.3 ps FF), clocks (port skew 187.5 ps SS), electrical (12 to 14 pins over 320 ps, one output over its capacitance limit) | no sign-off run |
 
 ## State
 
@@ -64,34 +66,39 @@ pin through the RTL and fails on the earlier synchronizers (step 47 covers the r
 synchronizer). Each new step failed on the RTL before its mend. On the present RTL the testbench passes with
 no lost cycle, a fetch rate of 58% and a redirect latency of 3 cycles, and CI passes.
 
-The committed flow took the present RTL from an empty build folder through synthesis (47,739 cells),
-placement (`place-29`, setup +1.9 ps at SS) and the clock-tree stage (`cts-29`: skew 70.3 ps at SS and 69.0 ps
-at FF on placement parasitics, setup -106.6 ps at SS and hold -8.4 ps at FF after repair), at ten threads.
-Its global route (`route-29`) did not clear its overflow: after the stage's 30 rip-up rounds, where the
-earlier RTL's `route-24` had ended with none, the router dropped the clock nets' non-default rules one net at
-a time and repeated its rounds after each (three nets and 114 rounds in 80 minutes), and the stage was
-stopped. TRIAL29_TEXT
-No final database and no whole `signoff run` of the present RTL exist, and `make signoff` has not run
-(`signoff/pending`, `layout_present_rtl`). The grown netlist on the frozen die reads 50.75% of starting
-utilization against 50% +- 0.5 (`utilization_frozen_die`). The setup misses after the tree are the classes
-that the earlier RTL's runs missed first: the return stack's restore from the checkpoint macro (-106.6 ps),
-input paths of the retire group, to which the hint's count of older retires now adds an endpoint (-88.4 ps),
-and clock-gate enables (-85.0 ps) (closure record, step 10).
+The committed flow took the present RTL from an empty build folder through synthesis (48,293 cells),
+placement (`place-30`, setup +1.5 ps at SS) and the clock-tree stage (`cts-30`: skew 69.1 ps at SS and
+65.4 ps at FF on placement parasitics, setup -178.2 ps at SS and hold -18.2 ps at FF after repair), at eight
+threads; `place-29` and `cts-29` (ten threads) read +1.9 ps, 70.3 ps and -106.6 ps on the RTL of commit
+`e5d0f00`. In both, the worst setup endpoints after the tree are the return stack's restore from the
+checkpoint macro, whose nets the placement repair buffers differently from run to run. The global route
+does not clear its overflow with the committed settings: `route-29` spent its 30 rip-up rounds and then
+dropped the clock nets' non-default rules one net at a time (three nets and 114 rounds in 80 minutes) and was
+stopped, where `route-24` before the mends had ended with none. Its trial with the rules taken off and
+overflow kept (`route-29t`) left 155 of overflow and read setup -386.8 ps at SS and hold -205.6 ps at FF on
+its guides. On the present RTL the same trial (`route-30t`) left 111 of overflow after repair and read
+setup -237.7 ps at SS and hold -129.4 ps at SS and -73.1 ps at FF on its guides, so no detailed route was
+started. No final database and no whole `signoff run` of the present RTL exist, and `make signoff` has not
+run (`signoff/pending`, `layout_present_rtl`). The grown netlist on the frozen die reads 51.06% of starting
+utilization against 50% +- 0.5 (`utilization_frozen_die`). The closure record, step 10, has the figures and
+the paths.
 
 The short outline now removes 18 rows (4.860 um, 4.08% of the block's height), where 17 rows had removed 4%
-of the core but only 3.85% of the block. Its placement (`place-29s`) reads -1.8 ps at SS and its tree stage
-(`cts-29s`) skew 62.6 ps at SS and 63.2 ps at FF, setup -67.6 ps at SS and hold +5.0 ps at FF after repair.
-Its global route (`route-29s`) did not clear its overflow either, as with 17 rows removed (51 rounds and one
-non-default rule dropped in 50 minutes), and was stopped. SHORTTRIAL29_TEXT
+of the core but only 3.85% of the block. On the RTL of commit `e5d0f00` its placement (`place-29s`) reads
+-1.8 ps at SS and its tree stage (`cts-29s`) skew 62.6 ps at SS and 63.2 ps at FF, setup -67.6 ps at SS and
+hold +5.0 ps at FF after repair. Its global route (`route-29s`) did not clear its overflow either, as with
+17 rows removed, and was stopped; its trial without the rules (`route-29st`) kept 503 of overflow after its
+first global route and was stopped in its setup repair.
 
-The earlier RTL's layouts show what the flow reaches; they are not figures of the present block. Its latest
-whole `signoff run` (`eco2-18`, `route-18`'s routed block through both post-route repair rounds) passed
-routing (0 markers), DRC (outside the classes that stock blocks break), LVS, static drop, the proof against
-the RTL, equivalence and gate simulation, and read setup -158.2 ps at SS, hold -71.3 ps at FF, port skew
-187.5 ps and 12 pins over 320 ps of slew, each open in `signoff/pending`. The best routed setup of a whole run
-was `eco-18`'s (-124.9 ps at SS, hold -51.9 ps at FF). The SLVT clock tree of commit `fef2a68`, which the
-committed flow builds, was never routed to the end on that RTL: its detailed route (`route-25` to `route-28`)
-stopped at 97 markers in one strip at the top of the centre channel (closure record, step 9).
+The layouts before the mends show what the flow reaches; they are not figures of the present block. Their
+latest whole `signoff run` (`eco2-18`, `route-18`'s routed block through both post-route repair rounds)
+passed routing (0 markers), DRC (outside the classes that stock blocks break), LVS, static drop, the proof
+against the RTL, equivalence and gate simulation, and read setup -158.2 ps at SS, hold -71.3 ps at FF, port
+skew 187.5 ps and 12 pins over 320 ps of slew, each open in `signoff/pending`. The best routed setup of a
+whole run was `eco-18`'s (-124.9 ps at SS, hold -51.9 ps at FF). The SLVT clock tree of commit `fef2a68`,
+which the committed flow builds, was never routed to the end before the mends: its detailed route
+(`route-25` to `route-28`) stopped at 97 markers in one strip at the top of the centre channel (closure
+record, step 9).
 
 On this machine a detailed route of the base outline outlasts a session's working time
 (`detailed_route_time`). The router writes a snapshot after every iteration, and `make route ROUTE_RESUME=1`
@@ -101,9 +108,9 @@ goes on from the last one when the global routes, settings, tools and platform a
 each outline on its own final database; `make check-skew` measures the final database with its own SPEF and
 refuses a SPEF that names nets or pins the database lacks.
 
-`make ci`, the test command, passes from a clean clone with an empty home folder (5 min 44 s on commit
-`30119a1` beside the tree stage of `cts-29` at ten threads; 9 min 48 s on commit `e5db878` on an idle machine
-of 15 cores).
+`make ci`, the test command, passes from a clean clone with an empty home folder (6 min 47 s on commit
+`6882b03` and 5 min 44 s on commit `30119a1`, each beside layout runs; 9 min 48 s on commit `e5db878` on an
+idle machine of 15 cores).
 
 ## Using the repository
 
