@@ -108,9 +108,9 @@ goes on from the last one when the global routes, settings, tools and platform a
 each outline on its own final database; `make check-skew` measures the final database with its own SPEF and
 refuses a SPEF that names nets or pins the database lacks.
 
-`make ci`, the test command, passes from a clean clone with an empty home folder (6 min 47 s on commit
-`6882b03` and 5 min 44 s on commit `30119a1`, each beside layout runs; 9 min 48 s on commit `e5db878` on an
-idle machine of 15 cores).
+`make ci`, the test command, passes from a clean clone with an empty home folder (4 min 25 s on commit
+`582f85b` on an idle machine of 15 cores; 6 min 47 s on commit `6882b03` and 5 min 44 s on commit `30119a1`,
+each beside layout runs).
 
 ## Using the repository
 
