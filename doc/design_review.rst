@@ -333,10 +333,13 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        ``BUFx16f_ASAP7_75t_SL``), which shortens every clock path with the same structure.
      - The tree stage on ``place-21``'s placement (``cts-24`` against ``cts-21``): insertion delay 432.8 ps
        against 471.2 ps at SS, skew 79.4 / 66.9 ps against 94.1 / 80.5 ps at SS / FF, and setup after repair
-       -31.2 ps against -86.1 ps at SS, on placement parasitics (closure record, step 6). Routed timing is not yet measured: the detailed route of ``route-24`` was stopped after four
+       -31.2 ps against -86.1 ps at SS, on placement parasitics (closure record, step 6). Before the mends the SLVT tree was not routed to the end: the detailed route of ``route-24`` was stopped after four
        iterations (1,081 markers) and that of ``route-25``, on the same global routes, after ten (242 markers,
        closure record, step 7), so the ``clocks`` check and ``make check-skew`` on a final database have not run on it.
        ``scripts/check_skew.sh`` on the extracted snapshot of ``route-26`` after its fifth iteration (587 markers,
        closure record, step 8) reads 196.8 / 174.7 ps at SS / FF, and the snapshot's setup -106.5 ps at SS: the
-       tree's balance on placement parasitics does not hold on routed wires.
+       tree's balance on placement parasitics does not hold on routed wires. On the present RTL's routed block
+       (``fin-30``, finished without the post-route repair; closure record, step 11) the ``clocks`` check
+       reads clock slew of 146.0 ps at TT on 294 pins and passes port skew (45.4 ps), ``make check-skew``
+       reads 330.3 ps at SS, and ``make check-review-paths`` reads the resteer loop at -128.1 ps at SS.
      - open

@@ -38,19 +38,18 @@ at the top and keeps everything else that you see from outside.
      - as built
      - same layer, x, size and order, on the lowered edge
    * - implementation
-     - on the RTL before its mends, routed with no marker and repaired after routing (``eco-18``); the
-       present RTL is placed and through its clock-tree stage (``cts-30``), not routed
-     - placed and through the clock-tree stage with this strip (``place-29s``, ``cts-29s``), not routed: its
-       global route overflows, as did that of the earlier runs with 17 rows removed
+     - routed with no marker and finished without the post-route repair (``route-30``, ``fin-30``), with
+       its global route's overflow kept; not signed off
+     - placed, through the clock-tree stage and global route with this strip (``place-30s``, ``cts-30s``,
+       ``route-30st``, overflow kept) and routed with no marker (``route-30s``); not signed off
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
 the other changes of timing repair may differ from that netlist, and the pins keep their edges and order.
 The ``[frozen]`` table of ``signoff/short.toml`` holds both against the base's final DEF (kinds ``logic``
 and ``pin_order``). ``make check-pins`` compares the pins of both outlines' databases and fails when the
-short outline's database is missing. On the short outline's floorplan against the routed base it passed for
-all 440 signal pins. That floorplan removed 17 rows. With the present strip, ``make check-floorplan`` finds
-the 440 pins of the short floorplan at the base's recorded places, and ``make check-pins`` has not run,
-since neither outline of the present RTL has a final database.
+short outline's database is missing. On the short outline's floorplan of 17 rows removed against the routed base
+it passed for all 440 signal pins. With the present strip, ``make check-floorplan`` finds the 440 pins of the
+short floorplan at the base's recorded places, and ``make check-pins`` has not run on the present RTL.
 
 Pins
 ====
@@ -310,11 +309,10 @@ What was run
 ============
 
 The rows below name their runs. Every run before ``place-29`` was made on the RTL before its mends
-(commits ``14c9462`` to ``6882b03``), so its layout, timing, drop and views figures, the port timing above
-included, are not figures of the present block. The mended RTL has been placed and taken through its
-clock-tree stage (``place-30`` and ``cts-30`` on the present RTL; ``place-29s`` and ``cts-29s`` for the short
-outline on the RTL of commit ``e5d0f00``, which differs only in the timing of one count); its global route
-left overflow in both outlines, and it has no routed layout, no sign-off run and no views.
+(commits ``14c9462`` to ``6882b03``), so its figures, the port timing and views above included, are not
+figures of the present block; rows of such runs say so. The present RTL is routed in the base outline
+(``route-30``, finished without the post-route repair as ``fin-30``) and has had one whole sign-off run
+there; the short outline is routed with no marker (``route-30s``) and has no sign-off run. No views of the present RTL have been written.
 
 .. list-table::
    :header-rows: 1
@@ -324,20 +322,20 @@ left overflow in both outlines, and it has no routed layout, no sign-off run and
      - Run
      - Result
    * - base outline, routed
-     - ``route-18``, ``eco-18``
-     - Routed with no marker after 14 iterations, as a trial past the global-route timing gate
-       (``route-18``), then through the post-route repair, whose 4,959 changed nets routed to no marker
-       (``eco-18``). The ``routing``, ``drc`` and ``lvs`` checks of the whole sign-off run pass.
+     - ``route-30``, ``fin-30``
+     - Routed with no marker after 13 iterations from global routes that kept an overflow of 111 and had the
+       clock nets' non-default rules taken off (``route-30``), then finished without the post-route repair,
+       whose rerouted nets detoured (``eco-30``). The ``routing``, ``drc`` and ``lvs`` checks of the whole
+       sign-off run pass.
    * - timing, base outline
-     - ``eco-18``
-     - Setup -124.9 ps at SS (-94.8 ps in ``route-18`` before the repair), hold -51.9 ps at FF, -30.8 ps at
-       TT and -13.1 ps at SS; clock slew 211.1 ps at TT on 69 pins and port skew 117.3 ps at SS, all open.
+     - ``fin-30``
+     - Setup -195.0 ps at SS, hold -86.0 ps at SS and -50.0 ps at FF; clock slew 146.0 ps at TT on 294 pins,
+       all open; port skew 45.4 ps, passed. ``make check-skew`` reads 330.3 ps at SS.
    * - IR drop, base outline
-     - ``eco-18``
-     - 1.52% VDD and 1.88% VSS against 3%, passed (``ir`` check of the whole sign-off run); 7.19% and 8.36%
-       on the earlier grid in ``route-12``.
+     - ``fin-30``
+     - 1.88% at most against 3%, passed (``ir`` check of the whole sign-off run).
    * - views, base outline
-     - ``eco-18`` database
+     - ``eco-18`` database (RTL before the mends)
      - Written from the final database, linked and placed at SS, TT and FF (``make views views-check``). The
        SS model came within 8.6 ps of the block without derates (limit 10 ps) and within 55.0 ps of the block
        with them. The ``route-18`` views read 8.6 and 48.1 ps, the ``route-12`` views 8.8 and 43.7 ps.
@@ -345,7 +343,12 @@ left overflow in both outlines, and it has no routed layout, no sign-off run and
      - short floorplan against ``route-12``
      - ``make check-pins`` passed on the floorplan of 17 rows removed. Not yet run with the present strip
        or on a routed short outline; ``make check-floorplan`` passes on the short floorplan of ``place-29s``.
-   * - short outline
+   * - short outline, present RTL
+     - ``place-30s`` to ``route-30s``
+     - Placed (+0.7 ps at SS), through the clock-tree stage (skew 64.6 ps at SS, setup -76.7 ps after repair)
+       and the global route with its overflow kept (555 after repair), and routed with no marker after 22
+       iterations (setup -178.0 ps at SS, hold -21.6 ps at FF on the flow's extraction). No sign-off run.
+   * - short outline, RTL before the mends
      - ``place-16s``, ``cts-16s``
      - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that
        moved cells up to 35 um). A trial with the north-west corner at half density (``cts-18s``) still

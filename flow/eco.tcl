@@ -472,10 +472,16 @@ if {[dict size $touched]} {
 save_checkpoint $::env(ECO_DB)
 
 # Extract and time again
+# With no net changed, the routed block's parasitics are the round's: copy them, so that the second round and
+# its stamp never read a missing SPEF or one left over from an earlier round.
+set eco_spef [file rootname $::env(ECO_DB)].spef
 if {[dict size $touched]} {
     run_step extract {
-        extract_and_read [file rootname $::env(ECO_DB)].spef
+        extract_and_read $eco_spef
     }
+} else {
+    set source_spef [expr {[file exists $route_spef] ? $route_spef : "[file rootname $::env(ECO_DB)]_route.spef"}]
+    file copy -force $source_spef $eco_spef
 }
 report_corner_slack eco_after $report
 report_misses eco_after

@@ -805,6 +805,105 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted
      - not counted
+   * - ``route-30g``
+     - 24
+     - global route with M4 derated 10% and M6 0%, the rules kept; stopped on its overflow
+     - not reached
+     - not reached
+     - not reached
+     - 48 (router's total after 30 rounds)
+     - not run
+     - not counted
+     - not counted
+     - not counted
+   * - ``route-30a``
+     - 24
+     - detailed route of ``route-30t``'s global routes, two iterations (trial)
+     - -212.7 (flow's extraction)
+     - -17,517.3
+     - -49.5 (FF), -83.9 (SS)
+     - 111 (``route-30t``)
+     - 10,452 router markers
+     - not counted
+     - not counted
+     - not counted
+   * - ``route-30``
+     - 24
+     - detailed route of ``route-30t``'s global routes, whole schedule
+     - -214.6 (flow's extraction)
+     - -16,756.0
+     - -50.0 (FF), -86.0 (SS)
+     - 111 (``route-30t``)
+     - 0 router markers after 13 iterations (47 min)
+     - not counted
+     - not counted
+     - not counted
+   * - ``eco-30``
+     - 24
+     - post-route repair of ``route-30`` as committed, its 6,007 changed nets routed again
+     - -645.9 (flow's extraction)
+     - -241,023.9
+     - -384.8 (FF), -349.0 (SS)
+     - n/a
+     - 0 router markers
+     - not counted
+     - not counted
+     - not counted
+   * - ``fin-30``
+     - 24
+     - finish of ``route-30`` without the post-route repair, whole sign-off run
+     - -195.0
+     - -15,890
+     - -50.0 (FF), -86.0 (SS)
+     - 111 (``route-30t``)
+     - 0 router markers; deck and LVS clean
+     - 8,375.2
+     - 59,957
+     - 10.64%
+   * - ``place-30s``
+     - 24
+     - detailed placement, short outline (18 rows removed)
+     - +0.7
+     - 0
+     - not counted
+     - not run
+     - not run
+     - 7,350.3
+     - 51,920
+     - 5.88%
+   * - ``cts-30s``
+     - 24
+     - clock tree and repair, short outline
+     - -76.7
+     - -836.1
+     - +1.5 (FF), +21.4 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (3,764 cells from hold repair)
+     - not counted
+   * - ``route-30st``
+     - 24
+     - global route and repair, short outline, trial with overflow kept and the rules taken off
+     - -233.6 (second global route)
+     - -24,047.3
+     - -25.1 (FF), -6.3 (SS)
+     - 555 (522 before repair)
+     - not run
+     - not counted
+     - not counted
+     - not counted
+   * - ``route-30s``
+     - 24
+     - detailed route of ``route-30st``'s global routes, short outline, whole schedule
+     - -178.0 (flow's extraction)
+     - -13,436.8
+     - -21.6 (FF), -9.4 (SS)
+     - 555 (``route-30st``)
+     - 0 router markers after 22 iterations (1 h 55 min)
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -878,4 +977,11 @@ rounds and went on dropping the clock nets' non-default rules one net at a time,
 trials ``route-29t`` and ``route-29st`` are the same stage with ``ROUTE_ALLOW_VIOLATIONS=1`` (the rules taken
 off first, overflow kept) on commit ``487da7a`` (closure record, step 10). ``synth-30`` to ``route-30t`` are
 ``make route-global ROUTE_ALLOW_VIOLATIONS=1`` on commit ``6882b03`` (the present RTL) at eight threads in a
-separate build folder.
+separate build folder. ``route-30g`` is ``make route-global`` with the derating of its row on ``cts-30``'s database, in a copy of
+that folder at eight threads. ``route-30a``, ``route-30`` and ``eco-30`` are ``make route`` and ``make finish`` on
+commit ``bdc7909`` (no flow, constraint or RTL change since ``6882b03``) with ``ROUTE_ALLOW_VIOLATIONS=1
+ROUTE_TIMING_GATE=0`` at ten threads, from ``route-30t``'s global-route database (``route-30a`` with
+``ROUTE_END_ITERATION=1``); ``fin-30`` is ``make finish ROUTE_REPAIR_ROUTED=0`` with the same settings at four
+threads, and its slack, hold, DRC, area and cell columns are those of its whole sign-off run and ``make
+check-slvt``. ``place-30s`` to ``route-30st`` are ``make OUTLINE=short`` on the same commit at four threads, the
+global route with ``ROUTE_ALLOW_VIOLATIONS=1 ROUTE_TIMING_GATE=0``, and ``route-30s`` is ``make OUTLINE=short route`` with the same settings at ten threads (closure record, step 11).

@@ -19,7 +19,7 @@ the RTL before its mends, its signal wires from M2 (blue) to M7 (red), drawn fro
 
 Release 1.0 has not been cut: neither outline is signed off (see State). The RTL was frozen at commit
 `b7c4685` and mended after that, in commits `14c9462` to `6882b03`. The function and CI figures come from
-the present RTL, and so do the layout figures of the runs whose names end in `-30`. Runs ending in `-29`,
+the present RTL, and so do the layout figures of the runs whose names end in `-30` or `-30s`. Runs ending in `-29`,
 `-29t`, `-29s` and `-29st` are of the RTL of commit `e5d0f00`, which differs from the present one only in
 the timing of the hint intake's count of older retires (proved equal at its outputs). Every other layout
 figure, each routed one included, is of the RTL before the mends and is kept as the best that the flow has
@@ -31,30 +31,31 @@ derated by 10%, so they are estimates.
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 (bench on RTL, CI) | same netlist |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 (bench on RTL, CI) | same netlist |
-| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 48,293 (synthesis of commit `6882b03`); 52,240 placed (`place-30`); before the mends: 46,864, 58,346 routed (`eco2-18`, `make check-slvt`) | same netlist; 51,582 placed (`place-29s`) |
+| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 48,293 (synthesis of commit `6882b03`); 52,240 placed (`place-30`); 59,957 routed (`fin-30`, `make check-slvt`) | same netlist; 51,920 placed (`place-30s`) |
 | Starting utilization | 50% base, about 55% short | 51.06% by the plan's count on the frozen core (die 239.112 x 119.070 um, 28,471.1 um2), missed: the die-area goal keeps the die of the netlist before the mends (`utilization_frozen_die`); 52.37% of placed cells (`place-30`) | 55.56% by the plan's count (die 239.112 x 114.210 um, 27,309.0 um2, 18 rows or 4.08% of the block's height removed); 56.69% of placed cells (`place-29s`) |
 | Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (floorplan of `place-30`; the `goals` item passed in the `route-15` sign-off) | 27,309.0 um2 (floorplan of `place-29s`; no sign-off run) |
-| Placed worst setup slack at SS | no worse than -62 ps | +1.5 ps (`place-30`), +1.9 ps (`place-29`); +2.6 ps before the mends (`place-18`) | -1.8 ps (`place-29s`); -22.3 ps before the mends with 17 rows removed (`place-16s`) |
-| Setup slack after the clock tree and repair, SS | 0 | -178.2 ps, placement parasitics (`cts-30`, missed: all of the 30 worst endpoints are the return stack's restore from the checkpoint macro), -106.6 ps in `cts-29`; before the mends: -31.2 ps (`cts-24`) | -67.6 ps (`cts-29s`, missed); before the mends with 17 rows removed: -199.4 ps (`cts-16s`) |
-| SLVT share of cells | at most 35% | 6.42% placed (`place-30`); before the mends: 7.08% routed (`eco2-18`, `make check-slvt`) | 6.04% placed (`place-29s`) |
-| Clock skew at every corner | at most 80 ps | 69.1 ps SS, 65.4 ps FF on placement parasitics (`cts-30`; 70.3 and 69.0 ps in `cts-29`); before the mends, routed: 274.0 ps SS, 205.1 ps FF, 229.5 ps TT in `eco2-18` by `make check-skew` on the tree stage's database with the final SPEF (missed) | 62.6 ps SS, 63.2 ps FF on placement parasitics (`cts-29s`); not routed |
-| Global-route overflow | 0 | `route-30t` (the present RTL, rules taken off, overflow kept): 111 after repair, 79 after its first global route; `route-29` did not clear its overflow in 30 rounds and was stopped while the router dropped the clock nets' non-default rules, and its trial without them (`route-29t`) kept 35 (155 after repair); before the mends: 0 (`route-18`, `route-24`) | `route-29s` did not clear its overflow and was stopped; its trial without the rules (`route-29st`) kept 503 after its first global route, and it was stopped in its repair |
-| Global-route timing before detailed routing | setup within 62.5 ps, hold met | `route-30t` (overflow kept): setup -237.7 ps SS, hold -129.4 ps SS and -73.1 ps FF after repair (missed), -592.7 ps and -267.9 ps on its first global route; `route-29t` (overflow kept): setup -386.8 ps SS, hold -205.6 ps FF after repair (missed); before the mends: setup -126.7 ps SS, hold -35.6 ps FF (`route-24`, missed) | `route-29st` (overflow kept): setup -154.0 ps SS, hold -252.7 ps FF on its first global route, stopped in its repair |
-| Detailed-route markers | 0 | before the mends: 0 after 14 iterations (`route-18`), 0 after the first post-route round's 15 (`eco-18`) and after the second round's 22 (`eco2-18`, met; `routing` check passes); the SLVT tree's `route-25` stopped at 242 after ten iterations | not run |
-| Routed setup / hold slack | 0 / 0 | before the mends: -158.2 ps SS / -71.3 ps FF in the `eco2-18` sign-off (missed); -124.9 ps / -51.9 ps in `eco-18`'s; best setup -94.8 ps in `route-18`, before the repair | not run |
-| DRC, LVS | clean | before the mends: both pass in the `eco2-18` sign-off, as in `eco-18`'s and `route-18`'s: no deck finding outside the stock classes (the deck on 58 of 288 windows, as the command draws them), 0 shorts, 0 of 58,855 nets open | not run |
-| Static IR drop per rail | at most 3% | before the mends: `ir` passes in the `eco2-18` and `eco-18` sign-offs; 1.87% VSS, 1.58% VDD in `route-18`'s (met) | not run |
-| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | gate simulation of the synthesized netlist of commit `e5d0f00` passes every bench run from four initial states (`signoff run --only gatesim`; its final-netlist item needs a final database); before the mends: all three pass (`eco2-18` sign-off) | not run |
-| Idle against full-load standard-cell power | at most 15% | before the mends: 11.8% (1.138 of 9.614 mW, `eco2-18`, `make check-idle-power`) | not run |
-| Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan of `place-29` (`make check-floorplan`); `make check-pins` needs both outlines' final databases and has not run on the present RTL | the short floorplan of `place-29s` keeps the base's 440 pin places (`make check-floorplan`); not routed |
-| Scan chains shift end to end | every chain | before the mends: 8 chains, 7,160 flops, on the final netlist of `eco2-18` (`make check-scan`) | not run |
+| Placed worst setup slack at SS | no worse than -62 ps | +1.5 ps (`place-30`) | +0.7 ps (`place-30s`) |
+| Setup slack after the clock tree and repair, SS | 0 | -178.2 ps, placement parasitics (`cts-30`, missed: all of the 30 worst endpoints are the return stack's restore from the checkpoint macro) | -76.7 ps (`cts-30s`, missed) |
+| SLVT share of cells | at most 35% | 10.64% routed (`fin-30`, `make check-slvt`); 6.42% placed (`place-30`) | 5.88% placed (`place-30s`) |
+| Clock skew at every corner | at most 80 ps | routed: 330.3 ps SS, 190.3 ps FF, 235.8 ps TT (`fin-30`, `make check-skew` on the final database with its own SPEF, missed); 69.1 ps SS, 65.4 ps FF on placement parasitics (`cts-30`) | 64.6 ps SS, 61.0 ps FF on placement parasitics (`cts-30s`); not measured on routed wires |
+| Global-route overflow | 0 | missed: `route-30t` (rules taken off, overflow kept) 111 after repair, which the detailed route of `route-30` cleared; with the committed settings the stage stops on its overflow (`route-29`; `route-30g` with less derating on M4 and M6: 48) | missed: `route-30st` (rules taken off, overflow kept) 555 after repair, 522 before |
+| Global-route timing before detailed routing | setup within 62.5 ps, hold met | `route-30t` (overflow kept): setup -237.7 ps SS, hold -129.4 ps SS and -73.1 ps FF after repair (missed) | `route-30st` (overflow kept): setup -233.6 ps SS, hold -25.1 ps FF after repair (missed) |
+| Detailed-route markers | 0 | 0 after 13 iterations in 47 minutes (`route-30`), 0 after the post-route round (`eco-30`); `routing` passes in the `fin-30` sign-off (met) | 0 after 22 iterations in 1 h 55 min (`route-30s`, from `route-30st`'s global routes, overflow kept) |
+| Routed setup / hold slack | 0 / 0 | -195.0 ps SS / -86.0 ps SS, -50.0 ps FF in the `fin-30` sign-off, without the post-route repair (missed); the committed repair read -645.9 ps / -384.8 ps FF (`eco-30`, its rerouted nets detoured); before the mends: -124.9 ps / -51.9 ps FF (`eco-18`) | -178.0 ps SS / -9.4 ps SS, -21.6 ps FF on the flow's extraction of `route-30s` (missed); no sign-off run |
+| DRC, LVS | clean | both pass in the `fin-30` sign-off: no deck finding outside the 18 rules that stock blocks break (the deck on 58 of 288 windows, as the command draws them) | no sign-off run |
+| Static IR drop per rail | at most 3% | 1.88% at most, `ir` passes in the `fin-30` sign-off (met) | no sign-off run |
+| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | `fin-30` sign-off: `equiv` and `gatesim` pass; `rtl` fails (243 registers and 112 macro inputs not shown equal: synthesis names the target registers' targets as a memory, `entry_target[0..2][0..367]`, so entries 1 and 2 find no partner; `bpu:rtl`) | no sign-off run |
+| Idle against full-load standard-cell power | at most 15% | 12.3% (1.444 of 11.697 mW, `fin-30`, `make check-idle-power`, met) | not run |
+| Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan (`make check-floorplan`); `make check-pins` needs both outlines' final databases and has not run on the present RTL | the short floorplan keeps the base's 440 pin places (`make check-floorplan`); no final database |
+| Scan chains shift end to end | every chain | 8 chains, 7,168 flops, on the final netlist of `fin-30` (`make check-scan`, met) | not run |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`signoff run --only mutants`, CI) | same RTL |
 | Coverage of lines and branches | 90% | 98.8% / 98.6%, no exclusion (CI) | same RTL |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | no run on the present RTL; before the mends: SIGNOFF OPEN, not signed off (`eco2-18`): 25 checks pass; open: slack (setup -158.2 ps SS, hold -71.3 ps FF), clocks (port skew 187.5 ps SS), electrical (12 to 14 pins over 320 ps, one output over its capacitance limit) | no sign-off run |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`fin-30`): 24 checks pass; failed: `rtl` (`bpu:rtl`), `record` (the record then held `eco2-18`'s figures and now holds this run's); open: slack, clocks (clock slew 146.0 ps at TT), electrical (96 to 179 pins over 320 ps, one output over its capacitance limit) | no sign-off run |
 
 ## State
 
-Nothing is signed off, and the present RTL has no routed layout.
+Nothing is signed off. The present RTL is routed in the base outline and has had one whole sign-off run
+there (`fin-30`), which fails; the short outline of the present RTL is routed with no marker but has no sign-off run.
 
 The RTL was mended after its freeze. F2 now reads the target that a target register held when the block hit
 it, even when a hint rewrites the register at that edge (directed step 43). A virtual branch of an indirect
@@ -66,52 +67,44 @@ pin through the RTL and fails on the earlier synchronizers (step 47 covers the r
 synchronizer). Each new step failed on the RTL before its mend. On the present RTL the testbench passes with
 no lost cycle, a fetch rate of 58% and a redirect latency of 3 cycles, and CI passes.
 
-The committed flow took the present RTL from an empty build folder through synthesis (48,293 cells),
-placement (`place-30`, setup +1.5 ps at SS) and the clock-tree stage (`cts-30`: skew 69.1 ps at SS and
-65.4 ps at FF on placement parasitics, setup -178.2 ps at SS and hold -18.2 ps at FF after repair), at eight
-threads; `place-29` and `cts-29` (ten threads) read +1.9 ps, 70.3 ps and -106.6 ps on the RTL of commit
-`e5d0f00`. In both, the worst setup endpoints after the tree are the return stack's restore from the
-checkpoint macro, whose nets the placement repair buffers differently from run to run. The global route
-does not clear its overflow with the committed settings: `route-29` spent its 30 rip-up rounds and then
-dropped the clock nets' non-default rules one net at a time (three nets and 114 rounds in 80 minutes) and was
-stopped, where `route-24` before the mends had ended with none. Its trial with the rules taken off and
-overflow kept (`route-29t`) left 155 of overflow and read setup -386.8 ps at SS and hold -205.6 ps at FF on
-its guides. On the present RTL the same trial (`route-30t`) left 111 of overflow after repair and read
-setup -237.7 ps at SS and hold -129.4 ps at SS and -73.1 ps at FF on its guides, so no detailed route was
-started. No final database and no whole `signoff run` of the present RTL exist, and `make signoff` has not
-run (`signoff/pending`, `layout_present_rtl`). The grown netlist on the frozen die reads 51.06% of starting
-utilization against 50% +- 0.5 (`utilization_frozen_die`). The closure record, step 10, has the figures and
-the paths.
+The committed flow took the present RTL through synthesis (48,293 cells), placement (`place-30`, setup
++1.5 ps at SS) and the clock-tree stage (`cts-30`: skew 69.1 ps at SS, setup -178.2 ps at SS after repair).
+With the committed settings its global route does not clear its overflow (`route-29`; with less derating
+on M4 and M6, `route-30g`, 48 of overflow remained), so the routed block was made with
+`ROUTE_ALLOW_VIOLATIONS=1 ROUTE_TIMING_GATE=0`: the clock nets' non-default rules taken off and
+`route-30t`'s overflow of 111 kept. Its detailed route (`route-30`) reached no marker after 13 iterations in
+47 minutes at ten threads. The post-route repair as committed then made timing far worse (`eco-30`: setup
+-645.9 ps at SS, hold -384.8 ps at FF), because the 6,007 nets that it strips are routed again
+incrementally around the kept routes and detour, so the block was finished without it
+(`ROUTE_REPAIR_ROUTED=0`, `fin-30`). Its whole `signoff run` ends `SIGNOFF FAIL`: routing, DRC, LVS, static
+drop, equivalence, gate simulation, crossings and 17 other checks pass; `rtl` fails because synthesis names
+the target registers' targets as a memory (`entry_target[0..2][0..367]`), so the proof finds no partner for
+entries 1 and 2 and cannot show the registers and macro addresses that read them (`bpu:rtl`); setup misses
+by 195.0 ps at SS (the retire inputs, with three hold cells on the worst path), hold by 86.0 ps at SS and
+50.0 ps at FF, clock slew and pin slew are over their limits, and `make check-skew` reads 330.3 ps at SS on
+the final database. `make check-scan`, `check-slvt` and `check-idle-power` pass on it (12.3%). Every item
+is in `signoff/pending`; the closure record, step 11, has the figures and the causes.
 
-The short outline now removes 18 rows (4.860 um, 4.08% of the block's height), where 17 rows had removed 4%
-of the core but only 3.85% of the block. On the RTL of commit `e5d0f00` its placement (`place-29s`) reads
--1.8 ps at SS and its tree stage (`cts-29s`) skew 62.6 ps at SS and 63.2 ps at FF, setup -67.6 ps at SS and
-hold +5.0 ps at FF after repair. Its global route (`route-29s`) did not clear its overflow either, as with
-17 rows removed, and was stopped; its trial without the rules (`route-29st`) kept 503 of overflow after its
-first global route and was stopped in its setup repair.
-
-The layouts before the mends show what the flow reaches; they are not figures of the present block. Their
-latest whole `signoff run` (`eco2-18`, `route-18`'s routed block through both post-route repair rounds)
-passed routing (0 markers), DRC (outside the classes that stock blocks break), LVS, static drop, the proof
-against the RTL, equivalence and gate simulation, and read setup -158.2 ps at SS, hold -71.3 ps at FF, port
-skew 187.5 ps and 12 pins over 320 ps of slew, each open in `signoff/pending`. The best routed setup of a
-whole run was `eco-18`'s (-124.9 ps at SS, hold -51.9 ps at FF). The SLVT clock tree of commit `fef2a68`,
-which the committed flow builds, was never routed to the end before the mends: its detailed route
-(`route-25` to `route-28`) stopped at 97 markers in one strip at the top of the centre channel (closure
-record, step 9).
-
-On this machine a detailed route of the base outline outlasts a session's working time
-(`detailed_route_time`). The router writes a snapshot after every iteration, and `make route ROUTE_RESUME=1`
-goes on from the last one when the global routes, settings, tools and platform are unchanged.
+The short outline (18 rows removed, 4.08% of the block's height) took the same netlist through placement
+(`place-30s`, +0.7 ps at SS), the clock-tree stage (`cts-30s`: skew 64.6 ps at SS and 61.0 ps at FF on
+placement parasitics, setup -76.7 ps at SS and hold +1.5 ps at FF after repair) and the same trial global
+route (`route-30st`: 555 of overflow after repair, setup -233.6 ps at SS). Its detailed route (`route-30s`)
+went from 50,097 markers after the first iteration to none after 22 iterations in 1 h 55 min at ten threads;
+the flow's extraction reads setup -178.0 ps at SS and hold -21.6 ps at FF. Its finish, its `signoff run`, its
+own checks and `make check-pins` have not run (`short_outline`).
 
 `make signoff` builds both outlines to GDS, runs `signoff run` on each, and then the project's own checks for
 each outline on its own final database; `make check-skew` measures the final database with its own SPEF and
-refuses a SPEF that names nets or pins the database lacks.
+refuses a SPEF that names nets or pins the database lacks (both fault twins ran on `fin-30`). With the
+committed defaults it stops at the global route's overflow; for `fin-30` its steps ran one by one with the
+settings above (`layout_present_rtl`).
+
+Layouts of the RTL before its mends (`route-18` to `eco2-18`, and the SLVT tree's `route-24` to `route-28`)
+are kept in the run record and the closure record, steps 1 to 9; they are not figures of the present block.
 
 `make ci`, the test command, passes from a clean clone with an empty home folder (4 min 25 s on commit
 `582f85b` on an idle machine of 15 cores; 6 min 47 s on commit `6882b03` and 5 min 44 s on commit `30119a1`,
 each beside layout runs).
-
 ## Using the repository
 
 You need the installed tools `signoff` (the project's sign-off command), `yosys` (with `read_slang`),
