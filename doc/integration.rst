@@ -41,7 +41,8 @@ at the top and keeps everything else that you see from outside.
      - routed with no marker and finished without the post-route repair (``route-30``, ``fin-30``), with
        its global route's overflow kept; not signed off
      - placed, through the clock-tree stage and global route with this strip (``place-30s``, ``cts-30s``,
-       ``route-30st``, overflow kept) and routed with no marker (``route-30s``); not signed off
+       ``route-30st``, overflow kept), routed with no marker (``route-30s``) and finished without the
+       post-route repair (``fin-30s``); not signed off
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
 the other changes of timing repair may differ from that netlist, and the pins keep their edges and order.
@@ -49,7 +50,7 @@ The ``[frozen]`` table of ``signoff/short.toml`` holds both against the base's f
 and ``pin_order``). ``make check-pins`` compares the pins of both outlines' databases and fails when the
 short outline's database is missing. On the short outline's floorplan of 17 rows removed against the routed base
 it passed for all 440 signal pins. With the present strip, ``make check-floorplan`` finds the 440 pins of the
-short floorplan at the base's recorded places, and ``make check-pins`` has not run on the present RTL.
+short floorplan at the base's recorded places, and ``make check-pins`` passes on ``fin-30`` and ``fin-30s``.
 
 Pins
 ====
@@ -312,7 +313,7 @@ The rows below name their runs. Every run before ``place-29`` was made on the RT
 (commits ``14c9462`` to ``6882b03``), so its figures, the port timing and views above included, are not
 figures of the present block; rows of such runs say so. The present RTL is routed in the base outline
 (``route-30``, finished without the post-route repair as ``fin-30``) and has had one whole sign-off run
-there; the short outline is routed with no marker (``route-30s``) and has no sign-off run. No views of the present RTL have been written.
+there; the short outline is routed with no marker and finished (``route-30s``, ``fin-30s``) and has had one whole sign-off run. No views of the present RTL have been written.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +348,8 @@ there; the short outline is routed with no marker (``route-30s``) and has no sig
      - ``place-30s`` to ``route-30s``
      - Placed (+0.7 ps at SS), through the clock-tree stage (skew 64.6 ps at SS, setup -76.7 ps after repair)
        and the global route with its overflow kept (555 after repair), and routed with no marker after 22
-       iterations (setup -178.0 ps at SS, hold -21.6 ps at FF on the flow's extraction). No sign-off run.
+       iterations. Its whole sign-off run (``fin-30s``) reads setup -178.0 ps at SS and hold -19.9 ps at FF;
+       ``frozen``, ``routing``, ``drc``, ``lvs`` and ``ir`` (2.29%) pass.
    * - short outline, RTL before the mends
      - ``place-16s``, ``cts-16s``
      - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that

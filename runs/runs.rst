@@ -904,6 +904,17 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted
      - not counted
+   * - ``fin-30s``
+     - 24
+     - finish of ``route-30s`` without the post-route repair, whole sign-off run
+     - -178.0
+     - -13,450
+     - -19.9 (FF), -8.4 (SS)
+     - 555 (``route-30st``)
+     - 0 router markers; deck and LVS clean
+     - 8,247.3
+     - 58,539
+     - 9.77%
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -984,4 +995,4 @@ ROUTE_TIMING_GATE=0`` at ten threads, from ``route-30t``'s global-route database
 ``ROUTE_END_ITERATION=1``); ``fin-30`` is ``make finish ROUTE_REPAIR_ROUTED=0`` with the same settings at four
 threads, and its slack, hold, DRC, area and cell columns are those of its whole sign-off run and ``make
 check-slvt``. ``place-30s`` to ``route-30st`` are ``make OUTLINE=short`` on the same commit at four threads, the
-global route with ``ROUTE_ALLOW_VIOLATIONS=1 ROUTE_TIMING_GATE=0``, and ``route-30s`` is ``make OUTLINE=short route`` with the same settings at ten threads (closure record, step 11).
+global route with ``ROUTE_ALLOW_VIOLATIONS=1 ROUTE_TIMING_GATE=0``, and ``route-30s`` is ``make OUTLINE=short route`` with the same settings at ten threads; ``fin-30s`` is ``make OUTLINE=short finish ROUTE_REPAIR_ROUTED=0`` on commit ``ea0a3ec`` at twelve threads, and its slack, hold, DRC, area and cell columns are those of its whole sign-off run and ``make check-slvt`` (closure record, step 11).

@@ -33,29 +33,29 @@ derated by 10%, so they are estimates.
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 (bench on RTL, CI) | same netlist |
 | Cells at synthesis (`TargetEntries` 24) | about 50,000 | 48,293 (synthesis of commit `6882b03`); 52,240 placed (`place-30`); 59,957 routed (`fin-30`, `make check-slvt`) | same netlist; 51,920 placed (`place-30s`) |
 | Starting utilization | 50% base, about 55% short | 51.06% by the plan's count on the frozen core (die 239.112 x 119.070 um, 28,471.1 um2), missed: the die-area goal keeps the die of the netlist before the mends (`utilization_frozen_die`); 52.37% of placed cells (`place-30`) | 55.56% by the plan's count (die 239.112 x 114.210 um, 27,309.0 um2, 18 rows or 4.08% of the block's height removed); 56.69% of placed cells (`place-29s`) |
-| Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (floorplan of `place-30`; the `goals` item passed in the `route-15` sign-off) | 27,309.0 um2 (floorplan of `place-29s`; no sign-off run) |
+| Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (`goals` passes in the `fin-30` sign-off) | 27,309.0 um2 (`goals` passes in the `fin-30s` sign-off) |
 | Placed worst setup slack at SS | no worse than -62 ps | +1.5 ps (`place-30`) | +0.7 ps (`place-30s`) |
 | Setup slack after the clock tree and repair, SS | 0 | -178.2 ps, placement parasitics (`cts-30`, missed: all of the 30 worst endpoints are the return stack's restore from the checkpoint macro) | -76.7 ps (`cts-30s`, missed) |
-| SLVT share of cells | at most 35% | 10.64% routed (`fin-30`, `make check-slvt`); 6.42% placed (`place-30`) | 5.88% placed (`place-30s`) |
-| Clock skew at every corner | at most 80 ps | routed: 330.3 ps SS, 190.3 ps FF, 235.8 ps TT (`fin-30`, `make check-skew` on the final database with its own SPEF, missed); 69.1 ps SS, 65.4 ps FF on placement parasitics (`cts-30`) | 64.6 ps SS, 61.0 ps FF on placement parasitics (`cts-30s`); not measured on routed wires |
+| SLVT share of cells | at most 35% | 10.64% routed (`fin-30`, `make check-slvt`); 6.42% placed (`place-30`) | 9.77% routed (`fin-30s`, `make check-slvt`) |
+| Clock skew at every corner | at most 80 ps | routed: 330.3 ps SS, 190.3 ps FF, 235.8 ps TT (`fin-30`, `make check-skew` on the final database with its own SPEF, missed); 69.1 ps SS, 65.4 ps FF on placement parasitics (`cts-30`) | routed: 128.1 ps SS, 105.5 ps FF, 110.4 ps TT (`fin-30s`, `make check-skew`, missed); 64.6 ps SS, 61.0 ps FF on placement parasitics (`cts-30s`) |
 | Global-route overflow | 0 | missed: `route-30t` (rules taken off, overflow kept) 111 after repair, which the detailed route of `route-30` cleared; with the committed settings the stage stops on its overflow (`route-29`; `route-30g` with less derating on M4 and M6: 48) | missed: `route-30st` (rules taken off, overflow kept) 555 after repair, 522 before |
 | Global-route timing before detailed routing | setup within 62.5 ps, hold met | `route-30t` (overflow kept): setup -237.7 ps SS, hold -129.4 ps SS and -73.1 ps FF after repair (missed) | `route-30st` (overflow kept): setup -233.6 ps SS, hold -25.1 ps FF after repair (missed) |
 | Detailed-route markers | 0 | 0 after 13 iterations in 47 minutes (`route-30`), 0 after the post-route round (`eco-30`); `routing` passes in the `fin-30` sign-off (met) | 0 after 22 iterations in 1 h 55 min (`route-30s`, from `route-30st`'s global routes, overflow kept) |
-| Routed setup / hold slack | 0 / 0 | -195.0 ps SS / -86.0 ps SS, -50.0 ps FF in the `fin-30` sign-off, without the post-route repair (missed); the committed repair read -645.9 ps / -384.8 ps FF (`eco-30`, its rerouted nets detoured); before the mends: -124.9 ps / -51.9 ps FF (`eco-18`) | -178.0 ps SS / -9.4 ps SS, -21.6 ps FF on the flow's extraction of `route-30s` (missed); no sign-off run |
-| DRC, LVS | clean | both pass in the `fin-30` sign-off: no deck finding outside the 18 rules that stock blocks break (the deck on 58 of 288 windows, as the command draws them) | no sign-off run |
-| Static IR drop per rail | at most 3% | 1.88% at most, `ir` passes in the `fin-30` sign-off (met) | no sign-off run |
-| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | `fin-30` sign-off: `equiv` and `gatesim` pass; `rtl` fails (243 registers and 112 macro inputs not shown equal: synthesis names the target registers' targets as a memory, `entry_target[0..2][0..367]`, so entries 1 and 2 find no partner; `bpu:rtl`) | no sign-off run |
-| Idle against full-load standard-cell power | at most 15% | 12.3% (1.444 of 11.697 mW, `fin-30`, `make check-idle-power`, met) | not run |
-| Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan (`make check-floorplan`); `make check-pins` needs both outlines' final databases and has not run on the present RTL | the short floorplan keeps the base's 440 pin places (`make check-floorplan`); no final database |
-| Scan chains shift end to end | every chain | 8 chains, 7,168 flops, on the final netlist of `fin-30` (`make check-scan`, met) | not run |
+| Routed setup / hold slack | 0 / 0 | -195.0 ps SS / -86.0 ps SS, -50.0 ps FF in the `fin-30` sign-off, without the post-route repair (missed); the committed repair read -645.9 ps / -384.8 ps FF (`eco-30`, its rerouted nets detoured); before the mends: -124.9 ps / -51.9 ps FF (`eco-18`) | -178.0 ps SS / -8.4 ps SS, -19.9 ps FF in the `fin-30s` sign-off, without the post-route repair (missed) |
+| DRC, LVS | clean | both pass in the `fin-30` sign-off: no deck finding outside the 18 rules that stock blocks break (the deck on 58 of 288 windows, as the command draws them) | both pass in the `fin-30s` sign-off |
+| Static IR drop per rail | at most 3% | 1.88% at most, `ir` passes in the `fin-30` sign-off (met) | 2.29% at most, `ir` passes in the `fin-30s` sign-off (met) |
+| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | `fin-30` sign-off: `equiv` and `gatesim` pass; `rtl` fails (243 registers and 112 macro inputs not shown equal: synthesis names the target registers' targets as a memory, `entry_target[0..2][0..367]`, so entries 1 and 2 find no partner; `bpu:rtl`) | `fin-30s` sign-off: `equiv`, `gatesim` and `frozen` pass; `rtl` open for the same cause (243 registers, 110 macro inputs) |
+| Idle against full-load standard-cell power | at most 15% | 12.3% (1.444 of 11.697 mW, `fin-30`, `make check-idle-power`, met) | 12.6% (1.432 of 11.323 mW, `fin-30s`, met) |
+| Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan (`make check-floorplan`); `make check-pins` passes on `fin-30` and `fin-30s` | the 440 pins keep the base's places (`make check-pins`, met) |
+| Scan chains shift end to end | every chain | 8 chains, 7,168 flops, on the final netlist of `fin-30` (`make check-scan`, met) | 8 chains, 7,168 flops (`fin-30s`, met) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`signoff run --only mutants`, CI) | same RTL |
 | Coverage of lines and branches | 90% | 98.8% / 98.6%, no exclusion (CI) | same RTL |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`fin-30`): 24 checks pass; failed: `rtl` (`bpu:rtl`), `record` (the record then held `eco2-18`'s figures and now holds this run's); open: slack, clocks (clock slew 146.0 ps at TT), electrical (96 to 179 pins over 320 ps, one output over its capacitance limit) | no sign-off run |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`fin-30`): 24 checks pass; failed: `rtl` (`bpu:rtl`), `record` (the record then held `eco2-18`'s figures and now holds this run's); open: slack, clocks (clock slew 146.0 ps at TT), electrical (96 to 179 pins over 320 ps, one output over its capacitance limit) | SIGNOFF FAIL, not signed off (`fin-30s`): 25 checks pass, `frozen` against `fin-30` included; failed: `record` (no short figures were recorded; they now are); open: `rtl`, slack (setup -178.0 ps SS, hold -19.9 ps FF), clocks (clock slew 129.7 ps at TT), electrical (85 to 210 pins over 320 ps, 5 over their capacitance limit) |
 
 ## State
 
 Nothing is signed off. The present RTL is routed in the base outline and has had one whole sign-off run
-there (`fin-30`), which fails; the short outline of the present RTL is routed with no marker but has no sign-off run.
+there (`fin-30`), which fails; the short outline is routed with no marker and its whole sign-off run (`fin-30s`) fails on the same items.
 
 The RTL was mended after its freeze. F2 now reads the target that a target register held when the block hit
 it, even when a hint rewrites the register at that edge (directed step 43). A virtual branch of an indirect
@@ -90,13 +90,17 @@ The short outline (18 rows removed, 4.08% of the block's height) took the same n
 placement parasitics, setup -76.7 ps at SS and hold +1.5 ps at FF after repair) and the same trial global
 route (`route-30st`: 555 of overflow after repair, setup -233.6 ps at SS). Its detailed route (`route-30s`)
 went from 50,097 markers after the first iteration to none after 22 iterations in 1 h 55 min at ten threads;
-the flow's extraction reads setup -178.0 ps at SS and hold -21.6 ps at FF. Its finish, its `signoff run`, its
-own checks and `make check-pins` have not run (`short_outline`).
+finished without the post-route repair (`fin-30s`), its whole `signoff run` ends `SIGNOFF FAIL`: 25 checks
+pass, among them routing, DRC, LVS, static drop (2.29%), equivalence, gate simulation and `frozen` against the
+base's final netlist; `rtl` is open for the same naming cause; setup misses by 178.0 ps at SS (the return
+stack's restore), hold by 19.9 ps at FF, clock slew (129.7 ps at TT) and pin slew stay open, and `record`
+failed only because no short figures were recorded. Its own checks pass for scan, SLVT (9.77%), idle power
+(12.6%) and `make check-pins` (both outlines), and fail for skew (128.1 ps at SS) and utilization.
 
 `make signoff` builds both outlines to GDS, runs `signoff run` on each, and then the project's own checks for
 each outline on its own final database; `make check-skew` measures the final database with its own SPEF and
 refuses a SPEF that names nets or pins the database lacks (both fault twins ran on `fin-30`). With the
-committed defaults it stops at the global route's overflow; for `fin-30` its steps ran one by one with the
+committed defaults it stops at the global route's overflow; for `fin-30` and `fin-30s` its steps ran one by one with the
 settings above (`layout_present_rtl`).
 
 Layouts of the RTL before its mends (`route-18` to `eco2-18`, and the SLVT tree's `route-24` to `route-28`)
