@@ -106,9 +106,9 @@ settings above (`layout_present_rtl`).
 Layouts of the RTL before its mends (`route-18` to `eco2-18`, and the SLVT tree's `route-24` to `route-28`)
 are kept in the run record and the closure record, steps 1 to 9; they are not figures of the present block.
 
-`make ci`, the test command, passes from a clean clone with an empty home folder (4 min 25 s on commit
-`582f85b` on an idle machine of 15 cores; 6 min 47 s on commit `6882b03` and 5 min 44 s on commit `30119a1`,
-each beside layout runs).
+`make ci`, the test command, passes from a clean clone with an empty home folder (4 min 38 s on commit
+`881df72` and 4 min 20 s on commit `ea0a3ec` on a machine of 15 cores, the second beside a sign-off run).
+
 ## Using the repository
 
 You need the installed tools `signoff` (the project's sign-off command), `yosys` (with `read_slang`),
