@@ -166,7 +166,8 @@ functional operation. It holds every synchronized reset inactive during shift.
      - The register-port front end returns to idle at the third ``reg_clk`` edge that samples ``reg_rst_n``
        low. ``reg_ack`` falls, ``reg_rdata`` becomes 0, and ``RESET_ADDR_LO`` and ``RESET_ADDR_HI`` return to
        their reset values, so the next core reset fetches from the default address. Core traffic is
-       unaffected. An access cut by the reset is performed once or not at all and gets no ``reg_ack``.
+       unaffected. An access cut by the reset is performed once or not at all. Its ``reg_ack`` may still rise
+       at the first or second ``reg_clk`` edge that samples ``reg_rst_n`` low.
 
 Power
 =====

@@ -515,8 +515,9 @@ third ``reg_clk`` edge that samples ``reg_rst_n`` low.
    return to their reset values at the third ``clk`` edge that samples ``reg_rst_n`` low, which also
    overrides a write that landed at the two edges before, and the next core reset fetches from the default
    address. Other registers and all core traffic are unaffected. An access cut by the reset is performed
-   once or not at all and gets no ``reg_ack``. A new access after the release waits until the core side has
-   finished its half of the earlier handshake.
+   once or not at all. Its ``reg_ack`` may still rise at the first or second ``reg_clk`` edge that samples
+   ``reg_rst_n`` low. A new access after the release waits until the core side has finished its half of the
+   earlier handshake.
 
 No port accepts a transfer while the logic behind it is in reset. ``ic_req_valid`` and
 ``dec_hint_ready`` are low during core reset, ``be_*`` inputs are ignored then, and ``reg_ack`` stays low
