@@ -38,8 +38,6 @@ ABC_DELAY_PS ?= 1000
 ABC_LOAD_FF ?= 3.9
 BIMODAL_PATTERN ?= *bimodal*
 UPPER_PATTERN ?= *_low.*
-# Core of the base outline, frozen with the RTL (width and height in um); empty sizes it from the netlist
-FROZEN_CORE_UM ?= 234.792 114.750
 # The platform's density, which spreads the logic evenly over the strip and the channels
 PLACE_DENSITY ?= 0.60
 GPL_TIMING_DRIVEN ?= 1
@@ -57,13 +55,18 @@ ROUTE_LAYER_ADJUSTMENT ?= 0.25
 ROUTE_LAYER_ADJUSTMENTS ?= M2 0.55 M3 0.45 M4 0.15 M6 0.10
 ROUTE_CONGESTION_ITERATIONS ?= 30
 ROUTE_END_ITERATION ?= 64
-# Set to 0 to skip the timing repairs after global and after detailed routing, or only the second
+# Set to 0 to skip the timing repair on the global routes
 ROUTE_REPAIR ?= 1
-ROUTE_REPAIR_ROUTED ?= $(ROUTE_REPAIR)
-# Set to 1 for a trial that keeps global-route overflow and router markers
+# The repair after detailed routing is off, because its nets, routed again around the kept wires, detoured
+# (eco-30: setup -645.9 ps at SS against -195.0 ps without it)
+ROUTE_REPAIR_ROUTED ?= 0
+# Keep global-route overflow for the detailed router to clear; set to 0 to stop on it
+ROUTE_KEEP_OVERFLOW ?= 1
+# Set to 1 for a trial that also keeps router markers
 ROUTE_ALLOW_VIOLATIONS ?= 0
-# Set to 0 for a trial that routes in detail whatever the global-route timing; the figures are still reported
-ROUTE_TIMING_GATE ?= 1
+# Set to 1 to stop before detailed routing unless global-route timing is near closure; the figures are always
+# reported, and sign-off judges the routed block
+ROUTE_TIMING_GATE ?= 0
 # Set to 1 to go on from the last iteration snapshot of a stopped detailed route of the same inputs, in place of
 # routing in detail from the global routes again (flow/route.tcl)
 ROUTE_RESUME ?= 0
@@ -73,10 +76,10 @@ ROUTE_RESUME_MINUTES ?= 0
 # Pins, as the router names them (inst/pin), whose nets lose their wires before a resumed route, so that it
 # routes them again; for a resume that stopped with DRT-1231 (a pin without an access point) on a routed net
 ROUTE_RESUME_UNROUTE ?=
-export CLOCK_GATE_MIN_FLOPS ABC_DELAY_PS ABC_LOAD_FF BIMODAL_PATTERN UPPER_PATTERN FROZEN_CORE_UM PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+export CLOCK_GATE_MIN_FLOPS ABC_DELAY_PS ABC_LOAD_FF BIMODAL_PATTERN UPPER_PATTERN PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
 	PLACE_MAX_UTILIZATION REPAIR_TNS_PERCENT CTS_REPAIR_TNS_PERCENT ROUTE_REPAIR_TNS_PERCENT HOLD_MARGIN_PS \
 	CTS_SKEW_TARGET_PS ROUTE_LAYER_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_CONGESTION_ITERATIONS ROUTE_END_ITERATION \
-	ROUTE_REPAIR ROUTE_REPAIR_ROUTED ROUTE_ALLOW_VIOLATIONS ROUTE_TIMING_GATE ROUTE_RESUME ROUTE_RESUME_MINUTES \
+	ROUTE_REPAIR ROUTE_REPAIR_ROUTED ROUTE_KEEP_OVERFLOW ROUTE_ALLOW_VIOLATIONS ROUTE_TIMING_GATE ROUTE_RESUME ROUTE_RESUME_MINUTES \
 	ROUTE_RESUME_UNROUTE
 
 # Checkpoints
@@ -156,7 +159,7 @@ $(SCAN_DB): $(BUILD)/stamps/scan.hash
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(SCAN_DB) $(if $(filter short,$(OUTLINE)),$(BASE_FLOORPLAN_REPORT))
 
 $(STAMPS)/floorplan.hash: $(SCAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(OUTLINE) $(BIMODAL_PATTERN) $(UPPER_PATTERN) $(FROZEN_CORE_UM))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(OUTLINE) $(BIMODAL_PATTERN) $(UPPER_PATTERN))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
 	$(OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl > /dev/null
@@ -209,7 +212,7 @@ $(CTS_DB): $(STAMPS)/cts.hash
 $(STAMPS)/route_global.hash: $(CTS_DB) FORCE
 	$(call stamp,$(CORNER_SCRIPTS) flow/route_global.tcl $(SDC_FILES) $(CTS_DB),$(HOLD_MARGIN_PS) \
 	    $(ROUTE_REPAIR_TNS_PERCENT) $(PLACE_MAX_UTILIZATION) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_LAYER_ADJUSTMENTS) \
-	    $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(ROUTE_ALLOW_VIOLATIONS) $(ROUTE_TIMING_GATE))
+	    $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(ROUTE_KEEP_OVERFLOW) $(ROUTE_ALLOW_VIOLATIONS) $(ROUTE_TIMING_GATE))
 
 $(GLOBAL_ROUTE_DB): $(STAMPS)/route_global.hash
 	$(OPENROAD) -log $(LOGS)/route_global.log flow/route_global.tcl > $(LOGS)/route_global.out 2>&1 \

@@ -56,7 +56,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
      - Retire trained one row per table, so virtual branches 1 to 3 of an indirect branch never held a
        target and no try could hit.
      - serious
-     - Tries stop at the first miss, fetch waits for a redirect after a failed search, the checkpoint
+     - Tries stop at the first miss, a failed search goes on at the branch's own target, the checkpoint
        records the try, and retire walks the virtual branches.
      - Bench run ``test=directed``, case R4 (indirect call alternating between two and then four targets,
        predicted by tries after training), and ``test=workload``.

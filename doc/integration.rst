@@ -23,11 +23,11 @@ at the top and keeps everything else that you see from outside.
      - Base
      - Short
    * - die (width x height)
-     - 239.112 x 119.070 um
-     - 239.112 x 114.210 um
+     - 241.812 x 119.070 um
+     - 241.812 x 114.210 um
    * - core (origin 2.160, 2.160 um)
-     - 234.792 x 114.750 um
-     - 234.792 x 109.890 um
+     - 237.492 x 114.750 um
+     - 237.492 x 109.890 um
    * - north edge at y
      - 119.070 um
      - 114.210 um

@@ -364,8 +364,7 @@ The design relies on the back end to keep these rules.
 4. No redirect names a block that an earlier redirect flushed or a block that the epoch rule discarded.
    A redirect may name a block whose last retire has been sent (a trap on its last instruction), and is
    then taken as a restart, as described under Requests that meet.
-5. After an indirect search fails, the block offers no request until a redirect. The back end must
-   redirect on an indirect branch whose predicted successor it has not received.
+5. The back end must redirect on an indirect branch whose predicted successor it has not received.
 
 Given rules 3 and 4, a redirect always finds a free identifier, because the block keeps R = 8
 identifiers in reserve (derived in the specification). Outside these rules the block behaves as described
@@ -433,8 +432,7 @@ Counters count events in ``clk`` cycles, wrap at 32 bits, and are cleared by a w
      - ``STATUS``
      - ro
      - 0x0000_0001
-     - [0] sweep running, [1] waiting for a redirect after a failed indirect search, [8:2] identifiers in
-       use (0 to 64).
+     - [0] sweep running, [1] reads 0, [8:2] identifiers in use (0 to 64).
    * - 0x20
      - ``REQUESTS_ACCEPTED``
      - ro, clear
@@ -455,8 +453,8 @@ Counters count events in ``clk`` cycles, wrap at 32 bits, and are cleared by a w
      - ``INDIRECT_TRIES``
      - ro, clear
      - 0
-     - Cycles spent in indirect searches (i + 2 for a prediction by try i, i + 1 for a search that fails at
-       try i). Counted when they happen, also for a block that a redirect flushes later.
+     - Cycles spent in indirect searches (i + 2 for a search that predicts or fails at try i). Counted when
+       they happen, also for a block that a redirect flushes later.
    * - 0x30
      - ``TRAINING_DROPPED``
      - ro, clear
@@ -549,7 +547,7 @@ Requests that meet
      - The buffer is flushed at edge 1. The latency stays 3. A request taken at edge 0 or 1 belongs to the
        old path.
    * - Redirect during an indirect search
-     - The search is cancelled at edge 1, its checkpoint is not written again, and ``STATUS[1]`` clears.
+     - The search is cancelled at edge 1, and its checkpoint is not written again.
    * - Redirect during a sweep
      - Taken as usual, latency 3. The sweep continues, and blocks loaded during it are predicted without
        the tables.
@@ -675,11 +673,9 @@ without a request beyond that sum as ``FIGURE lost_cycles``, whose limit is 0.
      - 1 per resteer
      - Counter 0x28.
    * - Indirect search
-     - i + 2 for a prediction by try i (1 to 3), i + 1 for a search that fails at try i
+     - i + 2 for a search that predicts or fails at try i (1 to 3). A failed search goes on at the target
+       that the target buffer holds for the branch itself, so fetch never waits for a redirect.
      - Counter 0x2C, which counts exactly these cycles.
-   * - Waiting for a redirect after a failed search
-     - Every cycle until the redirect's cycle 0
-     - ``STATUS[1]``, or no request after an indirect block.
    * - Table port cycles (hint prefill and training, read cycles included)
      - Up to 2 per hint, up to 4 per retire of a direct branch, up to 11 per retire of an indirect branch,
        0 per retire without a branch

@@ -22,26 +22,22 @@ RTL freeze
 The RTL is frozen at commit ``b7c4685``, the RTL of runs ``place-11`` to ``place-12``, ``cts-11`` to
 ``cts-12`` and ``route-11``. From there on an RTL change needs a reason from a report, a review finding or a
 failing test, and names it. The floorplan script sizes the core from the synthesized cell area, so the
-outline follows the synthesis script too. The base outline of the frozen RTL:
+outline follows the RTL and the synthesis script. The base outline of the present netlist (run
+``place-31``):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Current synthesis (``place-12``)
-     - Synthesis of ``route-11`` (``place-11``)
+     - Present netlist (``place-31``)
    * - core
-     - 234.792 x 114.750 um
-     - 235.602 x 114.750 um
+     - 237.492 x 114.750 um
    * - die (width x height)
-     - 239.112 x 119.070 um
-     - 239.922 x 119.070 um
+     - 241.812 x 119.070 um
    * - die area
-     - 28,471.1 um2
-     - 28,567.5 um2
+     - 28,792.6 um2 (limit 28,900 um2)
    * - starting utilization, base and short
-     - 50.00% and 54.15%
-     - 50.01% and 54.14%
+     - 50.00% and 54.36%
 
 Parameters
 ==========
@@ -170,7 +166,6 @@ is true. Every condition comes from a register.
 * The request buffer holds two entries.
 * The update path owns the macro ports in this cycle.
 * Fewer than R = 8 identifiers are free and the block is not the first after a redirect.
-* An indirect search failed and fetch waits for a redirect.
 * The core is in reset.
 
 A redirect is never held. The grant logic of the update path gives no macro cycle for the edge at which F0
@@ -503,12 +498,12 @@ Virtual branches 1 to 3 hit only a virtual entry with their tag and slot.
 
 A virtual entry can fall on the block and slot of a real branch of any class, ``INDIRECT`` and
 ``INDIRECT_CALL`` included. The two are then separate entries and may both be held, in different ways.
-Fetch of a block sees only its real entries, so a virtual entry never makes a slot taken, never starts a
-search and never makes fetch wait. A search starts only from a real ``INDIRECT`` or ``INDIRECT_CALL``
-entry, which a retire or hint of an indirect branch at that block and slot wrote, and the back end's
-redirect ends the wait after it fails (Interface specification, Back end obligations, rule 5). Retire
-training and hint prefill of a real branch never match a virtual entry, and a walk never matches a real
-entry at virtual branches 1 to 3.
+Fetch of a block sees only its real entries, so a virtual entry never makes a slot taken and never starts
+a search. A search starts only from a real ``INDIRECT`` or ``INDIRECT_CALL`` entry, which a retire or hint
+of an indirect branch at that block and slot wrote. The code at that slot may have changed since (another
+program at the same addresses, or code rewritten in place), and the back end then owes no redirect for it,
+so fetch never waits after a search. Retire training and hint prefill of a real branch never match a
+virtual entry, and a walk never matches a real entry at virtual branches 1 to 3.
 
 Prediction
 ----------
@@ -525,15 +520,16 @@ followed A into F1 is dropped. Each try's rows arrive in the cycle after it was 
 counter, target) is registered at the end of that cycle, and F0 loads the predicted target in the next
 cycle. The tries are presented without waiting for the previous result, so a try presented after the
 predicting or failing one is ignored. The search stops at the first try that predicts (hit and counter
-taken), at the first miss, or after try 3. A search that ends without a prediction leaves fetch waiting for
-a redirect (``STATUS[1]``).
+taken), at the first miss, or after try 3. A search that ends without a prediction loads the target of the
+branch's own entry (try 0) in the same way, which is what a target buffer alone would predict. A wrong
+target is then repaired by the back end's redirect like any misprediction.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - Cycle
-     - Action (A in F1 in cycle c, predicted by try i)
+     - Action (A in F1 in cycle c, predicted by try i or failing there)
    * - c
      - Try 0 hits with its counter not taken. A issues at edge c, and the block after it enters FA.
    * - c + 1
@@ -541,15 +537,14 @@ a redirect (``STATUS[1]``).
    * - c + k
      - For k from 1 to 3, F0 presents try k, and for k above 1 the rows of try k - 1 are examined.
    * - c + i + 1
-     - Try i's rows are examined and predict. The result is registered.
+     - Try i's rows are examined and predict or fail. The result is registered.
    * - c + i + 2
-     - F0 loads the predicted target.
+     - F0 loads the predicted target, or the entry's own target after a failure.
    * - c + i + 3
      - The target block is in F1.
 
-A prediction by try i (1 to 3) thus costs i + 2 cycles without a request, and a search that fails at try i
-costs i + 1 cycles before the wait. Counter 0x2C counts these search cycles. A hold during a search delays
-the next presentation by one cycle.
+A search that predicts or fails at try i (1 to 3) thus costs i + 2 cycles without a request. Counter 0x2C
+counts these search cycles. A hold during a search delays the next presentation by one cycle.
 
 Training walk
 -------------
@@ -686,8 +681,7 @@ is never given during a sweep, nor for the cycle after one in which ``be_redirec
 capture register is valid. Otherwise it goes, in order, to:
 
 1. a write when the write buffer is full,
-2. a write when fetch is stalled (request buffer full or waiting for a redirect) and the buffer holds a
-   row,
+2. a write when fetch is stalled (request buffer full) and the buffer holds a row,
 3. a waiting read,
 4. a write when the buffer holds a row.
 
@@ -882,11 +876,11 @@ outline's utilization is close to C / (0.96 (12,874 + 2C) - 12,874), which is 54
 stays between 54% and 55% for C from 5,100 to 7,000 um2. The whole rows and the margins add up to 0.5
 points.
 
-With ``TargetEntries`` at 24, the floorplan of run ``place-6`` measured C = 6,702.8 um2 (scan flops and the
-hold-buffer reserve in). The script rounded the height to 17 row groups, so the core is 229.0 x 114.75 um
-(26,279 um2, aspect 2.0), starting utilization is 50.00% in the base outline and 54.26% in the short one,
-and the centre channel is 31.36 um wide beside four outer channels of 8.64 um. These figures replace the
-planned ones above.
+With ``TargetEntries`` at 24, the floorplan of the present netlist (run ``place-31``) measures C = 7,188.7
+um2 (scan flops and the hold-buffer reserve in). The script rounds the height to 17 row groups, so the core
+is 237.492 x 114.75 um (27,252 um2) and the die 241.812 x 119.070 um (aspect 2.03). Starting utilization is
+50.00% in the base outline and 54.36% in the short one, and the centre channel is 39.74 um wide beside four
+outer channels of 8.64 um. These figures replace the planned ones above.
 
 Macro band
 ----------
@@ -899,7 +893,7 @@ last markers in ``route-16``. The side pins keep the places that they took on th
 in R0), so the columns stand in R0 or MY and face each other in pairs across five channels. The four outer
 channels are 8.64 um wide. They hold the macro pins, the hold buffers of the macro inputs and the logic
 that reads their macros, and the pin nets leave them on M5 over the columns as well as along the channel.
-The centre channel, between the history and target-buffer groups, takes the width that is left (31.36 um
+The centre channel, between the history and target-buffer groups, takes the width that is left (39.74 um
 at the measured C). It extends the middle of the strip downwards, because a quick global route with five
 equal channels ran out of horizontal tracks in the strip's middle (see the congestion record in runs/).
 

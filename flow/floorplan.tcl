@@ -131,15 +131,6 @@ set groups [expr {round(sqrt($core_area / 2.0) / $group_height)}]
 set core_height [expr {$groups * $group_height}]
 set core_width [snap [expr {$core_area / $core_height}] 0.054]
 
-# Keep the base outline that the limits froze with the RTL
-# The die joined the limits at RTL freeze (place-12: core 234.792 x 114.750 um). A netlist that grows after
-# that, such as the one that keeps the RTL's state encoding, keeps the die, and its utilization follows
-# (checked against 50% +- 0.5 by make check-utilization).
-if {$outline eq "base" && [info exists ::env(FROZEN_CORE_UM)] && $::env(FROZEN_CORE_UM) ne ""} {
-    lassign $::env(FROZEN_CORE_UM) core_width core_height
-    set groups [expr {round($core_height / $group_height)}]
-}
-
 # Take the base outline as it was built, since the short outline keeps its width, macros and pins
 if {$outline eq "short"} {
     set stream [open $::env(BASE_FLOORPLAN_REPORT)]

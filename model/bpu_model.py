@@ -315,6 +315,7 @@ class Search:
     slot: int
     history: int
     identifier: int
+    entry_target: int
     presented: Try = None
     target: int = None
 
@@ -413,7 +414,6 @@ class BpuModel:
         self.start_pending = True
         self.f2 = None
         self.search = None
-        self.waiting = False
 
         self.redirect_capture = None
         self.retire_queue = []
@@ -516,7 +516,7 @@ class BpuModel:
         if address == REG_RESET_ADDR_HI:
             return (self.reset_address >> 32) & 0xFFFF
         if address == REG_STATUS:
-            return int(self.sweeping()) | (int(self.waiting) << 1) | (self.in_use << 2)
+            return int(self.sweeping()) | (self.in_use << 2)
         if REG_COUNTERS <= address < REG_COUNTERS + 4 * len(COUNTER_NAMES) and address % 4 == 0:
             return self.counters[(address - REG_COUNTERS) // 4]
         return 0
@@ -615,7 +615,7 @@ class BpuModel:
         elif self.start_pending:
             self.start_pending = False
             self.load_fetch(self.reset_address)
-        elif grant is None and not fetch_stalled and not self.waiting:
+        elif grant is None and not fetch_stalled:
             self.advance()
 
         # Use the macro cycle granted to the update path
@@ -721,7 +721,6 @@ class BpuModel:
         self.request_buffer = []
         self.f2 = None
         self.search = None
-        self.waiting = False
         self.reserve_open = True
         self.load_fetch(capture.address)
 
@@ -791,7 +790,7 @@ class BpuModel:
         self.history = ((self.history << 1) | final.taken) & HISTORY_MASK
 
         if final.search:
-            self.f2 = ("search", Search(address, final.slot, checkpoint.history, identifier))
+            self.f2 = ("search", Search(address, final.slot, checkpoint.history, identifier, final.target))
         elif (
             choice.taken != final.taken
             or (final.taken and (choice.slot != final.slot or choice.target != final.target))
@@ -907,7 +906,7 @@ class BpuModel:
                 if counter >> 1:
                     final = Choice(1, slot, entry.target, kind, SOURCE_TRIES, counter, 0)
                 else:
-                    final = Choice(1, slot, 0, kind, SOURCE_TRIES, 0, 0, search=True)
+                    final = Choice(1, slot, entry.target, kind, SOURCE_TRIES, 0, 0, search=True)
                 break
             target = register.target if register is not None else entry.target
             final = Choice(1, slot, target, kind, SOURCE_TB, counter)
@@ -947,9 +946,10 @@ class BpuModel:
             search.target = hit.target
             search.presented = None
         elif hit is None or attempt.number == INDIRECT_TRIES - 1:
+            # a failed search goes on at the entry's own target
             self.end_search(None, 0)
-            self.search = None
-            self.waiting = True
+            search.target = search.entry_target
+            search.presented = None
         else:
             self.present_try(attempt.number + 1)
 
@@ -1273,7 +1273,7 @@ class BpuModel:
             return None
         pending = len(self.write_buffer)
         reading = self.job is not None and self.job.waiting_read is not None
-        stalled = len(self.request_buffer) == 2 or self.waiting
+        stalled = len(self.request_buffer) == 2
         if pending == WRITE_BUFFER_DEPTH:
             return "write"
         if reading and not (stalled and pending):

@@ -276,9 +276,9 @@ def test_indirect_search():
     for _ in range(30):
         driver.step(1)
     requests = [request for request in driver.accepted if request[3] == 2]
-    check([request[1:] for request in requests] == [(branch, tail + 5, 2, 1, 0)],
-          "fetch waits after a failed search")
-    check(model.reg_read(REG_STATUS) & 2 == 2, "STATUS shows the wait")
+    check([request[1:] for request in requests[:2]] == [(branch, tail + 5, 2, 1, 0), (first, tail + 6, 2, 0, 0)],
+          "a failed search goes on at the entry's own target")
+    check(model.reg_read(REG_STATUS) & 2 == 0, "STATUS bit 1 stays clear")
 
 
 def test_retire_queue():

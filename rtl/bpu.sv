@@ -114,7 +114,6 @@ module bpu
   logic        flush_history;
   logic [47:0] reset_address;
   logic        sweep_busy;
-  logic        waiting;
   logic [6:0]  ids_in_use;
   logic [7:0]  count_event;
 
@@ -136,7 +135,6 @@ module bpu
     .flush_history          (flush_history),
     .reset_address          (reset_address),
     .status_sweep           (sweep_busy),
-    .status_waiting         (waiting),
     .status_ids_in_use      (ids_in_use),
     .count_event            (count_event)
   );
@@ -168,6 +166,7 @@ module bpu
   logic              resteer;
   logic              f2_valid;
   logic              f2_tries;
+  logic [47:2]       f2_final_target;
   logic [47:2]       f2_address;
   logic [2:0]        f2_slot;
   logic [15:0]       f2_history;
@@ -223,7 +222,6 @@ module bpu
   logic              try_load;
   logic [47:2]       load_target;
   logic              tries_active;
-  logic              try_failed;
   logic              search_cycle;
   logic              patch_valid;
   logic [1:0]        patch_source;
@@ -368,7 +366,6 @@ module bpu
     .try_load           (try_load),
     .try_target         (load_target),
     .tries_active       (tries_active),
-    .try_failed         (try_failed),
     .fetch_address      (fetch_address),
     .match_address      (match_address),
     .fetch_global_index (fetch_global_index),
@@ -380,10 +377,10 @@ module bpu
     .read_global_row    (read_global_row),
     .allowed            (allowed),
     .advance            (advance),
-    .waiting            (waiting),
     .resteer            (resteer),
     .f2_valid           (f2_valid),
     .f2_tries           (f2_tries),
+    .f2_final_target    (f2_final_target),
     .f2_address         (f2_address),
     .f2_slot            (f2_slot),
     .f2_history         (f2_history),
@@ -495,6 +492,7 @@ module bpu
     .f2_tries         (f2_tries),
     .f2_address       (f2_address),
     .f2_history       (f2_history),
+    .f2_entry_target  (f2_final_target),
     .try_hit          (try_hit),
     .try_target       (try_target),
     .try_counter      (try_counter),
@@ -504,7 +502,6 @@ module bpu
     .try_load         (try_load),
     .load_target      (load_target),
     .active           (tries_active),
-    .try_failed       (try_failed),
     .search_cycle     (search_cycle),
     .patch_valid      (patch_valid),
     .patch_source     (patch_source),
@@ -584,7 +581,6 @@ module bpu
     .flush_tables           (flush_tables),
     .redirect_near          (be_redirect_valid || redirect_valid),
     .request_full           (request_full),
-    .waiting                (waiting),
     .train_valid            (train_valid),
     .train_live             (train_live),
     .train_take             (train_take),

@@ -13,6 +13,7 @@ module bpu_indirect
   input  logic        f2_tries,
   input  logic [47:2] f2_address,
   input  logic [15:0] f2_history,
+  input  logic [47:2] f2_entry_target,
 
   // lookup of the try read last
   input  logic        try_hit,
@@ -26,7 +27,6 @@ module bpu_indirect
   output logic        try_load,
   output logic [47:2] load_target,
   output logic        active,
-  output logic        try_failed,
   output logic        search_cycle,
 
   // checkpoint patch of the block
@@ -42,6 +42,7 @@ module bpu_indirect
   logic        evaluate;
   logic        found;
   logic        next_try;
+  logic        failed;
   logic [1:0]  read_number;
   logic [42:0] virtual_block;
   logic [15:0] shifted_history;
@@ -56,7 +57,7 @@ module bpu_indirect
 
   assign try_load = allowed && active && predicted;
   assign try_read = start || (evaluate && presented != 2'd3);
-  assign try_failed = evaluate && !found && !next_try;
+  assign failed = evaluate && !found && !next_try;
   assign search_cycle = start || evaluate || try_load;
 
   assign read_number = start ? 2'd1 : presented + 2'd1;
@@ -82,23 +83,25 @@ module bpu_indirect
         if (presented != 2'd3) begin
           presented <= presented + 2'd1;
         end
-        if (found) begin
+        if (found || failed) begin
           predicted <= 1'b1;
-        end else if (!next_try) begin
-          active <= 1'b0;
         end
       end
     end
   end
 
+  // Start from the target of the branch's own entry, so that a failed search goes on there and never waits for a
+  // redirect that the back end may not owe (the code at that slot may no longer be an indirect branch).
   always_ff @(posedge clk) begin
-    if (evaluate && found) begin
+    if (start) begin
+      load_target <= f2_entry_target;
+    end else if (evaluate && found) begin
       load_target <= try_target;
     end
   end
 
   // patch the checkpoint
-  assign patch_valid = evaluate && (found || !next_try);
+  assign patch_valid = evaluate && (found || failed);
   assign patch_source = found ? SourceTries : SourceNone;
   assign patch_try = found ? presented : 2'd0;
   assign patch_counter = found ? try_counter : 2'd0;

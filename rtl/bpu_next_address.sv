@@ -54,7 +54,6 @@ module bpu_next_address
   input  logic        try_load,
   input  logic [47:2] try_target,
   input  logic        tries_active,
-  input  logic        try_failed,
 
   // fetch-address register
   output logic [47:2] fetch_address,
@@ -72,10 +71,10 @@ module bpu_next_address
   // issue and F2
   output logic        allowed,
   output logic        advance,
-  output logic        waiting,
   output logic        resteer,
   output logic        f2_valid,
   output logic        f2_tries,
+  output logic [47:2] f2_final_target,
   output logic [47:2] f2_address,
   output logic [2:0]  f2_slot,
   output logic [15:0] f2_history,
@@ -91,7 +90,6 @@ module bpu_next_address
   logic        f2_stack;
   logic [47:2] f2_stack_top;
   logic [47:2] f2_target_hold;
-  logic [47:2] f2_final_target;
   logic [42:0] f2_successor;
   logic        f2_choice_taken;
   logic [2:0]  f2_choice_slot;
@@ -118,7 +116,7 @@ module bpu_next_address
   logic [12:0] next_global_index;
 
   // hold conditions of F0, which also yields to a redirect or the first fetch after reset
-  assign allowed = !grant_active && !request_full && !waiting && !redirect_valid && !start_pending;
+  assign allowed = !grant_active && !request_full && !redirect_valid && !start_pending;
 
   // Assemble the final target in the first F2 cycle and hold it while F2 waits, because the copies move on.
   assign f2_final_target = f2_first ? f2_way_target | f2_register_target | ({46{f2_stack}} & f2_stack_top)
@@ -244,7 +242,6 @@ module bpu_next_address
       fetch_has_data <= 1'b0;
       start_pending <= 1'b1;
       reserve_open <= 1'b0;
-      waiting <= 1'b0;
     end else begin
       fetch_live <= fetch_read;
 
@@ -264,8 +261,6 @@ module bpu_next_address
         fetch_valid <= 1'b0;
       end else if (fetch_load) begin
         fetch_valid <= 1'b1;
-      end else if (try_failed) begin
-        fetch_valid <= 1'b0;
       end
 
       if (override_load) begin
@@ -276,12 +271,6 @@ module bpu_next_address
         reserve_open <= 1'b1;
       end else if (advance) begin
         reserve_open <= 1'b0;
-      end
-
-      if (redirect_valid) begin
-        waiting <= 1'b0;
-      end else if (try_failed) begin
-        waiting <= 1'b1;
       end
     end
   end

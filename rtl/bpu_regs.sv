@@ -18,7 +18,6 @@ module bpu_regs (
   output logic        flush_history,
   output logic [47:0] reset_address,
   input  logic        status_sweep,
-  input  logic        status_waiting,
   input  logic [6:0]  status_ids_in_use,
   input  logic [7:0]  count_event
 );
@@ -146,7 +145,7 @@ module bpu_regs (
         register_value[15:0] = reset_high;
       end
       AddrStatus: begin
-        register_value[8:0] = {status_ids_in_use, status_waiting, status_sweep};
+        register_value[8:0] = {status_ids_in_use, 1'b0, status_sweep};
       end
       default: begin
         if (counter_selected) begin

@@ -227,7 +227,7 @@ module bpu_target_buffer
       slot_virtual[s] = tb_held[s] && is_indirect(tb_class[s]) && !tr_held[s] && virtual_tries;
       slot_stack[s] = tb_held[s] ? return_class : tr_class[s] == ClassReturn;
       slot_tr_target[s] = tb_held[s] ? (!return_class && !slot_virtual[s] && tr_held[s]) : tr_class[s] != ClassReturn;
-      slot_tb_target[s] = tb_held[s] && !return_class && !tr_held[s] && (!slot_virtual[s] || virtual_counter[1]);
+      slot_tb_target[s] = tb_held[s] && !return_class && !tr_held[s];
       slot_tries[s] = slot_virtual[s] && !virtual_counter[1];
       slot_class[s] = tb_held[s] ? tb_class[s] : tr_class[s];
 

@@ -51,7 +51,7 @@ module bpu_target_registers
   logic [Entries-1:0]       entry_valid;
   logic [42:0]              entry_block [Entries];
   logic [2:0]               entry_slot [Entries];
-  logic [47:2]              entry_target [Entries];
+  logic [Entries-1:0][47:2]  entry_target;
   logic [2:0]               entry_class [Entries];
   logic [1:0]               entry_counter [Entries];
   logic [IndexWidth-1:0]    rotation;
@@ -148,9 +148,11 @@ module bpu_target_registers
       voted_rewritten = 1'b0;
       slot_row_index[s] = {13{return_held[s] & stack_valid}} & stack_top[17:5];
       for (int e = 0; e < Entries; e++) begin
+        logic [47:2] held_target;
+        held_target = entry_target[e];
         slot_row_index[s] = slot_row_index[s]
                           | ({13{block_match[e] & static_vote[e] & entry_onehot[e][s] & ~rewritten[e]}}
-                             & entry_target[e][17:5]);
+                             & held_target[17:5]);
         voted_rewritten = voted_rewritten | (block_match[e] & static_vote[e] & entry_onehot[e][s] & rewritten[e]);
       end
       slot_row_index[s] = slot_row_index[s] | ({13{voted_rewritten}} & written_target[17:5]);

@@ -10,7 +10,6 @@ module bpu_update
   // conditions for the macro grant
   input  logic              redirect_near,
   input  logic              request_full,
-  input  logic              waiting,
 
   // retire at the head of the retire queue
   input  logic              train_valid,
@@ -774,7 +773,7 @@ module bpu_update
     end else if (next_pending == 3'(WriteBufferDepth)) begin
       grant_read <= 1'b0;
       grant_write <= 1'b1;
-    end else if (next_reading && !((request_full || waiting) && next_pending != 3'd0)) begin
+    end else if (next_reading && !(request_full && next_pending != 3'd0)) begin
       grant_read <= 1'b1;
       grant_write <= 1'b0;
     end else begin

@@ -13,20 +13,6 @@ proc pass {message} {
     puts "PASS: $message"
 }
 
-# Report a miss that signoff/pending lists under its key as a listed miss, and any other as a failure
-set listed 0
-proc listed_miss {key message} {
-    global listed repository
-    set stream [open [file join $repository signoff pending]]
-    set rows [split [read $stream] "\n"]
-    close $stream
-    if {[lsearch -glob $rows "$key *"] < 0} {
-        fail "$message (no row $key in signoff/pending)"
-        return
-    }
-    puts "MISS: $message, listed in signoff/pending under $key"
-    incr listed
-}
 proc um {dbu} {
     return [ord::dbu_to_microns $dbu]
 }
@@ -177,8 +163,8 @@ set utilization [expr {100.0 * $cell_area / $free_base}]
 set utilization_short [expr {100.0 * $cell_area / $free_short}]
 puts [format "Utilization by the plan's count: base %.2f%%, short %.2f%% (%.1f um2 of cells)" $utilization $utilization_short $cell_area]
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-    listed_miss utilization_frozen_die [format "starting utilization %.2f%%, planned %.1f%% +- %.1f" \
-        $utilization $utilization_target $utilization_tolerance]
+    fail [format "starting utilization %.2f%%, planned %.1f%% +- %.1f" $utilization $utilization_target \
+        $utilization_tolerance]
 } else {
     pass [format "starting utilization %.2f%%" $utilization]
 }
@@ -539,8 +525,4 @@ if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1
 }
-if {$listed} {
-    puts "check_floorplan: every other rule holds, $listed listed misses"
-} else {
-    puts "check_floorplan: all rules hold"
-}
+puts "check_floorplan: all rules hold"

@@ -185,8 +185,7 @@ report_group resteer_loop_macros [list -from $loop_start -to $macro_address -sce
 # The copy registers take the raw read data for a held block, and the update path reads rows in its own cycles,
 # so neither belongs to the F1 read path. Any other endpoint stops the script until it is sorted here.
 set f1_patterns {f2_* u_next_address.f2_* ic_req_* u_fetch_request.tail_data* history* u_return_stack.staged_*
-    u_inflight_queue.checkpoint_* load_target* tries_active* u_indirect.* u_next_address.fetch_valid*
-    u_next_address.waiting*}
+    u_inflight_queue.checkpoint_* load_target* tries_active* u_indirect.* u_next_address.fetch_valid*}
 set other_patterns {u_target_buffer.copy_* u_direction.copy_* u_update.*}
 foreach pattern [concat $f1_patterns $other_patterns] {
     cells_named $pattern

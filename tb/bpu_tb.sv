@@ -2814,6 +2814,7 @@ module bpu_tb;
   // R19: stale state after searches, flushes and held reads
   task automatic case_r19();
     int count;
+    int indirect_id;
     logic [31:0] status;
     begin_subcase("R19 redirects in searches, flush in traffic, stall after a read");
     fresh_start();
@@ -2822,16 +2823,16 @@ module bpu_tb;
     write_register(RegFlush, 32'h1);
     write_register(RegTries, 32'h0);
     restart(code(0, 0));
-    fetch(1);
+    fetch(2);
     expect_request(0, code(0, 0), 1'b1, 2, "R19 indirect block");
-    quiet(40, count);
-    if (count != 0) fail($sformatf("R19: %0d requests after a failed search", count));
+    expect_request(1, code(20, 0), 1'b0, 0, "R19 entry's own target after a failed search");
+    indirect_id = log_id[0];
     reg_read_word(RegStatus, status);
-    if (status[1] !== 1'b1) fail($sformatf("R19: STATUS %08h while waiting for a redirect", status));
-    expect_register(RegTries, 32'd2, "R19 search failing at try 1");
-    redirect(log_id[0], code(50, 0), 1'b1, 2, 1'b1, ClassIndirect);
+    if (status[1] !== 1'b0) fail($sformatf("R19: STATUS %08h after a failed search", status));
+    expect_register(RegTries, 32'd3, "R19 search failing at try 1");
+    redirect(indirect_id, code(50, 0), 1'b1, 2, 1'b1, ClassIndirect);
     fetch(1);
-    expect_request(0, code(50, 0), 1'b0, 0, "R19 redirect after the wait");
+    expect_request(0, code(50, 0), 1'b0, 0, "R19 redirect after the failed search");
     reg_read_word(RegStatus, status);
     if (status[1] !== 1'b0) fail($sformatf("R19: STATUS %08h after the redirect", status));
     retire_all();
@@ -3556,11 +3557,14 @@ module bpu_tb;
     ticks(30);
   endtask
 
-  task automatic indirect_expect(int block, int slot, logic [47:0] target, string what);
+  // Count the search cycles too, since a failed search goes on at the same target as a prediction by try 0.
+  task automatic indirect_expect(int block, int slot, logic [47:0] target, string what, int by_try = 0);
+    write_register(RegTries, 32'h0);
     restart(code(block, 0));
     fetch(2);
     expect_request(0, code(block, 0), 1'b1, slot, what);
     expect_request(1, target, 1'b0, 0, what);
+    expect_register(RegTries, by_try == 0 ? 32'd0 : 32'(by_try + 2), $sformatf("%s, search cycles", what));
   endtask
 
   // global counters in each macro, rows apart in one macro, and copies of a held block
@@ -3580,7 +3584,7 @@ module bpu_tb;
     retire(log_id[0], 1'b1, code(2056, 2), 1'b1, code(964, 0), ClassIndirect);
     ticks(40);
     indirect_expect(8, 2, code(908, 0), "global row 0 after row 64 moved down");
-    indirect_expect(2056, 2, code(964, 0), "global row 64 by try 1");
+    indirect_expect(2056, 2, code(964, 0), "global row 64 by try 1", 1);
 
     // dynamic branch on the bimodal table, taken twice
     for (int round = 0; round < 2; round++) begin
@@ -3603,12 +3607,27 @@ module bpu_tb;
       ticks(30);
       hint(code(other + 4, 2), code(984, 0), ClassJump);
       ticks(10);
+      write_register(RegTries, 32'h0);
       fetch(4);
       expect_request(0, code(held - 2, 0), 1'b0, 0, "blocks before the held one");
       expect_request(1, code(held - 1, 0), 1'b0, 0, "blocks before the held one");
       expect_request(2, code(held, 0), 1'b1, round == 0 ? 3 : 1, "held block keeps its rows");
       expect_request(3, round == 0 ? code(916, 0) : code(970, 0), 1'b0, 0, "held block keeps its rows");
+      expect_register(RegTries, 32'd0, "held block predicted by its copied try-0 counter, no search");
     end
+
+    // held in F1 while an indirect branch's training walk reads another row of the same global macro
+    restart(code(80, 0));
+    fetch(1);
+    redirect(log_id[0], code(14, 0));
+    ticks(8);
+    retire(live_order[0], 1'b1, code(80, 2), 1'b1, code(990, 0), ClassIndirect);
+    ticks(40);
+    write_register(RegTries, 32'h0);
+    fetch(4);
+    expect_request(2, code(16, 0), 1'b1, 3, "held block beside a training walk keeps its global row");
+    expect_request(3, code(916, 0), 1'b0, 0, "held block beside a training walk keeps its global row");
+    expect_register(RegTries, 32'd0, "held block beside a training walk predicted by try 0, no search");
     end_subcase();
   endtask
 
@@ -3937,13 +3956,13 @@ module bpu_tb;
     // match virtual branch 0 once, fill virtual branches 1 to 3, then replace the least used
     foreach (first[k]) indirect_train('h500, 1, code(first[k], 0));
     write_register(RegTries, 32'h0);
-    indirect_expect('h500, 1, code(840, 0), "fifth target takes virtual branch 1, the least used");
+    indirect_expect('h500, 1, code(840, 0), "fifth target takes virtual branch 1, the least used", 1);
     expect_register(RegTries, 32'd3, "search cycles of a try-1 prediction, fifth target in virtual branch 1");
 
     // match virtual branch 0 again, whose counter only rises from 0 to 1, so try 1 still predicts
     indirect_train('h500, 1, code(800, 0));
     write_register(RegTries, 32'h0);
-    indirect_expect('h500, 1, code(840, 0), "try 1 predicts after virtual branch 0 matches again");
+    indirect_expect('h500, 1, code(840, 0), "try 1 predicts after virtual branch 0 matches again", 1);
     expect_register(RegTries, 32'd3, "search cycles of a try-1 prediction after virtual branch 0 matches again");
     end_subcase();
   endtask
@@ -3971,10 +3990,10 @@ module bpu_tb;
     // then block 'h201 writes its bimodal row and the global row of block 'h200 in one cycle
     indirect_train('h200, 1, code('h640, 0));
     indirect_train('h200, 1, code('h650, 0));
-    indirect_expect('h200, 1, code('h650, 0), "try 1 after try 0 fell to 1");
+    indirect_expect('h200, 1, code('h650, 0), "try 1 after try 0 fell to 1", 1);
     for (int round = 0; round < 2; round++) dynamic_train('hA00, 1, code('h660, 0));
     dynamic_train('h201, 2, code('h670, 0));
-    indirect_expect('h200, 1, code('h650, 0), "try 0 counter kept beside a bimodal row write");
+    indirect_expect('h200, 1, code('h650, 0), "try 0 counter kept beside a bimodal row write", 1);
     end_subcase();
   endtask
 
@@ -4184,6 +4203,36 @@ module bpu_tb;
     write_register(RegTries, 32'h0);
     follow_jumps(jumps, targets, "jump block after its jump retired over an indirect entry", ids);
     expect_register(RegTries, 32'h0, "no search for the jump block after its jump retired over an indirect entry");
+    end_subcase();
+  endtask
+
+  // A real indirect entry stays where the code now holds a jump. The failed search must go on to a request that the
+  // back end can repair, because the jump owes no redirect.
+  task automatic case_stale_indirect();
+    logic [47:0] jumps [2];
+    logic [47:0] targets [2];
+    int          ids [2];
+    logic [31:0] tries;
+
+    begin_subcase("failed search on a real indirect entry that the code no longer matches");
+    jumps[0] = code('h740, 5);
+    jumps[1] = code('h742, 3);
+    targets[0] = code('h742, 0);
+    targets[1] = code('h748, 0);
+    fresh_start();
+
+    // train the jump into the block and the indirect branch that the block held before
+    restart(code('h740, 0));
+    fetch(1);
+    retire(log_id[0], 1'b1, jumps[0], 1'b1, targets[0], ClassJump);
+    ticks(30);
+    indirect_train('h742, 3, code('h740, 0));
+
+    // reach the block, which now holds a jump at the indirect branch's slot
+    write_register(RegTries, 32'h0);
+    follow_jumps(jumps, targets, "jump over a stale indirect entry", ids);
+    reg_read_word(RegTries, tries);
+    if (tries == 0) fail("stale indirect entry: no search, so the case was not reached");
     end_subcase();
   endtask
 
@@ -4701,6 +4750,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 48);
+    case_stale_indirect();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4728,6 +4783,7 @@ module bpu_tb;
     directed_step(45);
     directed_step(46);
     directed_step(47);
+    directed_step(48);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 

@@ -19,14 +19,10 @@ accept 1
 redirect 5 58000 1 5 1 5
 wait 1e
 accept 3
-# history 2: the search fails and fetch waits
+# history 2: the search fails and fetch goes on at the entry's own target
 redirect 6 58000 1 5 0 5
 wait 1e
-accept 1
-ready 1
-wait 1e
-ready 0
-regread 10 e
+accept 2
 redirect 7 5c000 1 0 1 6
 wait 1e
 accept 1
