@@ -38,11 +38,9 @@ at the top and keeps everything else that you see from outside.
      - as built
      - same layer, x, size and order, on the lowered edge
    * - implementation
-     - routed with no marker and finished without the post-route repair (``route-30``, ``fin-30``), with
-       its global route's overflow kept; not signed off
-     - placed, through the clock-tree stage and global route with this strip (``place-30s``, ``cts-30s``,
-       ``route-30st``, overflow kept), routed with no marker (``route-30s``) and finished without the
-       post-route repair (``fin-30s``); not signed off
+     - routed with no marker and finished without the post-route repair (``route-31``, ``fin-31``);
+       not signed off
+     - placed, through the clock-tree stage and global route (``place-31s``, ``cts-31s``, ``route-31s``); its detailed route did not finish in this step; not signed off
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
 the other changes of timing repair may differ from that netlist, and the pins keep their edges and order.
@@ -50,7 +48,7 @@ The ``[frozen]`` table of ``signoff/short.toml`` holds both against the base's f
 and ``pin_order``). ``make check-pins`` compares the pins of both outlines' databases and fails when the
 short outline's database is missing. On the short outline's floorplan of 17 rows removed against the routed base
 it passed for all 440 signal pins. With the present strip, ``make check-floorplan`` finds the 440 pins of the
-short floorplan at the base's recorded places, and ``make check-pins`` passes on ``fin-30`` and ``fin-30s``.
+short floorplan at the base's recorded places. the 440 pins at the base's places in the short floorplan (`make check-floorplan`); `make check-pins` not run (no final short database)_NOTE
 
 Pins
 ====

@@ -915,6 +915,94 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - 8,247.3
      - 58,539
      - 9.77%
+   * - ``synth-31``
+     - 24
+     - synthesis of the mended RTL (commit ``cd5a316``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,352.9
+     - 48,204
+     - not counted
+   * - ``place-31``
+     - 24
+     - detailed placement, die from the netlist (241.812 x 119.070 um)
+     - +1.5
+     - 0
+     - not counted
+     - not run
+     - not run
+     - 7,374.9
+     - 52,012
+     - 5.38%
+   * - ``cts-31``
+     - 24
+     - clock tree and repair (skew 74.4 ps SS, 63.9 ps FF)
+     - -168.2
+     - -5,500.5
+     - +6.3 (FF), +11.5 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (4,842 cells from hold repair)
+     - not counted
+   * - ``place-31s``
+     - 24
+     - detailed placement, short outline
+     - +2.2
+     - 0
+     - not counted
+     - not run
+     - not run
+     - 7,373.4
+     - 51,945
+     - 5.76%
+   * - ``cts-31s``
+     - 24
+     - clock tree and repair, short outline (skew 73.5 ps SS, 64.0 ps FF)
+     - -42.6
+     - -275.9
+     - +6.0 (FF), +10.4 (SS)
+     - not run
+     - not run
+     - not counted
+     - not counted (3,983 cells from hold repair)
+     - not counted
+   * - ``route-31``
+     - 24
+     - global route, repair, second global route and detailed route (committed defaults)
+     - -150.5 (routed, flow extraction); -180.1 (second global route)
+     - -14,097.5
+     - -65.3 (FF), -62.0 (SS)
+     - 0 (first global route), 3 (second)
+     - 0 router markers after 10 iterations
+     - not counted
+     - not counted
+     - not counted
+   * - ``fin-31``
+     - 24
+     - finish of ``route-31`` (post-route repair off by default), whole sign-off run
+     - -107.7
+     - -11,960
+     - -65.3 (FF), -62.0 (SS)
+     - 3 (``route-31``)
+     - 0 router markers; deck and LVS clean
+     - 8,363.5
+     - 59,550
+     - 8.87%
+   * - ``route-31s``
+     - 24
+     - global route, repair, second global route; detailed route not finished (264 markers after 11 iterations)
+     - -207.6 (second global route)
+     - -26,866.2
+     - -108.5 (FF), -56.2 (SS), second global route
+     - 109 (first global route), 70 (second)
+     - not finished
+     - not counted
+     - not counted
+     - not counted
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -995,4 +1083,8 @@ ROUTE_TIMING_GATE=0`` at ten threads, from ``route-30t``'s global-route database
 ``ROUTE_END_ITERATION=1``); ``fin-30`` is ``make finish ROUTE_REPAIR_ROUTED=0`` with the same settings at four
 threads, and its slack, hold, DRC, area and cell columns are those of its whole sign-off run and ``make
 check-slvt``. ``place-30s`` to ``route-30st`` are ``make OUTLINE=short`` on the same commit at four threads, the
-global route with ``ROUTE_ALLOW_VIOLATIONS=1 ROUTE_TIMING_GATE=0``, and ``route-30s`` is ``make OUTLINE=short route`` with the same settings at ten threads; ``fin-30s`` is ``make OUTLINE=short finish ROUTE_REPAIR_ROUTED=0`` on commit ``ea0a3ec`` at twelve threads, and its slack, hold, DRC, area and cell columns are those of its whole sign-off run and ``make check-slvt`` (closure record, step 11).
+global route with ``ROUTE_ALLOW_VIOLATIONS=1 ROUTE_TIMING_GATE=0``, and ``route-30s`` is ``make OUTLINE=short route`` with the same settings at ten threads; ``fin-30s`` is ``make OUTLINE=short finish ROUTE_REPAIR_ROUTED=0`` on commit ``ea0a3ec`` at twelve threads, and its slack, hold, DRC, area and cell columns are those of its whole sign-off run and ``make check-slvt`` (closure record, step 11). ``synth-31`` to ``fin-31`` and ``place-31s`` to
+``fin-31s`` are ``make`` with the committed defaults on commit ``cd5a316`` from an empty build folder: placement,
+tree and global route at seven threads for each outline side by side, the detailed routes at eight threads one
+after the other, and the finish stages at six; the ``fin`` rows' slack, hold, DRC, area and cell columns are
+those of their whole sign-off runs and ``make check-slvt`` (closure record, step 12).

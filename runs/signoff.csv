@@ -1,23 +1,23 @@
 name,figure,value
-bpu-base,bench_cycles,15718
-bpu-base,bench_fetch_rate_pct,58
-bpu-base,bench_idle_end_ns,4396
-bpu-base,bench_idle_start_ns,1896
+bpu-base,bench_cycles,15698
+bpu-base,bench_fetch_rate_pct,61
+bpu-base,bench_idle_end_ns,4391
+bpu-base,bench_idle_start_ns,1891
 bpu-base,bench_lost_cycles,0
 bpu-base,bench_redirect_latency_cycles,3
-bpu-base,cell_area_um2,8375.20398
-bpu-base,core_area_um2,26942.382
-bpu-base,die_area_um2,28471.06584
+bpu-base,cell_area_um2,8363.46708
+bpu-base,core_area_um2,27252.207
+bpu-base,die_area_um2,28792.55484
 bpu-base,excepted_endpoints,348
 bpu-base,exceptions,8
-bpu-base,hold_slack_ns,-0.086049
+bpu-base,hold_slack_ns,-0.065293
 bpu-base,max_delays_ns,1.25
 bpu-base,period_ns,1.25
-bpu-base,power_mw,78.87642834316203
-bpu-base,setup_slack_ns,-0.194972
-bpu-base,synth_cells,48293
-bpu-base,timed_endpoints,31868
-bpu-base,wire_length_um,867620.449
+bpu-base,power_mw,79.09743998697368
+bpu-base,setup_slack_ns,-0.107715
+bpu-base,synth_cells,48204
+bpu-base,timed_endpoints,31864
+bpu-base,wire_length_um,870429.617
 bpu-short,bench_cycles,15718
 bpu-short,bench_fetch_rate_pct,58
 bpu-short,bench_idle_end_ns,4396

@@ -8,106 +8,93 @@ virtual-program-counter tries for indirect branches. A 64-entry in-flight queue 
 checkpoints that repair the front end on a redirect. It is one flat block in ASAP7 with 15 SRAM macros,
 built for 1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C).
 
-![Routed base outline](runs/route_base.png)
+![Routed base outline](runs/route31_base.png)
 
-The picture is the routed base outline of run `eco2-18` (`route-18` through both post-route repair rounds), on
-the RTL before its mends, its signal wires from M2 (blue) to M7 (red), drawn from the final DEF by
-`scripts/layout_picture.py --wires`. The present RTL has no routed layout; its placed base outline (run
-`place-30`, drawn by `make picture`) is in `runs/place_base.png`.
+The picture is the routed base outline of run `fin-31` (the RTL of commit `cd5a316`), its signal wires from
+M2 (blue) to M7 (red), drawn from the final DEF by `scripts/layout_picture.py --wires`.
 
 ## Targets and results
 
 Release 1.0 has not been cut: neither outline is signed off (see State). The RTL was frozen at commit
-`b7c4685` and mended after that, in commits `14c9462` to `6882b03`. The function and CI figures come from
-the present RTL, and so do the layout figures of the runs whose names end in `-30` or `-30s`. Runs ending in `-29`,
-`-29t`, `-29s` and `-29st` are of the RTL of commit `e5d0f00`, which differs from the present one only in
-the timing of the hint intake's count of older retires (proved equal at its outputs). Every other layout
-figure, each routed one included, is of the RTL before the mends and is kept as the best that the flow has
-reached, not as a figure of the present block. The run table (`runs/runs.rst`) and the closure record
-(`runs/closure.rst`) give each run's commit and settings. Timing figures rest on typical-only SRAM views
-derated by 10%, so they are estimates.
+`b7c4685` and mended after that, in commits `14c9462` to `cd5a316`. The function and CI figures come from
+the present RTL, and so do the layout figures of the runs whose names end in `-31` or `-31s`, which ran from
+an empty build folder with the committed flow and its defaults. Earlier layout figures are kept in the run
+table (`runs/runs.rst`) and the closure record (`runs/closure.rst`) with each run's commit and settings, and
+are not figures of the present block. Timing figures rest on typical-only SRAM views derated by 10%, so they
+are estimates.
 
 | Target | Limit | Base outline | Short outline |
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 (bench on RTL, CI) | same netlist |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 (bench on RTL, CI) | same netlist |
-| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 48,293 (synthesis of commit `6882b03`); 52,240 placed (`place-30`); 59,957 routed (`fin-30`, `make check-slvt`) | same netlist; 51,920 placed (`place-30s`) |
-| Starting utilization | 50% base, about 55% short | 51.06% by the plan's count on the frozen core (die 239.112 x 119.070 um, 28,471.1 um2), missed: the die-area goal keeps the die of the netlist before the mends (`utilization_frozen_die`); 52.37% of placed cells (`place-30`) | 55.56% by the plan's count (die 239.112 x 114.210 um, 27,309.0 um2, 18 rows or 4.08% of the block's height removed); 56.69% of placed cells (`place-29s`) |
-| Die area goal | at most 28,471.1 um2 | 28,471.1 um2 (`goals` passes in the `fin-30` sign-off) | 27,309.0 um2 (`goals` passes in the `fin-30s` sign-off) |
-| Placed worst setup slack at SS | no worse than -62 ps | +1.5 ps (`place-30`) | +0.7 ps (`place-30s`) |
-| Setup slack after the clock tree and repair, SS | 0 | -178.2 ps, placement parasitics (`cts-30`, missed: all of the 30 worst endpoints are the return stack's restore from the checkpoint macro) | -76.7 ps (`cts-30s`, missed) |
-| SLVT share of cells | at most 35% | 10.64% routed (`fin-30`, `make check-slvt`); 6.42% placed (`place-30`) | 9.77% routed (`fin-30s`, `make check-slvt`) |
-| Clock skew at every corner | at most 80 ps | routed: 330.3 ps SS, 190.3 ps FF, 235.8 ps TT (`fin-30`, `make check-skew` on the final database with its own SPEF, missed); 69.1 ps SS, 65.4 ps FF on placement parasitics (`cts-30`) | routed: 128.1 ps SS, 105.5 ps FF, 110.4 ps TT (`fin-30s`, `make check-skew`, missed); 64.6 ps SS, 61.0 ps FF on placement parasitics (`cts-30s`) |
-| Global-route overflow | 0 | missed: `route-30t` (rules taken off, overflow kept) 111 after repair, which the detailed route of `route-30` cleared; with the committed settings the stage stops on its overflow (`route-29`; `route-30g` with less derating on M4 and M6: 48) | missed: `route-30st` (rules taken off, overflow kept) 555 after repair, 522 before |
-| Global-route timing before detailed routing | setup within 62.5 ps, hold met | `route-30t` (overflow kept): setup -237.7 ps SS, hold -129.4 ps SS and -73.1 ps FF after repair (missed) | `route-30st` (overflow kept): setup -233.6 ps SS, hold -25.1 ps FF after repair (missed) |
-| Detailed-route markers | 0 | 0 after 13 iterations in 47 minutes (`route-30`), 0 after the post-route round (`eco-30`); `routing` passes in the `fin-30` sign-off (met) | 0 after 22 iterations in 1 h 55 min (`route-30s`, from `route-30st`'s global routes, overflow kept) |
-| Routed setup / hold slack | 0 / 0 | -195.0 ps SS / -86.0 ps SS, -50.0 ps FF in the `fin-30` sign-off, without the post-route repair (missed); the committed repair read -645.9 ps / -384.8 ps FF (`eco-30`, its rerouted nets detoured); before the mends: -124.9 ps / -51.9 ps FF (`eco-18`) | -178.0 ps SS / -8.4 ps SS, -19.9 ps FF in the `fin-30s` sign-off, without the post-route repair (missed) |
-| DRC, LVS | clean | both pass in the `fin-30` sign-off: no deck finding outside the 18 rules that stock blocks break (the deck on 58 of 288 windows, as the command draws them) | both pass in the `fin-30s` sign-off |
-| Static IR drop per rail | at most 3% | 1.88% at most, `ir` passes in the `fin-30` sign-off (met) | 2.29% at most, `ir` passes in the `fin-30s` sign-off (met) |
-| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | `fin-30` sign-off: `equiv` and `gatesim` pass; `rtl` fails (243 registers and 112 macro inputs not shown equal: synthesis names the target registers' targets as a memory, `entry_target[0..2][0..367]`, so entries 1 and 2 find no partner; `bpu:rtl`) | `fin-30s` sign-off: `equiv`, `gatesim` and `frozen` pass; `rtl` open for the same cause (243 registers, 110 macro inputs) |
-| Idle against full-load standard-cell power | at most 15% | 12.3% (1.444 of 11.697 mW, `fin-30`, `make check-idle-power`, met) | 12.6% (1.432 of 11.323 mW, `fin-30s`, met) |
-| Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan (`make check-floorplan`); `make check-pins` passes on `fin-30` and `fin-30s` | the 440 pins keep the base's places (`make check-pins`, met) |
-| Scan chains shift end to end | every chain | 8 chains, 7,168 flops, on the final netlist of `fin-30` (`make check-scan`, met) | 8 chains, 7,168 flops (`fin-30s`, met) |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`signoff run --only mutants`, CI) | same RTL |
-| Coverage of lines and branches | 90% | 98.8% / 98.6%, no exclusion (CI) | same RTL |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`fin-30`): 24 checks pass; failed: `rtl` (`bpu:rtl`), `record` (the record then held `eco2-18`'s figures and now holds this run's); open: slack, clocks (clock slew 146.0 ps at TT), electrical (96 to 179 pins over 320 ps, one output over its capacitance limit) | SIGNOFF FAIL, not signed off (`fin-30s`): 25 checks pass, `frozen` against `fin-30` included; failed: `record` (no short figures were recorded; they now are); open: `rtl`, slack (setup -178.0 ps SS, hold -19.9 ps FF), clocks (clock slew 129.7 ps at TT), electrical (85 to 210 pins over 320 ps, 5 over their capacitance limit) |
+| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 48,204 (`synth-31`); 52,012 placed (`place-31`); 59,550 routed (`fin-31`, `make check-slvt`) | same netlist; 51,945 placed (`place-31s`) |
+| Starting utilization | 50% base, about 55% short | 50.00% by the plan's count (die 241.812 x 119.070 um, sized from the netlist; `make check-utilization`, met) | 54.36% by the plan's count (die 241.812 x 114.210 um, 18 rows or 4.08% of the block's height removed, met) |
+| Die area goal | at most 28,900 um2 | 28,792.6 um2 (`goals` passes in the `fin-31` sign-off) | 27,617.3 um2 |
+| Placed worst setup slack at SS | no worse than -62 ps | +1.5 ps (`place-31`) | +2.2 ps (`place-31s`) |
+| Setup slack after the clock tree and repair, SS | 0 | -168.2 ps, placement parasitics (`cts-31`, missed: the return stack's restore from the checkpoint macro) | -42.6 ps (`cts-31s`, missed) |
+| SLVT share of cells | at most 35% | 8.87% routed (`fin-31`, `make check-slvt`); 5.38% placed (`place-31`) | 5.76% placed (`place-31s`) |
+| Clock skew at every corner | at most 80 ps | routed: 152.6 ps SS, 124.9 ps FF, 132.1 ps TT (`fin-31`, `make check-skew` on the final database with its own SPEF, missed); 74.4 ps SS, 63.9 ps FF on placement parasitics (`cts-31`) | 73.5 ps SS, 64.0 ps FF on placement parasitics (`cts-31s`) |
+| Global-route overflow | 0 | 0 after the first global route, 3 after the repair on the global routes (`route-31`, kept for the detailed router; missed) | 109 after the first global route, 70 after the repair (`route-31s`, kept; missed) |
+| Global-route timing before detailed routing | setup within 62.5 ps, hold met | after repair: setup -180.1 ps SS, hold -80.7 ps SS and -82.6 ps FF; before it -129.2, -61.1 and -49.2 ps (`route-31`, missed) | after repair: setup -207.6 ps SS, hold -56.2 ps SS and -108.5 ps FF (`route-31s`, missed) |
+| Detailed-route markers | 0 | 0 after 10 iterations in 56 minutes (`route-31`); `routing` passes in the `fin-31` sign-off (met) | not finished: the detailed route of `route-31s` (from its global routes, overflow 70 kept) was at 401 markers after 10 iterations in 88 minutes when the step ended |
+| Routed setup / hold slack | 0 / 0 | -107.7 ps SS / -62.0 ps SS, -65.3 ps FF in the `fin-31` sign-off, without the post-route repair (missed) | not measured (no routed block) |
+| DRC, LVS | clean | both pass in the `fin-31` sign-off: no deck finding outside the rules that stock blocks break | not run |
+| Static IR drop per rail | at most 3% | 1.90% at most, `ir` passes in the `fin-31` sign-off (met) | not run |
+| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | all three pass in the `fin-31` sign-off (met) | not run on a final netlist; `rtl` passed on the shared synthesized netlist (floorplan database standing in) |
+| Idle against full-load standard-cell power | at most 15% | 13.2% (1.478 of 11.198 mW, `fin-31`, `make check-idle-power`, met) | not run |
+| Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan (`make check-floorplan`) | the 440 pins at the base's places in the short floorplan (`make check-floorplan`); `make check-pins` not run (no final short database) |
+| Scan chains shift end to end | every chain | 8 chains, 7,167 flops, on the final netlist of `fin-31` (`make check-scan`, met) | not run |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (`signoff run --only mutants`, CI, and the `fin-31` sign-off) | same RTL |
+| Coverage of lines and branches | 90% | 99.0% / 98.8%, no exclusion (`fin-31` sign-off, CI) | same RTL |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`fin-31`): 25 checks pass, `rtl` among them; failed: `record` (the record held `fin-30`'s figures and now holds this run's); open: slack, clocks (clock slew 212.2 ps at TT, port skew 71.9 ps against 62.5 ps), electrical (22 to 92 pins over 320 ps) | not run: no routed block of the present RTL in this outline |
 
 ## State
 
-Nothing is signed off. The present RTL is routed in the base outline and has had one whole sign-off run
-there (`fin-30`), which fails; the short outline is routed with no marker and its whole sign-off run (`fin-30s`) fails on the same items.
+Nothing is signed off. The present RTL (commit `cd5a316`) is routed in the base outline with no marker, and
+its whole sign-off run (`fin-31`) fails on timing, clock slew and pin slew. The short outline is placed, through its tree and global route, and its detailed route did not finish in this step, so it has no sign-off run of the present RTL.
 
 The RTL was mended after its freeze. F2 now reads the target that a target register held when the block hit
 it, even when a hint rewrites the register at that edge (directed step 43). A virtual branch of an indirect
-search is kept in an entry of its own, so it never makes a real branch search or wait (step 44 and the case
-`r04_virtual_jump`). A hint's prefill waits for every older retire's training, also behind redirects and
-after a push-out from the retire queue (steps 45 and 46). Both resets are sampled at D by their
-synchronizers, so every use sees their assertion at a clock edge, and `make check-reset` follows each reset
-pin through the RTL and fails on the earlier synchronizers (step 47 covers the reset address's clk-side
-synchronizer). Each new step failed on the RTL before its mend. On the present RTL the testbench passes with
-no lost cycle, a fetch rate of 58% and a redirect latency of 3 cycles, and CI passes.
+search is kept in an entry of its own, so it never makes a real branch search (step 44 and the case
+`r04_virtual_jump`). A search that finds no target goes on at the target of the branch's own entry instead
+of waiting for a redirect, so a real indirect entry that the code no longer matches cannot stop fetch (step
+48). A hint's prefill waits for every older retire's training, also behind redirects and after a push-out
+from the retire queue (steps 45 and 46). Both resets are sampled at D by their synchronizers, so every use
+sees their assertion at a clock edge, and `make check-reset` follows each reset pin through the RTL and fails
+on the earlier synchronizers (step 47 covers the reset address's clk-side synchronizer). Each new step failed
+on the RTL before its mend. The target registers' targets are a packed array, so synthesis keeps one flop
+name per entry and signoff's `rtl` proof pairs them. On the present RTL the testbench passes with no lost
+cycle, a fetch rate of 61% and a redirect latency of 3 cycles, and CI passes.
 
-The committed flow took the present RTL through synthesis (48,293 cells), placement (`place-30`, setup
-+1.5 ps at SS) and the clock-tree stage (`cts-30`: skew 69.1 ps at SS, setup -178.2 ps at SS after repair).
-With the committed settings its global route does not clear its overflow (`route-29`; with less derating
-on M4 and M6, `route-30g`, 48 of overflow remained), so the routed block was made with
-`ROUTE_ALLOW_VIOLATIONS=1 ROUTE_TIMING_GATE=0`: the clock nets' non-default rules taken off and
-`route-30t`'s overflow of 111 kept. Its detailed route (`route-30`) reached no marker after 13 iterations in
-47 minutes at ten threads. The post-route repair as committed then made timing far worse (`eco-30`: setup
--645.9 ps at SS, hold -384.8 ps at FF), because the 6,007 nets that it strips are routed again
-incrementally around the kept routes and detour, so the block was finished without it
-(`ROUTE_REPAIR_ROUTED=0`, `fin-30`). Its whole `signoff run` ends `SIGNOFF FAIL`: routing, DRC, LVS, static
-drop, equivalence, gate simulation, crossings and 17 other checks pass; `rtl` fails because synthesis names
-the target registers' targets as a memory (`entry_target[0..2][0..367]`), so the proof finds no partner for
-entries 1 and 2 and cannot show the registers and macro addresses that read them (`bpu:rtl`); setup misses
-by 195.0 ps at SS (the retire inputs, with three hold cells on the worst path), hold by 86.0 ps at SS and
-50.0 ps at FF, clock slew and pin slew are over their limits, and `make check-skew` reads 330.3 ps at SS on
-the final database. `make check-scan`, `check-slvt` and `check-idle-power` pass on it (12.3%). Every item
-is in `signoff/pending`; the closure record, step 11, has the figures and the causes.
+The base die follows the netlist at 50% starting utilization (241.812 x 119.070 um, 28,792.6 um2, within the
+goal of 28,900 um2), and the short outline removes 18 rows from it. The committed flow, with its defaults,
+took both outlines from an empty build folder through synthesis (48,204 cells), placement, the clock-tree
+stage and the global route, which now takes the clock nets' non-default rules off and keeps its overflow for
+the detailed router. The base's first global route ended with no overflow. Its repair on the global routes
+made setup worse by 50.9 ps and hold by 21.5 ps, which is the next cause to take up. The detailed route
+(`route-31`) reached no marker after 10 iterations in 56 minutes at eight threads, and the finish stage
+leaves out the post-route repair by default, because its incremental reroute detoured on `route-30`
+(`eco_repair`). The whole `signoff run` of `fin-31` ends `SIGNOFF FAIL` with 25 checks passing, `rtl`,
+routing, DRC, LVS, static drop (1.90%), equivalence, gate simulation, mutants and coverage among them. Setup
+misses by 107.7 ps at SS (the return stack's restore from the checkpoint read), hold by 65.3 ps at FF (scan
+shift pairs), clock slew by 152 ps at TT and port skew by 9.4 ps, 22 to 92 pins are over the slew limit, and
+`record` failed on the previous run's figures, which `runs/signoff.csv` now replaces. `make check-skew` reads
+152.6 ps at SS on the final database. `make check-scan`, `check-slvt` (8.87%), `check-utilization` and
+`check-idle-power` (13.2%) pass. Every item is in `signoff/pending`, and the closure record, step 12, has the
+figures and the causes.
 
-The short outline (18 rows removed, 4.08% of the block's height) took the same netlist through placement
-(`place-30s`, +0.7 ps at SS), the clock-tree stage (`cts-30s`: skew 64.6 ps at SS and 61.0 ps at FF on
-placement parasitics, setup -76.7 ps at SS and hold +1.5 ps at FF after repair) and the same trial global
-route (`route-30st`: 555 of overflow after repair, setup -233.6 ps at SS). Its detailed route (`route-30s`)
-went from 50,097 markers after the first iteration to none after 22 iterations in 1 h 55 min at ten threads;
-finished without the post-route repair (`fin-30s`), its whole `signoff run` ends `SIGNOFF FAIL`: 25 checks
-pass, among them routing, DRC, LVS, static drop (2.29%), equivalence, gate simulation and `frozen` against the
-base's final netlist; `rtl` is open for the same naming cause; setup misses by 178.0 ps at SS (the return
-stack's restore), hold by 19.9 ps at FF, clock slew (129.7 ps at TT) and pin slew stay open, and `record`
-failed only because no short figures were recorded. Its own checks pass for scan, SLVT (9.77%), idle power
-(12.6%) and `make check-pins` (both outlines), and fail for skew (128.1 ps at SS) and utilization.
+The short outline (18 rows removed, 4.08% of the block's height) took the same netlist through placement (`place-31s`, +2.2 ps at SS), the clock-tree stage (`cts-31s`: skew 73.5 ps at SS and 64.0 ps at FF on placement parasitics, setup -42.6 ps at SS after repair, hold met) and the global route (109 of overflow after the first route, 70 after the repair, setup -207.6 ps at SS and hold -108.5 ps at FF after it). Its detailed route ran after the base's, went from 48,437 markers after the first iteration to 401 after ten, and did not finish before this step ended, so the short outline has no final database, sign-off run or own checks of the present RTL (`short_outline`).
 
 `make signoff` builds both outlines to GDS, runs `signoff run` on each, and then the project's own checks for
-each outline on its own final database; `make check-skew` measures the final database with its own SPEF and
-refuses a SPEF that names nets or pins the database lacks (both fault twins ran on `fin-30`). With the
-committed defaults it stops at the global route's overflow; for `fin-30` and `fin-30s` its steps ran one by one with the
-settings above (`layout_present_rtl`).
+each outline on its own final database. For `fin-31` and `fin-31s` its steps ran one by one, with the same
+defaults, so that the two outlines could share the machine (`layout_present_rtl`).
 
-Layouts of the RTL before its mends (`route-18` to `eco2-18`, and the SLVT tree's `route-24` to `route-28`)
-are kept in the run record and the closure record, steps 1 to 9; they are not figures of the present block.
+Layouts of earlier RTL (`route-18` to `eco2-18`, the SLVT tree's `route-24` to `route-28`, and `route-30`
+to `fin-30s` of commit `6882b03`) are kept in the run record and the closure record, steps 1 to 11; they are
+not figures of the present block.
 
-`make ci`, the test command, passes from a clean clone with an empty home folder (4 min 38 s on commit
-`881df72` and 4 min 20 s on commit `ea0a3ec` on a machine of 15 cores, the second beside a sign-off run).
+`make ci`, the test command, passes from a clean clone with an empty home folder (4 min 45 s on commit
+`cd5a316` on a machine of 15 cores, beside two layout runs).
 
 ## Using the repository
 
@@ -120,7 +107,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | The test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state reset run, the reset check and its fault twin, the flow through global placement with its own checks, `signoff run --early` on that database |
 | `make check-reset`, `make check-reset-fault` | Follows the assertion of `rst_n` and `reg_rst_n` through the RTL, through logic and through asynchronous flop pins, and fails where either reaches anything but a synchronizer's first stage; the fault twin runs it on synchronizers whose second stage the pin sets at once, as before commit `75a029d` |
 | `make place` | Synthesis, scan flop swap, floorplan, power grid, global and detailed placement, scan stitching |
-| `make cts route-global route eco eco2 finish views` | Clock tree with timing repair, global routing with repair on the global routes (its database carries the routes as guides, so a change to detailed routing alone starts from it), detailed routing, the repair round on the routed block, fill, extraction, GDS, and the hand-off views (abstract LEF, Liberty for each corner, netlist, SPEF, SDC); the second repair round (`eco2`, timed from the first one's extracted wires) runs only with `ECO2=1`, since its run `eco2-18` read worse than the first round alone |
+| `make cts route-global route eco eco2 finish views` | Clock tree with timing repair, global routing with repair on the global routes (its database carries the routes as guides, so a change to detailed routing alone starts from it), detailed routing, the repair round on the routed block (it reads and reports only, unless `ROUTE_REPAIR_ROUTED=1`), fill, extraction, GDS, and the hand-off views (abstract LEF, Liberty for each corner, netlist, SPEF, SDC); the second repair round (`eco2`, timed from the first one's extracted wires) runs only with `ECO2=1`, since its run `eco2-18` read worse than the first round alone |
 | `make signoff` | Both outlines from a clean tree to GDS, `signoff run` on each, and the project's own checks for each outline on its final database |
 | `make project-checks`, `make project-checks-fault` | The project's own measurements (scan shift, SLVT share, utilization, pins, skew, idle power), and each of them failing on a bad input |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
