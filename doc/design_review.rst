@@ -339,7 +339,8 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        ``scripts/check_skew.sh`` on the extracted snapshot of ``route-26`` after its fifth iteration (587 markers,
        closure record, step 8) reads 196.8 / 174.7 ps at SS / FF, and the snapshot's setup -106.5 ps at SS: the
        tree's balance on placement parasitics does not hold on routed wires. On the present RTL's routed block
-       (``fin-30``, finished without the post-route repair; closure record, step 11) the ``clocks`` check
-       reads clock slew of 146.0 ps at TT on 294 pins and passes port skew (45.4 ps), ``make check-skew``
-       reads 330.3 ps at SS, and ``make check-review-paths`` reads the resteer loop at -128.1 ps at SS.
+       (``fin-31``, finished without the post-route repair; closure record, step 12) the ``clocks`` check
+       reads clock slew of 212.2 ps at TT on 118 pins and port skew of 71.9 ps against 62.5 ps, ``make
+       check-skew`` reads 152.6 ps at SS, and ``make check-review-paths`` reads the resteer loop at -71.3 ps
+       at SS.
      - open

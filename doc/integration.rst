@@ -308,11 +308,11 @@ arrival at the pin that just meets setup and hold. The full table of 20 ports is
 What was run
 ============
 
-The rows below name their runs. Every run before ``place-29`` was made on the RTL before its mends
-(commits ``14c9462`` to ``6882b03``), so its figures, the port timing and views above included, are not
-figures of the present block; rows of such runs say so. The present RTL is routed in the base outline
-(``route-30``, finished without the post-route repair as ``fin-30``) and has had one whole sign-off run
-there; the short outline is routed with no marker and finished (``route-30s``, ``fin-30s``) and has had one whole sign-off run. No views of the present RTL have been written.
+The rows below name their runs. Runs before ``synth-31`` were made on earlier RTL (before the mends, or
+commit ``6882b03``), so their figures, the port timing and views above included, are not figures of the
+present block; rows of such runs say so. The present RTL (commit ``cd5a316``) is routed in the base outline
+(``route-31``, finished without the post-route repair as ``fin-31``) and has had one whole sign-off run
+there. The short outline is placed and through its tree and global route; its detailed route did not finish in this step. No views of the present RTL have been written.
 
 .. list-table::
    :header-rows: 1
@@ -322,33 +322,29 @@ there; the short outline is routed with no marker and finished (``route-30s``, `
      - Run
      - Result
    * - base outline, routed
-     - ``route-30``, ``fin-30``
-     - Routed with no marker after 13 iterations from global routes that kept an overflow of 111 and had the
-       clock nets' non-default rules taken off (``route-30``), then finished without the post-route repair,
-       whose rerouted nets detoured (``eco-30``). The ``routing``, ``drc`` and ``lvs`` checks of the whole
-       sign-off run pass.
+     - ``route-31``, ``fin-31``
+     - Routed with no marker after 10 iterations from global routes with an overflow of 3, the clock nets'
+       non-default rules taken off, then finished without the post-route repair (the committed defaults).
+       The ``routing``, ``drc``, ``lvs`` and ``rtl`` checks of the whole sign-off run pass.
    * - timing, base outline
-     - ``fin-30``
-     - Setup -195.0 ps at SS, hold -86.0 ps at SS and -50.0 ps at FF; clock slew 146.0 ps at TT on 294 pins,
-       all open; port skew 45.4 ps, passed. ``make check-skew`` reads 330.3 ps at SS.
+     - ``fin-31``
+     - Setup -107.7 ps at SS, hold -62.0 ps at SS and -65.3 ps at FF; clock slew 212.2 ps at TT on 118 pins
+       and port skew 71.9 ps against 62.5 ps, all open. ``make check-skew`` reads 152.6 ps at SS.
    * - IR drop, base outline
-     - ``fin-30``
-     - 1.88% at most against 3%, passed (``ir`` check of the whole sign-off run).
+     - ``fin-31``
+     - 1.90% at most against 3%, passed (``ir`` check of the whole sign-off run).
    * - views, base outline
      - ``eco-18`` database (RTL before the mends)
      - Written from the final database, linked and placed at SS, TT and FF (``make views views-check``). The
        SS model came within 8.6 ps of the block without derates (limit 10 ps) and within 55.0 ps of the block
        with them. The ``route-18`` views read 8.6 and 48.1 ps, the ``route-12`` views 8.8 and 43.7 ps.
    * - pins across outlines
-     - short floorplan against ``route-12``
-     - ``make check-pins`` passed on the floorplan of 17 rows removed. Not yet run with the present strip
-       or on a routed short outline; ``make check-floorplan`` passes on the short floorplan of ``place-29s``.
+     - ``fin-30``, ``fin-30s`` (commit ``6882b03``), short floorplan of ``place-31s``
+     - ``make check-pins`` passed on ``fin-30`` and ``fin-30s``; ``make check-floorplan`` finds the 440 pins
+       of the short floorplan of the present RTL at the base's places. ``make check-pins`` has not run on the present RTL, since the short outline has no final database.
    * - short outline, present RTL
-     - ``place-30s`` to ``route-30s``
-     - Placed (+0.7 ps at SS), through the clock-tree stage (skew 64.6 ps at SS, setup -76.7 ps after repair)
-       and the global route with its overflow kept (555 after repair), and routed with no marker after 22
-       iterations. Its whole sign-off run (``fin-30s``) reads setup -178.0 ps at SS and hold -19.9 ps at FF;
-       ``frozen``, ``routing``, ``drc``, ``lvs`` and ``ir`` (2.29%) pass.
+     - ``place-31s`` to ``route-31s``
+     - Placed (+2.2 ps at SS), through the clock-tree stage (skew 73.5 ps at SS, setup -42.6 ps after repair) and the global route with its overflow kept (109, then 70 after repair); the detailed route went from 48,437 markers to 245 in 12 iterations and did not finish in this step. No sign-off run.
    * - short outline, RTL before the mends
      - ``place-16s``, ``cts-16s``
      - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that
