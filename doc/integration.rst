@@ -312,7 +312,7 @@ The rows below name their runs. Runs before ``synth-31`` were made on earlier RT
 commit ``6882b03``), so their figures, the port timing and views above included, are not figures of the
 present block; rows of such runs say so. The present RTL (commit ``cd5a316``) is routed in the base outline
 (``route-31``, finished without the post-route repair as ``fin-31``) and has had one whole sign-off run
-there. The short outline is placed and through its tree and global route; its detailed route did not finish in this step. No views of the present RTL have been written.
+there. The short outline is placed and through its tree and global route; its detailed route was stopped at 175 markers. No views of the present RTL have been written.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +344,7 @@ there. The short outline is placed and through its tree and global route; its de
        of the short floorplan of the present RTL at the base's places. ``make check-pins`` has not run on the present RTL, since the short outline has no final database.
    * - short outline, present RTL
      - ``place-31s`` to ``route-31s``
-     - Placed (+2.2 ps at SS), through the clock-tree stage (skew 73.5 ps at SS, setup -42.6 ps after repair) and the global route with its overflow kept (109, then 70 after repair); the detailed route went from 48,437 markers to 245 in 12 iterations and did not finish in this step. No sign-off run.
+     - Placed (+2.2 ps at SS), through the clock-tree stage (skew 73.5 ps at SS, setup -42.6 ps after repair) and the global route with its overflow kept (109, then 70 after repair); the detailed route went from 48,437 markers to 175 in 14 iterations and was stopped. No sign-off run.
    * - short outline, RTL before the mends
      - ``place-16s``, ``cts-16s``
      - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that

@@ -994,12 +994,12 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - 8.87%
    * - ``route-31s``
      - 24
-     - global route, repair, second global route; detailed route not finished (264 markers after 11 iterations)
+     - global route, repair, second global route; detailed route stopped (175 markers after 14 iterations)
      - -207.6 (second global route)
      - -26,866.2
      - -108.5 (FF), -56.2 (SS), second global route
      - 109 (first global route), 70 (second)
-     - not finished
+     - 175 router markers (stopped)
      - not counted
      - not counted
      - not counted

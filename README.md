@@ -29,14 +29,14 @@ are estimates.
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 (bench on RTL, CI) | same netlist |
 | Cells at synthesis (`TargetEntries` 24) | about 50,000 | 48,204 (`synth-31`); 52,012 placed (`place-31`); 59,550 routed (`fin-31`, `make check-slvt`) | same netlist; 51,945 placed (`place-31s`) |
 | Starting utilization | 50% base, about 55% short | 50.00% by the plan's count (die 241.812 x 119.070 um, sized from the netlist; `make check-utilization`, met) | 54.36% by the plan's count (die 241.812 x 114.210 um, 18 rows or 4.08% of the block's height removed, met) |
-| Die area goal | at most 28,900 um2 | 28,792.6 um2 (`goals` passes in the `fin-31` sign-off) | 27,617.3 um2 |
+| Die area goal | at most 28,900 um2 | 28,792.6 um2 (`goals` passes in the `fin-31` sign-off) | 27,617.3 um2 (floorplan of `place-31s`; no sign-off run) |
 | Placed worst setup slack at SS | no worse than -62 ps | +1.5 ps (`place-31`) | +2.2 ps (`place-31s`) |
 | Setup slack after the clock tree and repair, SS | 0 | -168.2 ps, placement parasitics (`cts-31`, missed: the return stack's restore from the checkpoint macro) | -42.6 ps (`cts-31s`, missed) |
 | SLVT share of cells | at most 35% | 8.87% routed (`fin-31`, `make check-slvt`); 5.38% placed (`place-31`) | 5.76% placed (`place-31s`) |
 | Clock skew at every corner | at most 80 ps | routed: 152.6 ps SS, 124.9 ps FF, 132.1 ps TT (`fin-31`, `make check-skew` on the final database with its own SPEF, missed); 74.4 ps SS, 63.9 ps FF on placement parasitics (`cts-31`) | 73.5 ps SS, 64.0 ps FF on placement parasitics (`cts-31s`) |
 | Global-route overflow | 0 | 0 after the first global route, 3 after the repair on the global routes (`route-31`, kept for the detailed router; missed) | 109 after the first global route, 70 after the repair (`route-31s`, kept; missed) |
 | Global-route timing before detailed routing | setup within 62.5 ps, hold met | after repair: setup -180.1 ps SS, hold -80.7 ps SS and -82.6 ps FF; before it -129.2, -61.1 and -49.2 ps (`route-31`, missed) | after repair: setup -207.6 ps SS, hold -56.2 ps SS and -108.5 ps FF (`route-31s`, missed) |
-| Detailed-route markers | 0 | 0 after 10 iterations in 56 minutes (`route-31`); `routing` passes in the `fin-31` sign-off (met) | not finished: the detailed route of `route-31s` (from its global routes, overflow 70 kept) was at 401 markers after 10 iterations in 88 minutes when the step ended |
+| Detailed-route markers | 0 | 0 after 10 iterations in 56 minutes (`route-31`); `routing` passes in the `fin-31` sign-off (met) | not finished: the detailed route of `route-31s` (from its global routes, overflow 70 kept) was stopped at 175 markers after 14 iterations in 2 h 11 min at eight threads, its iterations growing to 17 minutes each |
 | Routed setup / hold slack | 0 / 0 | -107.7 ps SS / -62.0 ps SS, -65.3 ps FF in the `fin-31` sign-off, without the post-route repair (missed) | not measured (no routed block) |
 | DRC, LVS | clean | both pass in the `fin-31` sign-off: no deck finding outside the rules that stock blocks break | not run |
 | Static IR drop per rail | at most 3% | 1.90% at most, `ir` passes in the `fin-31` sign-off (met) | not run |
@@ -51,7 +51,7 @@ are estimates.
 ## State
 
 Nothing is signed off. The present RTL (commit `cd5a316`) is routed in the base outline with no marker, and
-its whole sign-off run (`fin-31`) fails on timing, clock slew and pin slew. The short outline is placed, through its tree and global route, and its detailed route did not finish in this step, so it has no sign-off run of the present RTL.
+its whole sign-off run (`fin-31`) fails on timing, clock slew and pin slew. The short outline is placed, through its tree and global route, and its detailed route was stopped at 175 markers after 14 iterations, so it has no sign-off run of the present RTL.
 
 The RTL was mended after its freeze. F2 now reads the target that a target register held when the block hit
 it, even when a hint rewrites the register at that edge (directed step 43). A virtual branch of an indirect
@@ -83,7 +83,7 @@ shift pairs), clock slew by 152 ps at TT and port skew by 9.4 ps, 22 to 92 pins 
 `check-idle-power` (13.2%) pass. Every item is in `signoff/pending`, and the closure record, step 12, has the
 figures and the causes.
 
-The short outline (18 rows removed, 4.08% of the block's height) took the same netlist through placement (`place-31s`, +2.2 ps at SS), the clock-tree stage (`cts-31s`: skew 73.5 ps at SS and 64.0 ps at FF on placement parasitics, setup -42.6 ps at SS after repair, hold met) and the global route (109 of overflow after the first route, 70 after the repair, setup -207.6 ps at SS and hold -108.5 ps at FF after it). Its detailed route ran after the base's, went from 48,437 markers after the first iteration to 401 after ten, and did not finish before this step ended, so the short outline has no final database, sign-off run or own checks of the present RTL (`short_outline`).
+The short outline (18 rows removed, 4.08% of the block's height) took the same netlist through placement (`place-31s`, +2.2 ps at SS), the clock-tree stage (`cts-31s`: skew 73.5 ps at SS and 64.0 ps at FF on placement parasitics, setup -42.6 ps at SS after repair, hold met) and the global route (109 of overflow after the first route, 70 after the repair, setup -207.6 ps at SS and hold -108.5 ps at FF after it). Its detailed route ran after the base's, went from 48,437 markers after the first iteration to 175 after fourteen, its last iterations taking 12 and 17 minutes, and was stopped, so the short outline has no final database, sign-off run or own checks of the present RTL (`short_outline`).
 
 `make signoff` builds both outlines to GDS, runs `signoff run` on each, and then the project's own checks for
 each outline on its own final database. For `fin-31` and `fin-31s` its steps ran one by one, with the same
@@ -94,7 +94,7 @@ to `fin-30s` of commit `6882b03`) are kept in the run record and the closure rec
 not figures of the present block.
 
 `make ci`, the test command, passes from a clean clone with an empty home folder (4 min 45 s on commit
-`cd5a316` on a machine of 15 cores, beside two layout runs).
+`cd5a316` and 4 min 25 s on commit `1ef0096`, on a machine of 15 cores beside layout runs).
 
 ## Using the repository
 
