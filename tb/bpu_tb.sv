@@ -3814,6 +3814,49 @@ module bpu_tb;
     end_subcase();
   endtask
 
+  // a held block keeps its own global counter while a hint lookup reads a row with another counter
+  task automatic case_held_lookup();
+    logic [47:0] first = code(900, 0);
+    logic [47:0] second = code(904, 0);
+    begin_subcase("held block against the lookup of a row with another global counter");
+    fresh_start();
+
+    // Blocks 80 and 112 use field 0 of global macro 2, on rows 2 and 3.
+    hint(code(112, 4), code(700, 0), ClassJump);
+    indirect_train(80, 2, first);
+
+    // held counter 2 against 0, then 1 against 2
+    for (int round = 0; round < 2; round++) begin
+      logic [47:0] target = round == 0 ? first : second;
+
+      // raise block 112, move block 80 to try 1
+      if (round == 1) begin
+        indirect_train(112, 2, code(920, 0));
+        restart(code(80, 0));
+        fetch(1);
+        retire(log_id[0], 1'b1, code(80, 2), 1'b1, second, ClassIndirect);
+        ticks(40);
+        indirect_expect(112, 2, code(920, 0), "block 112 at counter 2");
+      end
+      indirect_expect(80, 2, target, $sformatf("round %0d before the hold", round), round);
+
+      // Hold block 80 in F1 and repeat the hint, which writes nothing. The lookup edge after its prefill read is
+      // then the last table edge before block 80 issues, so a copy loaded there would show the counter of row 3
+      // and not the macro's idle output, which the simulator fills at random.
+      write_register(RegTries, 32'h0);
+      restart(code(78, 0));
+      ticks(10);
+      hint(code(112, 4), code(700, 0), ClassJump);
+      ticks(10);
+      fetch(4);
+      expect_request(2, code(80, 0), 1'b1, 2, $sformatf("round %0d held block keeps its global counter", round));
+      expect_request(3, target, 1'b0, 0, $sformatf("round %0d held block keeps its global counter", round));
+      expect_register(RegTries, round == 0 ? 32'd0 : 32'd3,
+                      $sformatf("round %0d held block keeps its global counter, search cycles", round));
+    end
+    end_subcase();
+  endtask
+
   // a hint after a target-register flush takes a new entry, never the invalid one that held its branch
   task automatic case_flushed_entry();
     begin_subcase("hint after a target-register flush");
@@ -4756,6 +4799,12 @@ module bpu_tb;
     directed_now = -1;
   end
 
+  initial begin
+    wait (directed_now == 49);
+    case_held_lookup();
+    directed_now = -1;
+  end
+
   task automatic directed_step(int step);
     directed_now = step;
     wait (directed_now == -1);
@@ -4784,6 +4833,7 @@ module bpu_tb;
     directed_step(46);
     directed_step(47);
     directed_step(48);
+    directed_step(49);
     $display("directed: %0d sub-cases passed, %0d failed", subcases_passed, subcases_failed);
   endtask
 
