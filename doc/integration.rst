@@ -110,7 +110,7 @@ West and east pins stay below the strip that the short outline removes. ``clk`` 
 The external delay is what the chip may spend outside the block, and the minimum external delay is 0 on
 every port. It is counted from the mean arrival of the port's clock at the block's registers, not from the
 clock pin, so the SDC views name one register clock pin near that mean as the reference. In the routed base
-block (``route-12``) the mean arrival at SS is 392.9 ps for ``clk`` and 116.0 ps for ``reg_clk``. In
+block (``fin-31``) the mean arrival at SS is 405.2 ps for ``clk`` and 103.9 ps for ``reg_clk``. In
 ``shift`` every port has 2,000 ps at the 10 ns shift clock. ``rst_n`` and ``reg_rst_n`` are the exception in
 both modes. They may change at any time, so they have no external-delay budget, and the block holds only the
 path from each of them to its synchronizers within 1,250 ps.
@@ -185,8 +185,8 @@ lies outside the die give no point. If your bumps land elsewhere, the drop figur
 
 The analysis runs from the bumps through the block's own M8 and M9, so the whole 3% static drop allowed per
 rail (18.9 mV at 0.63 V) belongs to the block and none of it is left for the chip. In the whole sign-off run
-of ``eco-18`` the block used 1.52% on VDD (10.7 mV, worst at ``place10149``, 76.63, 87.21 um) and
-1.88% on VSS (13.1 mV, worst at the in-flight queue macro by the west edge, 8.50, 72.24 um). The SRAM macros' power
+of ``fin-31`` the block used 1.33% on VDD (9.3 mV) and 1.90% on VSS (13.3 mV), both worst at the in-flight
+queue macro by the west edge (8.50, 72.24 um). The SRAM macros' power
 in the analysis is their Liberty power plus the milliwatts that the plan gives each macro. The earlier
 grid, which ended on M7 with straps 3.2 um apart, used 7.19% and 8.36% in ``route-12``.
 
@@ -233,10 +233,10 @@ final database. Every timing model and each mode's SDC is written in a session o
      - The routed clock tree at SS, which sets the reference register of each port budget.
 
 The timing models leave out the input drivers, so you add your own driver, and their clock-pin arcs give
-the block's insertion delay (338.5 to 537.9 ps at SS in ``route-12``). Note that the models carry neither
+the block's insertion delay (328.5 to 513.3 ps at SS in ``fin-31``). Note that the models carry neither
 the 5% on-chip variation nor the SRAM derate of the block's own timing, and that each clock-to-output arc
 gives only the latest arrival. Apply your own variation to paths through the block, and do not judge hold
-at the block's outputs from the models, because the earliest output arrival at SS is up to 139.4 ps sooner
+at the block's outputs from the models, because the earliest output arrival at SS is up to 296.5 ps sooner
 than the SS model gives on the ports compared below. The models cover ``func`` only, with ``scan_en`` at 0.
 
 ``make views-check`` reads the abstract and each model into a small top that instantiates the block, links
@@ -250,56 +250,56 @@ and on an abstract with one pin moved by 48 nm.
    :header-rows: 1
    :widths: 30 17 17 18 18
 
-   * - Port and figure (SS, ``route-12``)
+   * - Port and figure (SS, ``fin-31``)
      - Block (ps)
      - Block without derates (ps)
      - SS model (ps)
      - Model less block (ps)
    * - ``ic_req_ready`` latest input
-     - 1,139.7
-     - 1,165.1
-     - 1,165.1
-     - +25.4
+     - 1,267.5
+     - 1,287.4
+     - 1,287.4
+     - +19.9
    * - ``ic_req_valid`` latest output
-     - 768.9
-     - 732.3
-     - 737.4
-     - -31.5
+     - 940.1
+     - 895.4
+     - 899.6
+     - -40.5
    * - ``ic_req_valid`` earliest output
-     - 638.2
-     - 671.8
-     - 736.1
-     - +97.9
+     - 598.0
+     - 629.5
+     - 894.5
+     - +296.5
    * - ``dec_hint_valid`` latest input
-     - 808.4
-     - 852.1
-     - 852.1
-     - +43.7
+     - 965.4
+     - 1,010.2
+     - 1,010.2
+     - +44.8
    * - ``dec_hint_ready`` earliest output
-     - 617.0
-     - 649.5
-     - 756.4
-     - +139.4
+     - 664.7
+     - 699.7
+     - 832.0
+     - +167.3
    * - ``be_redirect_valid`` latest input
-     - 1,073.4
-     - 1,116.6
-     - 1,116.6
-     - +43.2
+     - 1,107.1
+     - 1,149.5
+     - 1,149.5
+     - +42.4
    * - ``be_redirect_valid`` earliest input
-     - 241.3
-     - 200.5
-     - 200.5
-     - -40.8
+     - 263.1
+     - 238.0
+     - 238.0
+     - -25.1
    * - ``reg_req`` latest input
-     - 4,829.8
-     - 4,838.2
-     - 4,838.2
+     - 4,827.6
+     - 4,836.0
+     - 4,836.0
      - +8.4
    * - ``reg_ack`` latest output
-     - 258.6
-     - 246.2
-     - 254.3
-     - -4.3
+     - 255.6
+     - 243.4
+     - 250.9
+     - -4.7
 
 Times are from the launching clock edge at the clock pin. An input's latest and earliest figures are the
 arrival at the pin that just meets setup and hold. The full table of 20 ports is written to
@@ -309,10 +309,9 @@ What was run
 ============
 
 The rows below name their runs. Runs before ``synth-31`` were made on earlier RTL (before the mends, or
-commit ``6882b03``), so their figures, the port timing and views above included, are not figures of the
-present block; rows of such runs say so. The present RTL (commit ``cd5a316``) is routed in the base outline
+commit ``6882b03``), so their figures are not figures of the present block, and rows of such runs say so. The present RTL (commit ``cd5a316``) is routed in the base outline
 (``route-31``, finished without the post-route repair as ``fin-31``) and has had one whole sign-off run
-there. The short outline is placed and through its tree and global route; its detailed route was stopped at 175 markers. No views of the present RTL have been written.
+there, and its views are written from that layout. The short outline is placed and through its tree and global route; its detailed route was stopped at 175 markers.
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +333,10 @@ there. The short outline is placed and through its tree and global route; its de
      - ``fin-31``
      - 1.90% at most against 3%, passed (``ir`` check of the whole sign-off run).
    * - views, base outline
-     - ``eco-18`` database (RTL before the mends)
+     - ``fin-31``
      - Written from the final database, linked and placed at SS, TT and FF (``make views views-check``). The
-       SS model came within 8.6 ps of the block without derates (limit 10 ps) and within 55.0 ps of the block
-       with them. The ``route-18`` views read 8.6 and 48.1 ps, the ``route-12`` views 8.8 and 43.7 ps.
+       SS model came within 8.0 ps of the block without derates (limit 10 ps) and within 44.8 ps of the block
+       with them.
    * - pins across outlines
      - ``fin-30``, ``fin-30s`` (commit ``6882b03``), short floorplan of ``place-31s``
      - ``make check-pins`` passed on ``fin-30`` and ``fin-30s``; ``make check-floorplan`` finds the 440 pins

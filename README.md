@@ -44,7 +44,7 @@ are estimates.
 | Idle against full-load standard-cell power | at most 15% | 13.2% (1.478 of 11.198 mW, `fin-31`, `make check-idle-power`, met) | not run |
 | Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan (`make check-floorplan`) | the 440 pins at the base's places in the short floorplan (`make check-floorplan`); `make check-pins` not run (no final short database) |
 | Scan chains shift end to end | every chain | 8 chains, 7,167 flops, on the final netlist of `fin-31` (`make check-scan`, met) | not run |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (`signoff run --only mutants`, CI, and the `fin-31` sign-off) | same RTL |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 (`signoff run --only mutants` and CI, with directed step 49; 27 of 30 in the `fin-31` sign-off, before it) | same RTL |
 | Coverage of lines and branches | 90% | 99.0% / 98.8%, no exclusion (`fin-31` sign-off, CI) | same RTL |
 | Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`fin-31`): 25 checks pass, `rtl` among them; failed: `record` (the record held `fin-30`'s figures and now holds this run's); open: slack, clocks (clock slew 212.2 ps at TT, port skew 71.9 ps against 62.5 ps), electrical (22 to 92 pins over 320 ps) | not run: no routed block of the present RTL in this outline |
 
