@@ -208,11 +208,15 @@ $(CTS_DB): $(STAMPS)/cts.hash
 	@cat $(REPORTS)/cts.txt
 
 # Route globally, repair on the global routes and route globally again
+# ROUTE_ALLOW_VIOLATIONS changes the global route only where its overflow is not kept or its timing gate is on,
+# so only then does it enter the stage's key, and a detailed route that keeps its markers starts from the same
+# global routes.
+ROUTE_GLOBAL_ALLOW = $(if $(filter 1,$(ROUTE_KEEP_OVERFLOW)),$(if $(filter 1,$(ROUTE_TIMING_GATE)),$(ROUTE_ALLOW_VIOLATIONS),0),$(ROUTE_ALLOW_VIOLATIONS))
 # The database carries the global routes as guides, so that a change to detailed routing alone starts from it.
 $(STAMPS)/route_global.hash: $(CTS_DB) FORCE
 	$(call stamp,$(CORNER_SCRIPTS) flow/route_global.tcl $(SDC_FILES) $(CTS_DB),$(HOLD_MARGIN_PS) \
 	    $(ROUTE_REPAIR_TNS_PERCENT) $(PLACE_MAX_UTILIZATION) $(ROUTE_LAYER_ADJUSTMENT) $(ROUTE_LAYER_ADJUSTMENTS) \
-	    $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(ROUTE_KEEP_OVERFLOW) $(ROUTE_ALLOW_VIOLATIONS) $(ROUTE_TIMING_GATE))
+	    $(ROUTE_CONGESTION_ITERATIONS) $(ROUTE_REPAIR) $(ROUTE_KEEP_OVERFLOW) $(ROUTE_GLOBAL_ALLOW) $(ROUTE_TIMING_GATE))
 
 $(GLOBAL_ROUTE_DB): $(STAMPS)/route_global.hash
 	$(OPENROAD) -log $(LOGS)/route_global.log flow/route_global.tcl > $(LOGS)/route_global.out 2>&1 \
