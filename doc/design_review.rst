@@ -342,5 +342,7 @@ Bench cases are named after their row and run inside the testbench runs ``test=d
        (``fin-31``, finished without the post-route repair; closure record, step 12) the ``clocks`` check
        reads clock slew of 212.2 ps at TT on 118 pins and port skew of 71.9 ps against 62.5 ps, ``make
        check-skew`` reads 152.6 ps at SS, and ``make check-review-paths`` reads the resteer loop at -71.3 ps
-       at SS.
+       at SS. The short outline's ``fin-31s`` (finished with 175 router markers kept; closure record, step 13)
+       reads clock slew of 136.6 ps at TT on 372 pins, port skew of 69.7 ps and 174.3 ps at SS in ``make
+       check-skew``.
      - open

@@ -40,7 +40,8 @@ at the top and keeps everything else that you see from outside.
    * - implementation
      - routed with no marker and finished without the post-route repair (``route-31``, ``fin-31``);
        not signed off
-     - placed, through the clock-tree stage and global route (``place-31s``, ``cts-31s``, ``route-31s``); its detailed route did not finish in this step; not signed off
+     - detailed route stopped after 14 iterations with 175 markers kept, then finished (``route-31s3``,
+       ``fin-31s``); not signed off
 
 The short outline places and routes the base outline's final netlist again. Only sizing, buffering and
 the other changes of timing repair may differ from that netlist, and the pins keep their edges and order.
@@ -48,7 +49,8 @@ The ``[frozen]`` table of ``signoff/short.toml`` holds both against the base's f
 and ``pin_order``). ``make check-pins`` compares the pins of both outlines' databases and fails when the
 short outline's database is missing. On the short outline's floorplan of 17 rows removed against the routed base
 it passed for all 440 signal pins. With the present strip, ``make check-floorplan`` finds the 440 pins of the
-short floorplan at the base's recorded places. the 440 pins at the base's places in the short floorplan (`make check-floorplan`); `make check-pins` not run (no final short database)_NOTE
+short floorplan at the base's recorded places, and ``make check-pins`` passes on the final databases of
+``fin-31`` and ``fin-31s``.
 
 Pins
 ====
@@ -311,7 +313,8 @@ What was run
 The rows below name their runs. Runs before ``synth-31`` were made on earlier RTL (before the mends, or
 commit ``6882b03``), so their figures are not figures of the present block, and rows of such runs say so. The present RTL (commit ``cd5a316``) is routed in the base outline
 (``route-31``, finished without the post-route repair as ``fin-31``) and has had one whole sign-off run
-there, and its views are written from that layout. The short outline is placed and through its tree and global route; its detailed route was stopped at 175 markers.
+there, and its views are written from that layout. The short outline's detailed route does not converge, so it
+was finished with 175 router markers and has had one whole sign-off run in that state (``fin-31s``).
 
 .. list-table::
    :header-rows: 1
@@ -338,12 +341,18 @@ there, and its views are written from that layout. The short outline is placed a
        SS model came within 8.0 ps of the block without derates (limit 10 ps) and within 44.8 ps of the block
        with them.
    * - pins across outlines
-     - ``fin-30``, ``fin-30s`` (commit ``6882b03``), short floorplan of ``place-31s``
-     - ``make check-pins`` passed on ``fin-30`` and ``fin-30s``; ``make check-floorplan`` finds the 440 pins
-       of the short floorplan of the present RTL at the base's places. ``make check-pins`` has not run on the present RTL, since the short outline has no final database.
+     - ``fin-31``, ``fin-31s``
+     - ``make check-pins`` passed: the 440 pins are on their sides in both outlines, west and east pins below
+       the top strip, and the short outline's pins equal the base's.
    * - short outline, present RTL
-     - ``place-31s`` to ``route-31s``
-     - Placed (+2.2 ps at SS), through the clock-tree stage (skew 73.5 ps at SS, setup -42.6 ps after repair) and the global route with its overflow kept (109, then 70 after repair); the detailed route went from 48,437 markers to 175 in 14 iterations and was stopped. No sign-off run.
+     - ``place-31s`` to ``fin-31s``
+     - Placed (+2.2 ps at SS), through the clock-tree stage (skew 73.5 ps at SS, setup -42.6 ps after repair)
+       and the global route with its overflow kept (109, then 70 after repair). The detailed route does not
+       converge: it was stopped after 14 iterations with 175 markers kept in the north end of the centre
+       channel, then finished and run through sign-off once (``fin-31s``: ``SIGNOFF FAIL``, 23 checks passing, ``rtl``
+       and ``frozen`` among them; ``routing``, ``drc`` and ``lvs`` fail on those markers; setup -185.4 ps at SS,
+       hold -82.7 ps at FF, static drop 1.91%, idle 12.6%, ``make check-skew`` 174.3 ps at SS). No views
+       written.
    * - short outline, RTL before the mends
      - ``place-16s``, ``cts-16s``
      - Placed (-22.3 ps at SS) and through the clock-tree stage (-199.4 ps at SS after a legalization that

@@ -1003,6 +1003,39 @@ of the kit's deck and the shorts of LVS in its whole sign-off run.
      - not counted
      - not counted
      - not counted
+   * - ``route-31s2``
+     - 24
+     - detailed route again from ``route-31s``'s global routes at twelve threads; stopped in iteration 15
+     - not measured
+     - not measured
+     - not measured
+     - 70 (``route-31s``)
+     - 159 router markers after iteration 14 (stopped)
+     - not counted
+     - not counted
+     - not counted
+   * - ``route-31s3``
+     - 24
+     - detailed route for 14 iterations with its markers kept
+     - -182.1 (routed, flow extraction)
+     - -18,863.6
+     - -82.7 (FF), -28.4 (SS)
+     - 70 (``route-31s``)
+     - 175 router markers (kept)
+     - not counted
+     - not counted
+     - not counted
+   * - ``fin-31s``
+     - 24
+     - finish of ``route-31s3`` (post-route repair off by default), whole sign-off run
+     - -185.4
+     - -18,930
+     - -82.7 (FF), -28.4 (SS)
+     - 70 (``route-31s``)
+     - 215 routing markers, 6 deck markers, 29 shorts
+     - 8,367.7
+     - 59,487
+     - 11.08%
 
 Cell counts of the synthesis runs are mapped standard cells before scan swap and placement buffering.
 Cell counts of the placement runs include the buffers and resized cells that repair added, and the tap
@@ -1087,4 +1120,8 @@ global route with ``ROUTE_ALLOW_VIOLATIONS=1 ROUTE_TIMING_GATE=0``, and ``route-
 ``fin-31s`` are ``make`` with the committed defaults on commit ``cd5a316`` from an empty build folder: placement,
 tree and global route at seven threads for each outline side by side, the detailed routes at eight threads one
 after the other, and the finish stages at six; the ``fin`` rows' slack, hold, DRC, area and cell columns are
-those of their whole sign-off runs and ``make check-slvt`` (closure record, step 12).
+those of their whole sign-off runs and ``make check-slvt`` (closure record, step 12). ``route-31s2`` is ``make OUTLINE=short route`` on the same
+commit at twelve threads, and ``route-31s3`` and ``fin-31s`` are ``make OUTLINE=short route`` and ``make OUTLINE=short
+finish`` with ``ROUTE_ALLOW_VIOLATIONS=1 ROUTE_END_ITERATION=13`` at twelve threads on commit ``3b7e5c1`` (the
+flow of ``cd5a316`` with the global route's key mended), whose ``fin`` row comes from its whole sign-off run and
+``make check-slvt`` (closure record, step 13).

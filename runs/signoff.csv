@@ -18,22 +18,22 @@ bpu-base,setup_slack_ns,-0.107715
 bpu-base,synth_cells,48204
 bpu-base,timed_endpoints,31864
 bpu-base,wire_length_um,870429.617
-bpu-short,bench_cycles,15718
-bpu-short,bench_fetch_rate_pct,58
-bpu-short,bench_idle_end_ns,4396
-bpu-short,bench_idle_start_ns,1896
+bpu-short,bench_cycles,15698
+bpu-short,bench_fetch_rate_pct,61
+bpu-short,bench_idle_end_ns,4391
+bpu-short,bench_idle_start_ns,1891
 bpu-short,bench_lost_cycles,0
 bpu-short,bench_redirect_latency_cycles,3
-bpu-short,cell_area_um2,8247.29364
-bpu-short,core_area_um2,25801.29288
-bpu-short,die_area_um2,27308.98152
+bpu-short,cell_area_um2,8367.6807
+bpu-short,core_area_um2,26097.99588
+bpu-short,die_area_um2,27617.34852
 bpu-short,excepted_endpoints,348
 bpu-short,exceptions,8
-bpu-short,hold_slack_ns,-0.019949
+bpu-short,hold_slack_ns,-0.082665
 bpu-short,max_delays_ns,1.25
 bpu-short,period_ns,1.25
-bpu-short,power_mw,78.5113570027425
-bpu-short,setup_slack_ns,-0.177972
-bpu-short,synth_cells,48293
-bpu-short,timed_endpoints,31870
-bpu-short,wire_length_um,911518.165
+bpu-short,power_mw,79.49545277947504
+bpu-short,setup_slack_ns,-0.185369
+bpu-short,synth_cells,48204
+bpu-short,timed_endpoints,31860
+bpu-short,wire_length_um,925110.671

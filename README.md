@@ -11,7 +11,8 @@ built for 1.25 ns (800 MHz) at the SS corner (0.63 V, 100 C).
 ![Routed base outline](runs/route31_base.png)
 
 The picture is the routed base outline of run `fin-31` (the RTL of commit `cd5a316`), its signal wires from
-M2 (blue) to M7 (red), drawn from the final DEF by `scripts/layout_picture.py --wires`.
+M2 (blue) to M7 (red), drawn from the final DEF by `scripts/layout_picture.py --wires`. The short outline's
+`fin-31s` is drawn the same way in `runs/route31s_short.png`.
 
 ## Targets and results
 
@@ -27,31 +28,33 @@ are estimates.
 |---|---|---|---|
 | Lost fetch cycles in `test=workload` | 0 | 0 (bench on RTL, CI) | same netlist |
 | Redirect latency, west pins to north pins | at most 4 cycles | 3 (bench on RTL, CI) | same netlist |
-| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 48,204 (`synth-31`); 52,012 placed (`place-31`); 59,550 routed (`fin-31`, `make check-slvt`) | same netlist; 51,945 placed (`place-31s`) |
+| Cells at synthesis (`TargetEntries` 24) | about 50,000 | 48,204 (`synth-31`); 52,012 placed (`place-31`); 59,550 routed (`fin-31`, `make check-slvt`) | same netlist; 51,945 placed (`place-31s`); 59,487 finished (`fin-31s`, `make check-slvt`) |
 | Starting utilization | 50% base, about 55% short | 50.00% by the plan's count (die 241.812 x 119.070 um, sized from the netlist; `make check-utilization`, met) | 54.36% by the plan's count (die 241.812 x 114.210 um, 18 rows or 4.08% of the block's height removed, met) |
-| Die area goal | at most 28,900 um2 | 28,792.6 um2 (`goals` passes in the `fin-31` sign-off) | 27,617.3 um2 (floorplan of `place-31s`; no sign-off run) |
+| Die area goal | at most 28,900 um2 | 28,792.6 um2 (`goals` passes in the `fin-31` sign-off) | 27,617.3 um2 (`goals` passes in the `fin-31s` sign-off) |
 | Placed worst setup slack at SS | no worse than -62 ps | +1.5 ps (`place-31`) | +2.2 ps (`place-31s`) |
 | Setup slack after the clock tree and repair, SS | 0 | -168.2 ps, placement parasitics (`cts-31`, missed: the return stack's restore from the checkpoint macro) | -42.6 ps (`cts-31s`, missed) |
-| SLVT share of cells | at most 35% | 8.87% routed (`fin-31`, `make check-slvt`); 5.38% placed (`place-31`) | 5.76% placed (`place-31s`) |
-| Clock skew at every corner | at most 80 ps | routed: 152.6 ps SS, 124.9 ps FF, 132.1 ps TT (`fin-31`, `make check-skew` on the final database with its own SPEF, missed); 74.4 ps SS, 63.9 ps FF on placement parasitics (`cts-31`) | 73.5 ps SS, 64.0 ps FF on placement parasitics (`cts-31s`) |
+| SLVT share of cells | at most 35% | 8.87% routed (`fin-31`, `make check-slvt`); 5.38% placed (`place-31`) | 11.08% finished (`fin-31s`, `make check-slvt`); 5.76% placed (`place-31s`) |
+| Clock skew at every corner | at most 80 ps | routed: 152.6 ps SS, 124.9 ps FF, 132.1 ps TT (`fin-31`, `make check-skew` on the final database with its own SPEF, missed); 74.4 ps SS, 63.9 ps FF on placement parasitics (`cts-31`) | routed: 174.3 ps SS, 136.1 ps FF, 148.0 ps TT (`fin-31s`, `make check-skew`, missed); 73.5 ps SS, 64.0 ps FF on placement parasitics (`cts-31s`) |
 | Global-route overflow | 0 | 0 after the first global route, 3 after the repair on the global routes (`route-31`, kept for the detailed router; missed) | 109 after the first global route, 70 after the repair (`route-31s`, kept; missed) |
 | Global-route timing before detailed routing | setup within 62.5 ps, hold met | after repair: setup -180.1 ps SS, hold -80.7 ps SS and -82.6 ps FF; before it -129.2, -61.1 and -49.2 ps (`route-31`, missed) | after repair: setup -207.6 ps SS, hold -56.2 ps SS and -108.5 ps FF (`route-31s`, missed) |
-| Detailed-route markers | 0 | 0 after 10 iterations in 56 minutes (`route-31`); `routing` passes in the `fin-31` sign-off (met) | not finished: the detailed route of `route-31s` (from its global routes, overflow 70 kept) was stopped at 175 markers after 14 iterations in 2 h 11 min at eight threads, its iterations growing to 17 minutes each |
-| Routed setup / hold slack | 0 / 0 | -107.7 ps SS / -62.0 ps SS, -65.3 ps FF in the `fin-31` sign-off, without the post-route repair (missed) | not measured (no routed block) |
-| DRC, LVS | clean | both pass in the `fin-31` sign-off: no deck finding outside the rules that stock blocks break | not run |
-| Static IR drop per rail | at most 3% | 1.90% at most, `ir` passes in the `fin-31` sign-off (met) | not run |
-| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | all three pass in the `fin-31` sign-off (met) | not run on a final netlist; `rtl` passed on the shared synthesized netlist (floorplan database standing in) |
-| Idle against full-load standard-cell power | at most 15% | 13.2% (1.478 of 11.198 mW, `fin-31`, `make check-idle-power`, met) | not run |
-| Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan (`make check-floorplan`) | the 440 pins at the base's places in the short floorplan (`make check-floorplan`); `make check-pins` not run (no final short database) |
-| Scan chains shift end to end | every chain | 8 chains, 7,167 flops, on the final netlist of `fin-31` (`make check-scan`, met) | not run |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 (`signoff run --only mutants` and CI, with directed step 49; 27 of 30 in the `fin-31` sign-off, before it) | same RTL |
+| Detailed-route markers | 0 | 0 after 10 iterations in 56 minutes (`route-31`); `routing` passes in the `fin-31` sign-off (met) | missed: the detailed route does not converge (159 markers after iteration 14, then 29 minutes on one thread without finishing a tenth of iteration 15, `route-31s2`); `route-31s3` kept 175 markers after 14 iterations, and `routing` fails in the `fin-31s` sign-off (215 markers, all in the north end of the centre channel) |
+| Routed setup / hold slack | 0 / 0 | -107.7 ps SS / -62.0 ps SS, -65.3 ps FF in the `fin-31` sign-off, without the post-route repair (missed) | -185.4 ps SS / -28.4 ps SS, -82.7 ps FF in the `fin-31s` sign-off, with 175 router markers kept (missed) |
+| DRC, LVS | clean | both pass in the `fin-31` sign-off: no deck finding outside the rules that stock blocks break | both fail in the `fin-31s` sign-off on the kept router markers: 6 deck markers in three rules, 29 shorts (missed) |
+| Static IR drop per rail | at most 3% | 1.90% at most, `ir` passes in the `fin-31` sign-off (met) | 1.91% at most, `ir` passes in the `fin-31s` sign-off (met) |
+| Proof against the RTL (`rtl`), equivalence, gate simulation | pass | all three pass in the `fin-31` sign-off (met) | all three pass in the `fin-31s` sign-off, and so does `frozen` against `fin-31`'s netlist and pin order (met) |
+| Idle against full-load standard-cell power | at most 15% | 13.2% (1.478 of 11.198 mW, `fin-31`, `make check-idle-power`, met) | 12.6% (1.461 of 11.583 mW, `fin-31s`, met) |
+| Pins on their sides, short equal to base | as the plan | 440 pins on their sides and out of the top 4.86 um in the floorplan (`make check-floorplan`) | the 440 pins at the base's places, `make check-pins` on `fin-31` and `fin-31s` (met) |
+| Scan chains shift end to end | every chain | 8 chains, 7,167 flops, on the final netlist of `fin-31` (`make check-scan`, met) | 8 chains, 7,167 flops (`fin-31s`, met) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 (`signoff run --only mutants` and CI, with directed step 49; 27 of 30 in the `fin-31` sign-off, before it) | 28 of 30 / 18 of 20 in the `fin-31s` sign-off |
 | Coverage of lines and branches | 90% | 99.0% / 98.8%, no exclusion (`fin-31` sign-off, CI) | same RTL |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`fin-31`): 25 checks pass, `rtl` among them; failed: `record` (the record held `fin-30`'s figures and now holds this run's); open: slack, clocks (clock slew 212.2 ps at TT, port skew 71.9 ps against 62.5 ps), electrical (22 to 92 pins over 320 ps) | not run: no routed block of the present RTL in this outline |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL, not signed off (`fin-31`): 25 checks pass, `rtl` among them; failed: `record` (the record held `fin-30`'s figures and now holds this run's); open: slack, clocks (clock slew 212.2 ps at TT, port skew 71.9 ps against 62.5 ps), electrical (22 to 92 pins over 320 ps) | SIGNOFF FAIL, not signed off (`fin-31s`, 175 router markers kept): 23 checks pass, `rtl`, `frozen` and `ir` among them; failed: `routing`, `drc`, `lvs` (the markers), `record` (now holds this run's figures); open: slack, clocks (clock slew 136.6 ps at TT, port skew 69.7 ps), electrical (120 to 253 pins) |
 
 ## State
 
 Nothing is signed off. The present RTL (commit `cd5a316`) is routed in the base outline with no marker, and
-its whole sign-off run (`fin-31`) fails on timing, clock slew and pin slew. The short outline is placed, through its tree and global route, and its detailed route was stopped at 175 markers after 14 iterations, so it has no sign-off run of the present RTL.
+its whole sign-off run (`fin-31`) fails on timing, clock slew and pin slew. In the short outline the detailed
+route does not converge, so that outline was finished with 175 router markers kept, and its whole sign-off
+run (`fin-31s`) fails on routing, DRC and LVS as well.
 
 The RTL was mended after its freeze. F2 now reads the target that a target register held when the block hit
 it, even when a hint rewrites the register at that edge (directed step 43). A virtual branch of an indirect
@@ -62,7 +65,9 @@ of waiting for a redirect, so a real indirect entry that the code no longer matc
 from the retire queue (steps 45 and 46). Both resets are sampled at D by their synchronizers, so every use
 sees their assertion at a clock edge, and `make check-reset` follows each reset pin through the RTL and fails
 on the earlier synchronizers (step 47 covers the reset address's clk-side synchronizer). Each new step failed
-on the RTL before its mend. The target registers' targets are a packed array, so synthesis keeps one flop
+on the RTL before its mend. Step 49 holds an indirect block in F1 across a hint's lookup of another row of its
+global macro, so that a copy of the global counters that loads on every table edge (mutant 7) is caught
+whatever the macro drives while idle. The target registers' targets are a packed array, so synthesis keeps one flop
 name per entry and signoff's `rtl` proof pairs them. On the present RTL the testbench passes with no lost
 cycle, a fetch rate of 61% and a redirect latency of 3 cycles, and CI passes.
 
@@ -83,18 +88,33 @@ shift pairs), clock slew by 152 ps at TT and port skew by 9.4 ps, 22 to 92 pins 
 `check-idle-power` (13.2%) pass. Every item is in `signoff/pending`, and the closure record, step 12, has the
 figures and the causes.
 
-The short outline (18 rows removed, 4.08% of the block's height) took the same netlist through placement (`place-31s`, +2.2 ps at SS), the clock-tree stage (`cts-31s`: skew 73.5 ps at SS and 64.0 ps at FF on placement parasitics, setup -42.6 ps at SS after repair, hold met) and the global route (109 of overflow after the first route, 70 after the repair, setup -207.6 ps at SS and hold -108.5 ps at FF after it). Its detailed route ran after the base's, went from 48,437 markers after the first iteration to 175 after fourteen, its last iterations taking 12 and 17 minutes, and was stopped, so the short outline has no final database, sign-off run or own checks of the present RTL (`short_outline`).
+The short outline (18 rows removed, 4.08% of the block's height) took the same netlist through placement
+(`place-31s`, +2.2 ps at SS), the clock-tree stage (`cts-31s`: skew 73.5 ps at SS on placement parasitics,
+setup -42.6 ps after repair) and the global route (109 of overflow, 70 after the repair). Its detailed route
+gives the same markers at eight and twelve threads and stalls at the north end of the centre channel between
+global macro 3 and way 0 of the target buffer, where the global route kept its overflow: 159 markers after
+iteration 14, then 29 minutes on one thread without finishing a tenth of iteration 15 (`route-31s2`). The
+resume from a snapshot does not serve here (`route_resume`). So `route-31s3` stopped after 14 iterations with
+its 175 markers kept (`ROUTE_ALLOW_VIOLATIONS=1 ROUTE_END_ITERATION=13`), and `fin-31s` was finished and run
+through `signoff run` once: `SIGNOFF FAIL` with 23 checks passing, `rtl`, `frozen`, `equiv`, `gatesim`, `ir` (1.91%) and
+`mutants` among them. `routing` (215 markers), `drc` (6 markers) and `lvs` (29 shorts) fail on the markers,
+setup misses by 185.4 ps at SS and hold by 82.7 ps at FF, and clock slew, port skew and pin slew are open.
+`make check-scan`, `check-slvt` (11.08%), `check-utilization`, `check-pins` and `check-idle-power` (12.6%)
+pass on it, and `check-skew` reads 174.3 ps at SS. The hand-off views are written from `fin-31` and read back
+within 8.0 ps of the block at SS (`make views views-check`). Each item is in `signoff/pending`, and the
+closure record, step 13, has the figures and the cause.
 
 `make signoff` builds both outlines to GDS, runs `signoff run` on each, and then the project's own checks for
 each outline on its own final database. For `fin-31` and `fin-31s` its steps ran one by one, with the same
-defaults, so that the two outlines could share the machine (`layout_present_rtl`).
+defaults except the short outline's stopped route, so that the two outlines could share the machine
+(`layout_present_rtl`).
 
 Layouts of earlier RTL (`route-18` to `eco2-18`, the SLVT tree's `route-24` to `route-28`, and `route-30`
 to `fin-30s` of commit `6882b03`) are kept in the run record and the closure record, steps 1 to 11; they are
 not figures of the present block.
 
-`make ci`, the test command, passes from a clean clone with an empty home folder (4 min 45 s on commit
-`cd5a316` and 4 min 25 s on commit `1ef0096`, on a machine of 15 cores beside layout runs).
+`make ci`, the test command, passes from a clean clone with an empty home folder (5 min 28 s on commit
+`3b7e5c1`, on a machine of 15 cores beside a detailed route).
 
 ## Using the repository
 
